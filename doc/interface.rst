@@ -1,0 +1,420 @@
+Bracken-MDP interface
+=====================
+
+Bracken-MDP sits between a memory controller and the DFI 5.0 PHY of two DDR5
+RDIMM channels. Each channel has two 40-bit subchannels of ten x4 devices
+(devices 0 to 7 carry data, devices 8 and 9 carry check symbols). This page
+gives everything that can be seen at the ports and registers of the top level
+``bracken_mdp`` and of the hardened partition ``mdp_subch``, with the cycle
+timing that the testbench checks.
+
+Conventions
+-----------
+
+* All core-domain ports are sampled on the rising edge of ``clk``. "Cycle n"
+  is the clock period that ends with rising edge n+1, so a signal driven in
+  cycle n is sampled at edge n+1.
+* A handshake happens in a cycle in which both valid and ready are high.
+* ``N`` is the subchannel index (0 to 3) and ``C`` the channel index (0 or 1).
+  Channel 0 holds subchannels 0 and 1, channel 1 holds subchannels 2 and 3.
+* Ranks are 0 and 1. A rank field is one bit. A chip select is two bits, one
+  per rank, active low: rank 0 is ``2'b10``, rank 1 is ``2'b01`` and no rank
+  is ``2'b11``.
+* A DFI bus carries four phases per cycle. Phase p of a 320-bit data bus is
+  bits ``[80p+79:80p]``, phase p of a per-phase enable is bit p, and phase p
+  of a chip select bus is bits ``[2p+1:2p]``.
+
+Line, beat and symbol layout
+----------------------------
+
+A line is 64 bytes. It crosses the controller link as two 256-bit beats
+(beat 0 holds bytes 0 to 31) and the DRAM as a burst of 16 DRAM beats of
+40 bits.
+
+* Controller beat h, bit ``32k + 4d + j`` is DRAM beat ``8h + k``, device d,
+  lane j (k = 0 to 7, d = 0 to 7, j = 0 to 3).
+* In a 40-bit DRAM beat, device d drives bits ``[4d+3:4d]``.
+* In a DFI phase, the even beat of the pair is bits ``[39:0]`` and the odd
+  beat is bits ``[79:40]``.
+
+Codeword p (p = 0 to 7) takes one 8-bit symbol from every device. The symbol
+of device d is its four lanes on DRAM beat 2p (symbol bits 3:0) and on DRAM
+beat 2p+1 (symbol bits 7:4). Codewords 0 to 3 come from controller beat 0,
+codewords 4 to 7 from controller beat 1.
+
+Symbol code
+-----------
+
+The code is a Reed-Solomon code over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. The symbol of device d is
+c_d. The two syndromes are
+
+* S0 = c_0 + c_1 + ... + c_9
+* S1 = c_0 + c_1 alpha + c_2 alpha^2 + ... + c_9 alpha^9
+
+On a write the check symbols c_8 and c_9 are chosen so that S0 = S1 = 0. On a
+read each codeword is classed as follows.
+
+==========================================  =====================================
+syndromes                                   result
+==========================================  =====================================
+S0 = 0 and S1 = 0                           clean
+S0 /= 0 and S1 = alpha^j S0, j in 0 to 9    single error on device j, value S0
+any other nonzero pair                      uncorrectable (points outside)
+==========================================  =====================================
+
+A line is uncorrectable when any of its eight codewords is uncorrectable, or
+when its corrected codewords blame two or more different devices. A line is
+corrected when at least one codeword is corrected and the line is not
+uncorrectable. A corrected error on device 8 or 9 changes no data but still
+counts.
+
+With ECC disabled (``CONFIG.ECC_EN`` = 0) the check devices are driven with
+zeros on writes, and reads return the raw data with no flags and no counts.
+
+Write CRC
+---------
+
+Every device, check devices included, gets a CRC-8 with the polynomial
+x^8 + x^2 + x + 1 (0x07), initial value 0, no reflection and no final
+inversion. The message is the device's 64 bits taken in the order
+m_i = lane (i mod 4) of DRAM beat (i div 4), m_0 first, each bit shifted into
+the register at its top:
+
+.. code-block:: text
+
+   feedback = crc[7] ^ m_i
+   crc      = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00)
+
+DRAM beat 16 carries ``crc[3:0]`` on lanes 3 to 0 of the device and beat 17
+carries ``crc[7:4]``. The burst is then 18 beats (nine phases). With CRC
+disabled (``CONFIG.CRC_EN`` = 0) the burst is the 16 data beats only (eight
+phases).
+
+Top-level ports
+---------------
+
+Controller write link, one per subchannel, north edge:
+
+=====================  ===  =====  ==========================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================
+``ctl_wr_valid_N``     in   1      a beat is offered
+``ctl_wr_ready_N``     out  1      the beat is taken
+``ctl_wr_data_N``      in   256    beat data
+``ctl_wr_tag_N``       in   8      controller tag, read with beat 0
+``ctl_wr_rank_N``      in   1      rank, read with beat 0
+``ctl_wr_phase_N``     in   2      DFI phase of the burst start, read with beat 0
+``ctl_wr_credit_N``    out  1      one hold-buffer slot returned (one cycle pulse)
+=====================  ===  =====  ==========================================
+
+Controller read link, one per subchannel, north edge:
+
+=====================  ===  =====  ==========================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================
+``ctl_rd_valid_N``     out  1      a read beat is offered
+``ctl_rd_ready_N``     in   1      the beat is taken
+``ctl_rd_last_N``      out  1      the beat is beat 1 of its line
+``ctl_rd_data_N``      out  256    beat data, corrected
+``ctl_rd_err_N``       out  6      line flags, equal on both beats
+``ctl_rd_en_N``        in   4      read enable per phase, passed to the DFI
+``ctl_rd_cs_N``        in   8      read chip select per phase, passed to the DFI
+=====================  ===  =====  ==========================================
+
+``ctl_rd_err_N`` bit 5 is uncorrectable, bit 4 is corrected and bits 3:0 give
+the blamed device when bit 4 is set (zero otherwise).
+
+Controller replay link, one per channel, north edge:
+
+=====================  ===  =====  ==========================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================
+``ctl_rp_req_C``       out  1      a replay is requested or in progress
+``ctl_rp_ack_C``       in   1      the controller has sent every issued write
+``ctl_rp_valid_C``     out  1      a walk step is offered
+``ctl_rp_ready_C``     in   1      the step's write command is issued
+``ctl_rp_tag_C``       out  8      tag of the offered line
+``ctl_rp_rank_C``      out  1      rank of the offered line
+``ctl_rp_subch_C``     out  1      subchannel of the offered line within the channel
+``ctl_rp_phase_C``     in   2      DFI phase of the replayed burst, read with the handshake
+=====================  ===  =====  ==========================================
+
+DFI, one set per subchannel, south edge:
+
+========================  ===  =====  =======================================
+port                      dir  width  meaning
+========================  ===  =====  =======================================
+``dfi_wrdata_N``          out  320    write data, four phases
+``dfi_wrdata_en_N``       out  4      write data enable per phase
+``dfi_wrdata_cs_N``       out  8      write chip select per phase
+``dfi_rddata_N``          in   320    read data, four phases
+``dfi_rddata_valid_N``    in   4      read data valid per phase
+``dfi_rddata_en_N``       out  4      read enable per phase
+``dfi_rddata_cs_N``       out  8      read chip select per phase
+========================  ===  =====  =======================================
+
+Other ports, west and south edges:
+
+=====================  ===  =====  ==========================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================
+``clk``                in   1      core clock, 1.05 GHz
+``rst_n``              in   1      core reset, synchronous, active low
+``axi_clk``            in   1      register clock, ``clk`` divided by two
+``s_axi_aresetn``      in   1      register reset, synchronous, active low
+``alert_n``            in   2      ALERT_n of each DIMM (bit C), south edge
+``scan_en``            in   1      scan shift enable
+``scan_in``            in   8      scan chain inputs
+``scan_out``           out  8      scan chain outputs
+=====================  ===  =====  ==========================================
+
+The AXI4-Lite slave has ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``, all on ``axi_clk``. There are
+no protection signals.
+
+``axi_clk`` has its rising edges on every other rising edge of ``clk``. The
+testbench and the chip drive it in that phase.
+
+Writes
+------
+
+The controller holds 64 credits per subchannel after reset. It issues a write
+command to the DRAM only while it holds a credit, and spends the credit then.
+Some cycles later it sends the line as beat 0 and beat 1 in consecutive
+cycles, with the tag, rank and start phase on beat 0. The block returns the
+credit on ``ctl_wr_credit_N`` when the line's alert window has closed with no
+alert.
+
+Let T be the cycle of beat 0's handshake. The burst starts in cycle T+6 at
+phase ``ctl_wr_phase``. DRAM beats 2i and 2i+1 go out in phase
+``phase + i`` counted on from there (so a burst from phase 3 occupies
+cycles T+6 to T+8 with CRC). ``dfi_wrdata_en_N`` is high exactly on the
+burst's phases and ``dfi_wrdata_cs_N`` carries the line's rank on them.
+Outside bursts the enables are low, the chip selects are ``2'b11`` and the
+data is zero.
+
+``ctl_wr_ready_N`` is high except:
+
+* during a reset of the core domain,
+* from the controller's replay acknowledge until the walk has ended, on both
+  subchannels of the channel,
+* after a protocol error on the subchannel, until the next core reset,
+* after a fatal replay status on the channel, until the next core reset.
+
+Ready falls only at a line boundary, so it is never low for beat 1 when beat
+0 was taken. Commands at least nine phases apart (eight without CRC) keep
+bursts apart. The following are protocol errors, which set
+``STATUS.PROTOCOL_N``:
+
+* beat 0 is taken and ``ctl_wr_valid_N`` is low in the next cycle (the half
+  line is discarded),
+* a burst would use a phase that the previous burst still uses.
+
+What reaches the DFI after a protocol error is undefined until the next core
+reset. A controller that sends more than 64 unretired lines overwrites held
+lines; the block does not detect it.
+
+Every taken line is written to its hold-buffer slot (slots in ring order from
+0) and, when its beat 1 is taken in cycle A, enters the channel's write-order
+log. Its alert window is ``ALERT_WINDOW`` cycles, and its credit pulses in
+cycle A + ``ALERT_WINDOW`` + 2 if no alert was detected before then. The
+credits of one subchannel come back in the order of its lines.
+
+Both subchannels of a channel can finish a line in the same cycle. The log
+then takes subchannel 0's line first (even, 0 or 2), and the order is the
+DRAM order of the channel.
+
+Reads
+-----
+
+The controller drives ``ctl_rd_en_N`` and ``ctl_rd_cs_N``, which appear one
+cycle later on ``dfi_rddata_en_N`` and ``dfi_rddata_cs_N``. A read burst is
+eight consecutive enabled phases, and its rank is the chip select of its
+first enabled phase. The block keeps the ranks of up to 32 bursts in flight
+and gives them to the returning bursts in order.
+
+A returning burst is eight consecutive valid phases of ``dfi_rddata_N`` and
+may start on any phase. Let C be the cycle that holds its first valid phase,
+and s the committed skew of its rank in that subchannel. Beat 0 of the line
+is offered on ``ctl_rd_valid_N`` in cycle C + 7 + s and beat 1 in cycle
+C + 8 + s, with ``ctl_rd_last_N`` high on beat 1. A new burst may begin in
+the phase after the previous one ends, and a gap between bursts may have any
+length. A burst that arrives with no rank in flight is taken as rank 0 and
+sets ``STATUS.PROTOCOL_N``.
+
+The controller must hold ``ctl_rd_ready_N`` high whenever ``ctl_rd_valid_N``
+is high. If it does not, the offered beat is held with its data until taken,
+as valid/ready requires. A line whose beat 0 falls due while an earlier line
+still has a beat waiting is dropped whole (neither beat is offered), the
+overrun bit ``STATUS.OVERRUN_N`` is set and the overrun counter counts it.
+A line is never delayed: it is offered at its cycle or dropped. The second
+beat of a held line follows in the cycle after its first beat is taken.
+
+The skew of each rank is ``SKEW_N`` and is at most ``ALIGN_DEPTH`` minus one
+(3 with the planned depth of 4). The controller must schedule reads so that
+no two bursts of one subchannel are offered in the same cycle after their
+skews. When two bursts meet in the alignment FIFO the later one is dropped and
+``STATUS.PROTOCOL_N`` is set.
+
+Write retry
+-----------
+
+ALERT_n. ``alert_n[C]`` is registered every cycle. An alert is detected when
+it has been sampled low for ``ALERT_FILTER`` consecutive cycles, and one low
+pulse gives one alert however long it lasts. Every detected alert counts in
+``ALERTS_C``.
+
+Request. Let the alert be detected in cycle D. Credits that pulsed up to and
+including cycle D are final. From cycle D+1 no line of the channel retires,
+and ``ctl_rp_req_C`` rises within two cycles. The controller stops issuing
+write commands, sends the data of every write that it has issued (the block
+takes these lines as usual and logs them) and then pulses ``ctl_rp_ack_C``.
+In the cycle after the acknowledge ``ctl_wr_ready`` falls on both subchannels
+of the channel.
+
+Walk. The sequencer offers every unretired entry of the log, oldest first, on
+``ctl_rp_valid_C`` with its tag, rank and subchannel. Each handshake stands
+for the controller's write command, and in the handshake cycle H the
+controller gives the burst's phase on ``ctl_rp_phase_C``. The held line then
+goes out like a new write, with its burst starting in cycle H+6 at that
+phase, with fresh check symbols and CRC under the committed configuration.
+``ctl_rp_valid_C`` is low in the cycle after each handshake, and the next
+entry is offered in cycle H+2. A replayed line enters the delay line as if it
+had been taken in cycle H, and its credit pulses in cycle
+H + ``ALERT_WINDOW`` + 2 unless a later alert intervenes.
+
+End. After the handshake of the newest entry ``ctl_rp_req_C`` falls in cycle
+H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+2. An alert with
+no unretired entry still gives a request and needs the acknowledge. The walk
+then has no step, and the request falls in the cycle after the acknowledge.
+Every walk, an empty one and a restart included, counts in ``REPLAYS_C``.
+
+Alert during a walk. The offer is withdrawn (``ctl_rp_valid_C`` falls with
+no handshake), every line already handed out finishes as usual, and the walk
+restarts from the oldest unretired entry with its first offer in cycle D+8
+or later. ``ctl_rp_req_C`` stays high and no new acknowledge is needed. An
+alert between the request and the acknowledge only counts.
+
+Retry limit. The sequencer counts the walks that start while the oldest
+unretired entry stays the same (a retirement clears the count). A walk that
+would make the count exceed ``RETRY_LIMIT`` is not started. Instead
+``STATUS.FATAL_C`` is set, ``ctl_rp_req_C`` falls and ``ctl_wr_ready`` stays
+low on both subchannels of the channel until the next core reset.
+
+Registers
+---------
+
+The registers are 32 bits wide on ``axi_clk``. A write needs ``s_axi_awvalid``
+and ``s_axi_wvalid`` together, and both are taken in one cycle. The response
+comes in the next cycle. One read and one write are served at a time, each
+read in the cycle after its address, and the response is always OKAY.
+``s_axi_wstrb`` enables bytes. Unlisted addresses read zero and ignore writes.
+A read and a write of the same register in one cycle may be served in either
+order.
+
+======  ================  ====  =====  ==========================================
+offset  name              type  reset  fields
+======  ================  ====  =====  ==========================================
+0x000   ID                RO    see    0x4D445001
+0x004   CONFIG            RW    0x3    bit 0 ECC_EN, bit 1 CRC_EN
+0x008   ALERT_WINDOW      RW    48     bits 5:0, cycles; values below 8 are stored as 8
+0x00C   ALERT_FILTER      RW    2      bits 3:0, cycles; 0 is stored as 1
+0x010   RETRY_LIMIT       RW    3      bits 3:0, walks
+0x014   COMMIT            RW    0      write 1 to bit 0 to request a commit; bit 0 reads 1 while pending
+0x018   COUNTER_CLEAR     WO    0      write 1 to bit 0 to clear every counter and overrun bit
+0x020   SKEW_0            RW    0      bits 2:0 rank 0, bits 6:4 rank 1, each stored as min(value, ALIGN_DEPTH-1)
+0x024   SKEW_1            RW    0      as SKEW_0, subchannel 1
+0x028   SKEW_2            RW    0      as SKEW_0, subchannel 2
+0x02C   SKEW_3            RW    0      as SKEW_0, subchannel 3
+0x030   STATUS            RO    0      bits 3:0 PROTOCOL_N, bits 7:4 OVERRUN_N, bits 9:8 FATAL_C, bits 11:10 WALK_C
+0x034   ALIGN_DEPTH       RO    see    the alignment depth of this build
+0x100   CORR_N_d          RO    0      at 0x100 + 40N + 4d: corrected lines blamed on device d of subchannel N
+0x1A0   UNCORR_N          RO    0      at 0x1A0 + 4N: uncorrectable lines
+0x1B0   OVERRUN_N         RO    0      at 0x1B0 + 4N: dropped read lines
+0x1C0   ALERTS_C          RO    0      at 0x1C0 + 4C: detected alerts
+0x1C8   REPLAYS_C         RO    0      at 0x1C8 + 4C: walks started
+======  ================  ====  =====  ==========================================
+
+Counters are 16 bits, saturate at 0xFFFF, read with zeros above, and count
+core-domain events. ``WALK_C`` is high from the request to its fall.
+
+Configuration is used by the core domain only through shadow registers. A
+write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
+ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT and SKEW_N are then loaded together
+in the first cycle in which every alignment FIFO and write gearbox is empty,
+no line is inside an alert window and no walk is in progress, and the pending
+bit clears. Under continuous traffic a commit therefore waits, and software
+must pause traffic to apply it. Registers written after the request and
+before the load are loaded with it.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered where it
+enters. Let edge k be the first edge that samples ``rst_n`` high after a
+reset.
+
+* Every core-domain register, in the top and in each partition, sees the
+  reset after four register stages.
+* From the first edge that samples ``rst_n`` low, and up to edge k+3, every
+  core-domain ready and valid output (``ctl_wr_ready``, ``ctl_wr_credit``,
+  ``ctl_rd_valid``, ``ctl_rp_req``, ``ctl_rp_valid``, ``dfi_wrdata_en`` and
+  ``dfi_rddata_en``) is low. They may first be high in the cycle after edge
+  k+3, and a beat offered then is taken.
+* The AXI domain sees ``s_axi_aresetn`` after two stages on ``axi_clk``, and
+  its ready and valid outputs are low from the first ``axi_clk`` edge that
+  samples it low until the second ``axi_clk`` edge after the first that
+  samples it high.
+
+A reset of the core domain alone clears the data path, the log, the
+sequencers, STATUS and every counter, returns all credits (the controller
+must start again from 64), keeps the AXI registers, loads the shadows from
+them and cancels nothing on the AXI side. A commit that was pending stays
+pending and lands when its conditions hold. Held lines are lost.
+
+A reset of the AXI domain alone returns every AXI register to its reset
+value, cancels a pending commit and ends any transfer in progress. The
+shadows keep the committed configuration and traffic goes on.
+
+Partition ports
+---------------
+
+``mdp_subch`` has the subchannel ports above without the ``_N`` suffix, less
+``ctl_wr_credit``, and the following ports to the top. ``rst_n`` of the
+partition is the core reset after the top's first two stages.
+
+=====================  ===  =====  ==========================================
+port                   dir  width  meaning
+=====================  ===  =====  ==========================================
+``rp_read``            in   1      read both hold-buffer macros at ``rp_slot`` in this cycle
+``rp_slot``            in   6      slot, straight from the log's read data
+``rp_launch``          in   1      the line from the last ``rp_read`` enters the write path
+``rp_phase``           in   2      burst phase, with ``rp_launch``
+``rp_rank``            in   1      rank, with ``rp_launch``
+``rp_hold``            in   1      hold ``ctl_wr_ready`` low from the next line boundary
+``cfg_ecc_en``         in   1      committed ECC_EN
+``cfg_crc_en``         in   1      committed CRC_EN
+``cfg_skew0``          in   3      committed skew of rank 0
+``cfg_skew1``          in   3      committed skew of rank 1
+``sts_line_valid``     out  1      a line's beat 1 was taken in the previous cycle
+``sts_line_slot``      out  6      its slot
+``sts_line_tag``       out  8      its tag
+``sts_line_rank``      out  1      its rank
+``sts_idle``           out  1      alignment FIFO, read path and write gearbox are empty
+``sts_corr_valid``     out  1      a read line was corrected (one cycle)
+``sts_corr_device``    out  4      the blamed device, with ``sts_corr_valid``
+``sts_uncorr``         out  1      a read line was uncorrectable (one cycle)
+``sts_overrun``        out  1      a read line was dropped (one cycle)
+``sts_proto_err``      out  1      a protocol error (one cycle)
+=====================  ===  =====  ==========================================
+
+A line launched by ``rp_launch`` in cycle L starts its burst in cycle L+5, so
+that a controller handshake in cycle H, registered in the top and launched in
+cycle H+1, starts its burst in cycle H+6. The hold-buffer macros keep their
+read data until the next read, and no line is written to the hold buffer
+during a walk.
