@@ -31,6 +31,7 @@ A line is 64 bytes. It crosses the controller link as two 256-bit beats
 (beat 0 holds bytes 0 to 31) and the DRAM as a burst of 16 DRAM beats of
 40 bits.
 
+* Byte b of a controller beat is bits ``[8b+7:8b]``.
 * Controller beat h, bit ``32k + 4d + j`` is DRAM beat ``8h + k``, device d,
   lane j (k = 0 to 7, d = 0 to 7, j = 0 to 3).
 * In a 40-bit DRAM beat, device d drives bits ``[4d+3:4d]``.
@@ -67,7 +68,8 @@ A line is uncorrectable when any of its eight codewords is uncorrectable, or
 when its corrected codewords blame two or more different devices. A line is
 corrected when at least one codeword is corrected and the line is not
 uncorrectable. A corrected error on device 8 or 9 changes no data but still
-counts.
+counts. An uncorrectable line is returned as received, with no symbol
+changed.
 
 With ECC disabled (``CONFIG.ECC_EN`` = 0) the check devices are driven with
 zeros on writes, and reads return the raw data with no flags and no counts.
@@ -86,8 +88,8 @@ the register at its top:
    feedback = crc[7] ^ m_i
    crc      = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00)
 
-DRAM beat 16 carries ``crc[3:0]`` on lanes 3 to 0 of the device and beat 17
-carries ``crc[7:4]``. The burst is then 18 beats (nine phases). With CRC
+On DRAM beat 16 lane j of the device carries ``crc[j]``, and on beat 17 it
+carries ``crc[4+j]``. The burst is then 18 beats (nine phases). With CRC
 disabled (``CONFIG.CRC_EN`` = 0) the burst is the 16 data beats only (eight
 phases).
 
@@ -245,7 +247,9 @@ is offered on ``ctl_rd_valid_N`` in cycle C + 7 + s and beat 1 in cycle
 C + 8 + s, with ``ctl_rd_last_N`` high on beat 1. A new burst may begin in
 the phase after the previous one ends, and a gap between bursts may have any
 length. A burst that arrives with no rank in flight is taken as rank 0 and
-sets ``STATUS.PROTOCOL_N``.
+sets ``STATUS.PROTOCOL_N``. Enable and valid patterns other than whole bursts
+of eight phases, and a first chip select other than one rank, are
+undefined.
 
 The controller must hold ``ctl_rd_ready_N`` high whenever ``ctl_rd_valid_N``
 is high. If it does not, the offered beat is held with its data until taken,
@@ -258,24 +262,29 @@ beat of a held line follows in the cycle after its first beat is taken.
 The skew of each rank is ``SKEW_N`` and is at most ``ALIGN_DEPTH`` minus one
 (3 with the planned depth of 4). The controller must schedule reads so that
 no two bursts of one subchannel are offered in the same cycle after their
-skews. When two bursts meet in the alignment FIFO the later one is dropped and
-``STATUS.PROTOCOL_N`` is set.
+skews. Two bursts meet when a beat of each would be offered in the same cycle.
+The one that arrived later is then dropped whole, it still uses up its rank,
+and ``STATUS.PROTOCOL_N`` is set.
 
 Write retry
 -----------
 
 ALERT_n. ``alert_n[C]`` is registered every cycle. An alert is detected when
-it has been sampled low for ``ALERT_FILTER`` consecutive cycles, and one low
-pulse gives one alert however long it lasts. Every detected alert counts in
-``ALERTS_C``.
+the pin has been low for ``ALERT_FILTER`` consecutive cycles: if it is low in
+cycles n to n + ``ALERT_FILTER`` - 1, the alert is detected in cycle
+D = n + ``ALERT_FILTER``. One low pulse gives one alert however long it
+lasts. Every detected alert counts in ``ALERTS_C``.
 
-Request. Let the alert be detected in cycle D. Credits that pulsed up to and
-including cycle D are final. From cycle D+1 no line of the channel retires,
-and ``ctl_rp_req_C`` rises within two cycles. The controller stops issuing
+Request. Credits that pulsed up to and including cycle D are final. From
+cycle D+1 no line of the channel retires, and ``ctl_rp_req_C`` is high from
+cycle D+1. Lines taken after the alert are logged but do not retire until a
+walk has handed them out. The controller stops issuing
 write commands, sends the data of every write that it has issued (the block
 takes these lines as usual and logs them) and then pulses ``ctl_rp_ack_C``.
 In the cycle after the acknowledge ``ctl_wr_ready`` falls on both subchannels
-of the channel.
+of the channel. Let K be the cycle of the acknowledge. The acknowledge may
+come in the cycle of a line's beat 1, which is then taken before it, but
+never in the cycle of a beat 0 or between the two beats.
 
 Walk. The sequencer offers every unretired entry of the log, oldest first, on
 ``ctl_rp_valid_C`` with its tag, rank and subchannel. Each handshake stands
@@ -283,28 +292,36 @@ for the controller's write command, and in the handshake cycle H the
 controller gives the burst's phase on ``ctl_rp_phase_C``. The held line then
 goes out like a new write, with its burst starting in cycle H+6 at that
 phase, with fresh check symbols and CRC under the committed configuration.
-``ctl_rp_valid_C`` is low in the cycle after each handshake, and the next
-entry is offered in cycle H+2. A replayed line enters the delay line as if it
+The first entry is offered in cycle K+3 or later, once every line taken
+before the acknowledge is in the log. ``ctl_rp_valid_C`` is low in the cycle
+after each handshake, and the next entry is offered in cycle H+2. A replayed line enters the delay line as if it
 had been taken in cycle H, and its credit pulses in cycle
 H + ``ALERT_WINDOW`` + 2 unless a later alert intervenes.
 
 End. After the handshake of the newest entry ``ctl_rp_req_C`` falls in cycle
 H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+2. An alert with
 no unretired entry still gives a request and needs the acknowledge. The walk
-then has no step, and the request falls in the cycle after the acknowledge.
+then has no step, the request falls in cycle K+1, and ``ctl_wr_ready`` is low
+in cycle K+1 only. An alert in cycle K+1 of an empty walk starts a new
+request.
 Every walk, an empty one and a restart included, counts in ``REPLAYS_C``.
 
-Alert during a walk. The offer is withdrawn (``ctl_rp_valid_C`` falls with
-no handshake), every line already handed out finishes as usual, and the walk
+Alert during a walk. An alert detected from cycle K+1 up to the handshake
+of the newest entry interrupts the walk. A handshake in cycle D still stands.
+The offer is withdrawn from cycle D+1 (``ctl_rp_valid_C`` falls with no
+handshake), every line already handed out finishes as usual, and the walk
 restarts from the oldest unretired entry with its first offer in cycle D+8
 or later. ``ctl_rp_req_C`` stays high and no new acknowledge is needed. An
-alert between the request and the acknowledge only counts.
+alert from the request up to cycle K only counts.
 
-Retry limit. The sequencer counts the walks that start while the oldest
-unretired entry stays the same (a retirement clears the count). A walk that
-would make the count exceed ``RETRY_LIMIT`` is not started. Instead
-``STATUS.FATAL_C`` is set, ``ctl_rp_req_C`` falls and ``ctl_wr_ready`` stays
-low on both subchannels of the channel until the next core reset.
+Retry limit. The sequencer counts the non-empty walks that start while the
+oldest unretired entry stays the same. A retirement clears the count, and an
+empty walk neither counts nor clears it. A walk is decided in cycle K+1 (D+1
+for a restart). A non-empty walk that would make the count exceed
+``RETRY_LIMIT`` is not started. Instead, in that cycle, ``STATUS.FATAL_C`` is
+set, ``ctl_rp_req_C`` falls and ``ctl_rp_valid_C`` stays low, and
+``ctl_wr_ready`` stays low on both subchannels of the channel until the next
+core reset. With ``RETRY_LIMIT`` = 0 the first non-empty walk is fatal.
 
 Registers
 ---------

@@ -1,0 +1,262 @@
+Bracken-MDP specification
+=========================
+
+Bracken-MDP is the data path between a server memory controller and the DFI
+5.0 PHY of two DDR5 RDIMM channels. Writes get a Reed-Solomon symbol code and
+a per-device CRC-8 and are held until their alert window closes, so that a
+CRC alert can be answered by replaying them. Reads are aligned across ranks,
+corrected and returned. The block is built in ASAP7 and closes at 1.05 GHz at
+the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also closed at the fast
+corner. The ports, registers and cycle timing that verification uses are in
+the Bracken-MDP interface document; this page gives the structure, the
+floorplan and clocking, and derives the main sizes and margins.
+
+Levels
+------
+
+==========  ===============  =========  =================  ======================  =========
+level       module           instances  own cells (plan)   macros                  layers
+==========  ===============  =========  =================  ======================  =========
+top         ``bracken_mdp``  1          12,000             2 x ``fakeram7_128x64``  M1 to M7
+partition   ``mdp_subch``    4          24,000             2 x ``fakeram7_64x256``  M1 to M6
+==========  ===============  =========  =================  ======================  =========
+
+Subchannels 0 and 1 form channel 0, subchannels 2 and 3 channel 1. The four
+partitions are one hardened master, placed R0 and named ``u_subch0`` to
+``u_subch3`` from west to east. Anything that differs between instances comes
+in through ports. In all about 108,000 cells and 10 SRAMs are placed.
+
+The sign-off configurations are ``signoff/bracken_mdp.toml`` and
+``signoff/mdp_subch.toml``. The B0 revision adds ``signoff/bracken_mdp_b0.toml``
+and ``signoff/mdp_subch_b0.toml``.
+
+Throughput
+----------
+
+Each subchannel returns one read line every two cycles, which is 32 bytes a
+cycle or 33.6 GB/s at 1.05 GHz, so 67.2 GB/s per channel. A write burst with
+CRC is 18 beats, which is nine DFI phases or 2.25 cycles, so a subchannel
+writes 64 bytes per 2.25 cycles (29.87 GB/s) and a channel 59.73 GB/s. The
+testbench's workload run measures both over a window of 2,016 cycles, which
+is 112 repeats of the 18-cycle write pattern (eight lines in 18 cycles), and
+starts the window at a line's first beat so that no partial line is counted.
+
+Clocks, resets and modes
+------------------------
+
+============  ===========  ========  ===============================================
+SDC clock     port         period    notes
+============  ===========  ========  ===============================================
+``core_clk``  ``clk``      0.952 ns  1.05 GHz, DDR5-8400 at DFI 1:4
+``axi_clk``   ``axi_clk``  1.904 ns  ``clk`` divided by two outside the block, generated clock of ``core_clk``
+============  ===========  ========  ===============================================
+
+There are no asynchronous domains. The rising edges of ``axi_clk`` coincide
+with every other rising edge of ``clk``, so a path between the two domains is
+an ordinary synchronous path of one core period, and every such path starts
+and ends at a register. The modes are ``func`` and ``shift``. In ``shift``
+both clock ports run at 10 ns and ``scan_en`` is 1 by case analysis.
+
+The resets are synchronous and active low. The kit's scan flops have no
+asynchronous reset. ``rst_n`` is registered twice in the top and then twice
+more in each partition, and the top's own core logic uses a parallel pair of
+stages, so that every core register sees the reset after four stages. The top
+holds every core-domain ready and valid output low while any of the four
+stages is low, so no port accepts a transfer while the logic behind it is in
+reset. ``s_axi_aresetn`` is registered twice on ``axi_clk``.
+
+Every flop is a scan flop. Each partition has eight chains, stitched by
+location after placement. The top joins chain k of ``u_subch0`` to
+``u_subch3`` in series with its own flops, with a lockup latch wherever a
+chain changes partition or clock, and the AXI-domain flops sit on their own
+segment at the head of chain 7. Clock gates are ``clock_gate`` wrappers
+around ``ICGx1_ASAP7_75t_L`` with the test enable on ``scan_en``. The write
+path, the read path and the replay sequencer each have their own gates,
+enabled by traffic.
+
+Write path
+----------
+
+A line enters as two 256-bit beats in consecutive cycles. Beat 0 carries the
+tag, rank and start phase. Each beat is written into its half of the hold
+buffer when it is taken: bytes 0 to 31 go to the first ``fakeram7_64x256``,
+bytes 32 to 63 to the second, both at the line's slot. Slots are used in ring
+order, and the line takes its slot and its log entry when beat 1 is taken.
+
+The pipeline, counted from the cycle T of beat 0's handshake:
+
+======  ======================================================================
+cycle   work
+======  ======================================================================
+T       beat 0 handshake
+T+1     beat 0 registered, beat 1 handshake, codewords 0 to 3 encoded
+T+2     beat 1 registered, codewords 4 to 7 encoded, CRC partial sums per half
+T+3     check symbols and data of the whole line registered, CRC combined
+T+4     burst placed in the phase timeline of the gearbox
+T+5     DFI output registers loaded
+T+6     first phase of the burst on ``dfi_wrdata``
+======  ======================================================================
+
+The gearbox is a timeline of phase slots. Each line writes its nine (or
+eight) phase words into the slots from its start phase on, and every cycle
+the four slots of the next output cycle are loaded into the DFI registers and
+freed. A slot that is still in use when a line needs it is a protocol error.
+
+Read path
+---------
+
+DFI read data (320 bits a cycle, valid per phase) is registered at the south
+edge. A burst may start on any phase, so it is first realigned to phase 0
+from the phase of its first valid, and every FIFO entry then holds one half
+line of one burst. The rank alignment FIFO, ``ALIGN_DEPTH`` entries of 320
+bits in flops, delays each burst by the committed skew of its rank. Syndrome
+and correction follow for the four codewords of each half, then the line
+verdict, which needs both halves, and the return gearbox. With zero skew,
+beat 0 reaches the controller link in cycle C+7 after the cycle C of the
+burst's first valid phase.
+
+``ALIGN_DEPTH`` is the sizing parameter. It sets the rank skew absorbed
+(depth minus one cycles), not the throughput. The plan sets 4, and any value
+from 3 to 6 is accepted after trial synthesis. The skew register of each
+rank is clamped to ``ALIGN_DEPTH`` minus one and reads back the clamped value,
+because a larger skew would overwrite an entry before it is read and return
+another burst's data with clean syndromes.
+
+Write retry
+-----------
+
+The top holds one ALERT_n sampler and one replay sequencer per channel, each
+with a ``fakeram7_128x64`` write-order log. The log records every line of the
+channel in DRAM order with its subchannel, slot, rank and tag. Both
+subchannels can finish a line in one cycle, so a two-entry queue stands in
+front of the log's single port. At full rate both subchannels give 0.89 log
+writes a cycle, and retirement never reads the log: a delay line in flops
+counts the lines whose window has closed, and the log's tail advances by that
+count. The log is read only in a walk.
+
+During a walk the log's read data addresses the next hold-buffer read in the
+same cycle, with no register between, which keeps the walk at one line every
+two cycles. This is the design's critical timing path:
+
+===================================================  ==========
+segment                                              budget (ps)
+===================================================  ==========
+log clock to read data (218 ps, 10% derate)          240
+next-address logic in the top                        150
+wire from the strip to the partition pin             130
+partition pin to macro address                       297
+macro address setup                                  55
+OCV on the unshared clock paths                      25
+setup uncertainty                                    30
+spare                                                25
+total, one period                                    952
+===================================================  ==========
+
+Both macros are clocked about 40 ps early, so launch to capture is one
+period. The partition's ``rp_*`` inputs therefore get an input delay of 480 ps
+from the mean register arrival. Every figure includes its derate.
+
+The message protocol and the sequencer pipeline were model-checked before
+the sequencer RTL was written. The Bracken-MDP replay models document lists
+what the two models cover and what they found.
+
+Timing budgets
+--------------
+
+=================================  ==========================================
+path                               split
+=================================  ==========================================
+controller ports                   430 ps outside and about 40 ps across the north band, so the partition's ``ctl_*`` budget is 470 ps
+DFI ports                          340 ps outside and about 50 ps across the strip, so the partition's ``dfi_*`` budget is 390 ps
+replay ``rp_*``                    480 ps input delay at the partition (above)
+``cfg_*``, ``sts_*``               single cycle, 50% of the period on each side of the partition pin
+ALERT_n                            380 ps input
+AXI4-Lite                          950 ps of the 1.904 ns ``axi_clk`` period
+=================================  ==========================================
+
+Every budget has a minimum of 0 and counts from the mean clock arrival at the
+port registers. Inputs are driven by ``BUFx2_ASAP7_75t_L``. Outputs are
+loaded with 4 fF on DFI ports, where the PHY abuts, and 10 fF elsewhere. In
+``shift`` every port has 3.0 ns. Setup uncertainty is 30 ps and hold
+uncertainty 5 ps (10 ps at B0). Data nets keep 120 ps of transition (80 ps
+at B0) and clock nets 60 ps.
+
+Floorplan
+---------
+
+The die is a rectangle about 2.4 times as wide as tall, first drawn at
+380 x 159 um and resized from the trial synthesis.
+
+=============  ====================  =====================================================
+region         first cut             contents
+=============  ====================  =====================================================
+north band     full width, 3 um      buffers of the controller ports
+partitions     4 x (85 x 132 um)     ``u_subch0`` to ``u_subch3``, 10 um channels
+south strip    full width, 24 um     DFI port buffers, both sequencers with their logs, ALERT samplers, and at the west end the AXI slave, registers, reset and scan logic
+=============  ====================  =====================================================
+
+The width is 4 x 85 + 3 x 10 plus two 5 um margins, 380 um. The height is
+132 + 3 + 24 um, 159 um. The top routes vertically over the partitions on M7
+only, so everything horizontal at the top runs in the strip or the band. A
+buffer at each top port puts about 4,800 port buffers among the top's own
+cells.
+
+Inside a partition the two hold-buffer macros (33.25 x 46.8 um each) are
+stacked on the west side with their pin edges facing east, the lower one MY
+and the upper one R180, so that both address and control pin groups sit
+within 8 um of the middle of the stack. The write path runs down the centre
+and the read path up the east side. ``ctl_wr_*`` pins lie over the write path
+and ``ctl_rd_*`` over the read path on the north edge, the DFI pins along the
+south edge below their path, and ``rp_*``, ``cfg_*``, ``sts_*``, scan, clock
+and reset pins at the west end of the south edge, closest to the sequencers.
+The north edge carries 546 pins and the south edge about 730 on 85 um, a pin
+every 0.116 um, so pins alternate between M3 (0.036 um pitch) and M5
+(0.048 um pitch). About 6 um in front of each macro's pin edge is kept free of
+cells (a soft blockage) for the 512 data pins that leave it. The logs in the
+strip (16.72 x 21.6 um) are rotated so that their pins face north, with 6 um
+free in front of them. Rotated, a log is 16.72 um tall, which with the 6 um
+keep-out needs the 24 um strip.
+
+Utilization is standard-cell area over the core area left after the macros
+and their halos. Partitions start at 46% on the scan-inserted netlist,
+because the gearboxes are wire-bound. The project's floorplan check measures
+it in CI, with the channel widths, pin sides and macro orientation.
+
+Clock tree
+----------
+
+The ``clk`` root enters on the west edge and runs as a trunk along the south
+strip on M6, with one balanced tap per partition clock pin at the west end of
+its south edge. Each log's branch leaves the trunk next to the taps of its
+two partitions, so little of the replay path's clock is unshared. Each tap
+has the same arrival within 10 ps, and the top's own registers are balanced
+to the partitions' mean register arrival. The SRAMs need 50 ps of hold on
+every input, so their clock pins hang on an earlier branch, about 40 ps ahead
+of the registers that feed them at the slow corner. The advance shrinks to
+about 22 ps at the fast corner, so about one hold cell per SRAM input is still
+expected. An SRAM that then lies more than 5% of the period from the mean on
+a port path is listed as a clock offset with this reason. The ``axi_clk`` tree
+serves only the west end of the strip and is balanced to the core tree there.
+
+Power grid
+----------
+
+Partitions use M1 and M2 rails, M5 straps, and M6 straps that are the
+partition's supply pins. The top runs M7 straps over the whole die onto those
+M6 pins, and its own M6 in the strip and band. Sign-off feeds the top at a
+regular array of points on the M7 straps, where the chip's grid above M7
+would land. Static IR drop is at most 2% of the supply per rail in total,
+split as 0.8% inside a partition and 1.2% at the top, with 4 mW per
+``fakeram7_64x256`` and 1.5 mW per ``fakeram7_128x64``.
+
+B0 revision
+-----------
+
+B0 adds the aging guard: hold uncertainty 10 ps and a data transition limit of
+80 ps. It is a script on the signed-off A0 databases that may add, resize or
+move cells on up to 4% of each level's instances, applied once to the
+partition master. RTL, macros, outlines, pins and the clock tree stay frozen,
+setup stays met, and the result is proved equivalent and signed off again with
+its own configuration and a ``[frozen]`` table. The plan expects about 530
+hold cells a partition (2.2% of its instances) on the SRAM inputs, which lose
+about 7 ps each to the extra 5 ps of uncertainty.
