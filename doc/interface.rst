@@ -272,56 +272,66 @@ Write retry
 ALERT_n. ``alert_n[C]`` is registered every cycle. An alert is detected when
 the pin has been low for ``ALERT_FILTER`` consecutive cycles: if it is low in
 cycles n to n + ``ALERT_FILTER`` - 1, the alert is detected in cycle
-D = n + ``ALERT_FILTER``. One low pulse gives one alert however long it
-lasts. Every detected alert counts in ``ALERTS_C``.
+D = n + ``ALERT_FILTER`` + 1. One low pulse gives one alert however long it
+lasts. Every detected alert counts in ``ALERTS_C``. An alert for a line must
+be detected no later than A + ``ALERT_WINDOW`` + 1, where A is the cycle in
+which the line was taken (below), so ``ALERT_WINDOW`` must cover the DRAM's
+alert latency and the filter.
 
 Request. Credits that pulsed up to and including cycle D are final. From
 cycle D+1 no line of the channel retires, and ``ctl_rp_req_C`` is high from
 cycle D+1. Lines taken after the alert are logged but do not retire until a
-walk has handed them out. The controller stops issuing
-write commands, sends the data of every write that it has issued (the block
-takes these lines as usual and logs them) and then pulses ``ctl_rp_ack_C``.
-In the cycle after the acknowledge ``ctl_wr_ready`` falls on both subchannels
-of the channel. Let K be the cycle of the acknowledge. The acknowledge may
-come in the cycle of a line's beat 1, which is then taken before it, but
-never in the cycle of a beat 0 or between the two beats.
+walk has handed them out. The controller stops issuing write commands, sends
+the data of every write that it has issued (the block takes these lines as
+usual and logs them) and then pulses ``ctl_rp_ack_C``, no earlier than the
+cycle after the beat 1 handshake of its last line. Let K be the cycle of the
+acknowledge. From cycle K+1 ``ctl_wr_ready`` is low on both subchannels of
+the channel.
 
-Walk. The sequencer offers every unretired entry of the log, oldest first, on
-``ctl_rp_valid_C`` with its tag, rank and subchannel. Each handshake stands
-for the controller's write command, and in the handshake cycle H the
+Walk. The walk reads the log for the first time in cycle R, the first cycle
+from K+1 on in which every line taken before the acknowledge is in the log
+(R is at most K+4). It offers
+every unretired entry of the log, oldest first, on ``ctl_rp_valid_C`` with
+its tag, rank and subchannel, the first one in cycle R+2. Each handshake
+stands for the controller's write command, and in the handshake cycle H the
 controller gives the burst's phase on ``ctl_rp_phase_C``. The held line then
 goes out like a new write, with its burst starting in cycle H+6 at that
 phase, with fresh check symbols and CRC under the committed configuration.
-The first entry is offered in cycle K+3 or later, once every line taken
-before the acknowledge is in the log. ``ctl_rp_valid_C`` is low in the cycle
-after each handshake, and the next entry is offered in cycle H+2. A replayed line enters the delay line as if it
+``ctl_rp_valid_C`` is low in the cycle after each handshake, and the next
+entry is offered in cycle H+2. A replayed line enters the delay line as if it
 had been taken in cycle H, and its credit pulses in cycle
 H + ``ALERT_WINDOW`` + 2 unless a later alert intervenes.
 
 End. After the handshake of the newest entry ``ctl_rp_req_C`` falls in cycle
 H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+2. An alert with
 no unretired entry still gives a request and needs the acknowledge. The walk
-then has no step, the request falls in cycle K+1, and ``ctl_wr_ready`` is low
-in cycle K+1 only. An alert in cycle K+1 of an empty walk starts a new
-request.
-Every walk, an empty one and a restart included, counts in ``REPLAYS_C``.
+then has no step, the request falls in cycle R+1, and ``ctl_wr_ready`` is low
+from K+1 to R+1. Every walk, an empty one and a restart included, counts in
+``REPLAYS_C``.
 
-Alert during a walk. An alert detected from cycle K+1 up to the handshake
-of the newest entry interrupts the walk. A handshake in cycle D still stands.
-The offer is withdrawn from cycle D+1 (``ctl_rp_valid_C`` falls with no
-handshake), every line already handed out finishes as usual, and the walk
-restarts from the oldest unretired entry with its first offer in cycle D+8
-or later. ``ctl_rp_req_C`` stays high and no new acknowledge is needed. An
-alert from the request up to cycle K only counts.
+Alerts during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
+same partition does not change the launched line. An alert detected from the request up to and including
+cycle R only counts. One detected after R, up to and including the cycle of
+the newest entry's handshake, interrupts the walk. A handshake in cycle D
+still stands, and its line is launched but enters the delay line only when the
+restarted walk hands it out again. The offer is withdrawn from cycle D+1
+(``ctl_rp_valid_C`` falls with no handshake), every line already handed out
+finishes as usual, and the walk restarts from the oldest unretired entry, with
+its log read in cycle D+6 and its first offer in cycle D+8. A further alert
+during that wait moves D. ``ctl_rp_req_C`` stays high and no new acknowledge
+is needed. An alert in the cycle after the newest entry's handshake, in which
+the request falls, starts a new request, so the request is low for that one
+cycle.
 
-Retry limit. The sequencer counts the non-empty walks that start while the
-oldest unretired entry stays the same. A retirement clears the count, and an
-empty walk neither counts nor clears it. A walk is decided in cycle K+1 (D+1
-for a restart). A non-empty walk that would make the count exceed
-``RETRY_LIMIT`` is not started. Instead, in that cycle, ``STATUS.FATAL_C`` is
-set, ``ctl_rp_req_C`` falls and ``ctl_rp_valid_C`` stays low, and
+Retry limit. The sequencer counts the non-empty walks that start while no
+line of the channel retires. A retirement clears the count, and an empty walk
+neither counts nor is ever refused. A non-empty walk that would make the
+count exceed ``RETRY_LIMIT`` is not started. Instead, in the cycle after its
+first log read (R+1, or D+7 for a restart), ``STATUS.FATAL_C`` is set,
+``ctl_rp_req_C`` falls and ``ctl_rp_valid_C`` stays low, and
 ``ctl_wr_ready`` stays low on both subchannels of the channel until the next
-core reset. With ``RETRY_LIMIT`` = 0 the first non-empty walk is fatal.
+core reset. Lines handed out before the alert still launch. With
+``RETRY_LIMIT`` = 0 every non-empty walk is fatal.
 
 Registers
 ---------
@@ -358,7 +368,8 @@ offset  name              type  reset  fields
 ======  ================  ====  =====  ==========================================
 
 Counters are 16 bits, saturate at 0xFFFF, read with zeros above, and count
-core-domain events. ``WALK_C`` is high from the request to its fall.
+core-domain events two cycles after they happen. A clear in the same cycle as
+an event wins. ``WALK_C`` is high from the request to its fall.
 
 Configuration is used by the core domain only through shadow registers. A
 write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
@@ -388,6 +399,9 @@ reset.
   samples it low until the second ``axi_clk`` edge after the first that
   samples it high.
 
+At power-on both resets must be asserted together for at least four core
+cycles, because a core reset loads the shadows from the AXI registers.
+
 A reset of the core domain alone clears the data path, the log, the
 sequencers, STATUS and every counter, returns all credits (the controller
 must start again from 64), keeps the AXI registers, loads the shadows from
@@ -413,7 +427,7 @@ port                   dir  width  meaning
 ``rp_launch``          in   1      the line from the last ``rp_read`` enters the write path
 ``rp_phase``           in   2      burst phase, with ``rp_launch``
 ``rp_rank``            in   1      rank, with ``rp_launch``
-``rp_hold``            in   1      hold ``ctl_wr_ready`` low from the next line boundary
+``rp_hold``            in   1      hold ``ctl_wr_ready`` low (walk or fatal), combinationally
 ``cfg_ecc_en``         in   1      committed ECC_EN
 ``cfg_crc_en``         in   1      committed CRC_EN
 ``cfg_skew0``          in   3      committed skew of rank 0
@@ -434,4 +448,5 @@ A line launched by ``rp_launch`` in cycle L starts its burst in cycle L+5, so
 that a controller handshake in cycle H, registered in the top and launched in
 cycle H+1, starts its burst in cycle H+6. The hold-buffer macros keep their
 read data until the next read, and no line is written to the hold buffer
-during a walk.
+during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
+same partition does not change the launched line.

@@ -1,0 +1,21 @@
+MURPHI_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MURPHI_BUILD = build/model
+MURPHI_THREADS ?= 2
+MURPHI_MODELS = replay_messages replay_pipeline
+
+.PHONY: model
+
+model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log)
+
+$(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
+	mkdir -p $(MURPHI_BUILD)
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection stuck --colour off --output $@ $<
+
+$(MURPHI_BUILD)/%.bin: $(MURPHI_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier exits non-zero on a failed property and on a cover that is never hit.
+$(MURPHI_BUILD)/%.log: $(MURPHI_BUILD)/%.bin
+	./$< > $@.run || { tail -60 $@.run; exit 1; }
+	mv $@.run $@
+	@grep -E "cover|states, .* rules fired" $@
