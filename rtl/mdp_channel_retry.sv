@@ -1,0 +1,170 @@
+// Write retry of one channel, with its ALERT_n filter, write-order log and replay sequencer.
+module mdp_channel_retry (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       scan_en,
+
+  input  logic       alert_n,
+
+  // LINE EVENTS FROM THE PARTITIONS
+  input  logic       line0_valid,
+  input  logic [5:0] line0_slot,
+  input  logic [7:0] line0_tag,
+  input  logic       line0_rank,
+  input  logic       line1_valid,
+  input  logic [5:0] line1_slot,
+  input  logic [7:0] line1_tag,
+  input  logic       line1_rank,
+
+  // CONTROLLER REPLAY LINK
+  output logic       ctl_rp_req,
+  input  logic       ctl_rp_ack,
+  output logic       ctl_rp_valid,
+  input  logic       ctl_rp_ready,
+  output logic [7:0] ctl_rp_tag,
+  output logic       ctl_rp_rank,
+  output logic       ctl_rp_subch,
+  input  logic [1:0] ctl_rp_phase,
+
+  // PARTITION REPLAY PORTS
+  output logic [1:0] rp_read,
+  output logic [5:0] rp_slot,
+  output logic [1:0] rp_launch,
+  output logic [1:0] rp_phase,
+  output logic       rp_rank,
+  output logic       rp_hold,
+  output logic [1:0] credit,
+
+  // COMMITTED CONFIGURATION
+  input  logic [5:0] cfg_window,
+  input  logic [3:0] cfg_filter,
+  input  logic [3:0] cfg_retry_limit,
+
+  // STATUS
+  output logic       alert_event,
+  output logic       walk_event,
+  output logic       fatal,
+  output logic       walk_active,
+  output logic       idle
+);
+
+  logic        queue_write;
+  logic [6:0]  queue_address;
+  logic [15:0] queue_entry;
+  logic [7:0]  head;
+  logic        queue_empty;
+
+  logic        walking;
+  logic        log_read;
+  logic [6:0]  log_read_address;
+  // Entries use the low 16 bits of a log word, and the rest are written as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] log_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [7:0]  tail;
+  logic        retire_any;
+  logic        delay_empty;
+  logic        lines_open;
+  logic [1:0]  replay_insert;
+  logic [1:0]  insert;
+  logic        quiet;
+
+  // ALERT_N
+  mdp_alert_filter u_alert (
+    .clk         (clk),
+    .rst         (rst),
+    .alert_n     (alert_n),
+    .cfg_filter  (cfg_filter),
+    .alert_event (alert_event)
+  );
+
+  // WRITE QUEUE
+  mdp_retry_queue u_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .line0_valid (line0_valid),
+    .line0_slot  (line0_slot),
+    .line0_tag   (line0_tag),
+    .line0_rank  (line0_rank),
+    .line1_valid (line1_valid),
+    .line1_slot  (line1_slot),
+    .line1_tag   (line1_tag),
+    .line1_rank  (line1_rank),
+    .port_busy   (walking),
+    .log_write   (queue_write),
+    .log_address (queue_address),
+    .log_entry   (queue_entry),
+    .head        (head),
+    .empty       (queue_empty)
+  );
+
+  // WRITE-ORDER LOG
+  sram_128x64 u_log (
+    .clk          (clk),
+    .chip_enable  (queue_write || log_read),
+    .write_enable (queue_write),
+    .address      (log_read ? log_read_address : queue_address),
+    .write_data   ({48'd0, queue_entry}),
+    .read_data    (log_read_data)
+  );
+
+  // RETIREMENT
+  // Lines enter their window only outside a request or walk, and replayed
+  // lines at their handshake.
+  assign insert = lines_open ? {line1_valid, line0_valid} : replay_insert;
+
+  mdp_retry_retire u_retire (
+    .clk        (clk),
+    .rst        (rst),
+    .cfg_window (cfg_window),
+    .clear      (alert_event),
+    .insert     (insert),
+    .credit     (credit),
+    .tail       (tail),
+    .retire_any (retire_any),
+    .empty      (delay_empty)
+  );
+
+  // WALK SEQUENCER
+  mdp_retry_walk u_walk (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .alert_event      (alert_event),
+    .cfg_retry_limit  (cfg_retry_limit),
+    .ctl_rp_req       (ctl_rp_req),
+    .ctl_rp_ack       (ctl_rp_ack),
+    .ctl_rp_valid     (ctl_rp_valid),
+    .ctl_rp_ready     (ctl_rp_ready),
+    .ctl_rp_tag       (ctl_rp_tag),
+    .ctl_rp_rank      (ctl_rp_rank),
+    .ctl_rp_subch     (ctl_rp_subch),
+    .ctl_rp_phase     (ctl_rp_phase),
+    .rp_read          (rp_read),
+    .rp_slot          (rp_slot),
+    .rp_launch        (rp_launch),
+    .rp_phase         (rp_phase),
+    .rp_rank          (rp_rank),
+    .rp_hold          (rp_hold),
+    .walking          (walking),
+    .log_read         (log_read),
+    .log_read_address (log_read_address),
+    .log_read_data    (log_read_data[15:0]),
+    .head             (head),
+    .tail             (tail),
+    .queue_empty      (queue_empty),
+    .retire_any       (retire_any),
+    .lines_open       (lines_open),
+    .replay_insert    (replay_insert),
+    .walk_event       (walk_event),
+    .fatal            (fatal),
+    .quiet            (quiet)
+  );
+
+  // STATUS
+  assign walk_active = ctl_rp_req;
+  assign idle        = delay_empty && queue_empty && !line0_valid && !line1_valid && quiet;
+
+endmodule
