@@ -378,7 +378,9 @@ in the first cycle in which every alignment FIFO and write gearbox is empty,
 no line is inside an alert window and no walk is in progress, and the pending
 bit clears. Under continuous traffic a commit therefore waits, and software
 must pause traffic to apply it. Registers written after the request and
-before the load are loaded with it.
+before the load are loaded with it. Read bursts that have been issued but
+have not yet returned are aligned with the skews in force when they arrive,
+so software must let reads drain before a commit that changes a skew.
 
 Resets
 ------
