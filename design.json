@@ -86,7 +86,8 @@
   "model": "model/mdp_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mdp_subch"
   ],
   "platform": "asap7",
   "flow": {
