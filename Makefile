@@ -1,0 +1,57 @@
+LEVEL ?= mdp_subch
+BUILD = build/$(LEVEL)
+
+# LEVELS
+# Threads are pinned per level so that runs repeat exactly.
+LEVELS = mdp_subch bracken_mdp
+THREADS_mdp_subch = 8
+THREADS_bracken_mdp = 4
+THREADS = $(THREADS_$(LEVEL))
+BLOCKS_bracken_mdp = mdp_subch
+BLOCKS = $(BLOCKS_$(LEVEL))
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# SOURCES
+PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
+RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FLOW = constraints/$(LEVEL)_flow.sdc
+FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/$(LEVEL).tcl
+
+# Views of the hardened partition, made from its placed database
+BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef)
+BLOCK_LIBS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
+
+.PHONY: synth floorplan pdn scan gplace place views image doc-image ci-place \
+  check-floorplan check-floorplan-fails align-trial runs-row ci FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+gplace: $(BUILD)/gplace.odb
+place: $(BUILD)/place.odb
+views: $(BUILD)/views/$(LEVEL).lef
+image: $(BUILD)/place.png
+
+# CI
+# Through global placement of the partition, with the DEF that the early
+# sign-off run reads
+ci-place: $(BUILD)/ci/place.def
+
+ci:
+	bash scripts/ci.sh
+
+# Row of the run table for the placed level
+runs-row: $(BUILD)/place.odb
+	@bash tools/runs_row.sh $(LEVEL)
+
+# FLOORPLAN CHECK
+check-floorplan: $(BUILD)/check_floorplan.ok
+
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+-include model/murphi/model.mk model/model_py.mk tb/bench.mk tools/equiv.mk tools/constraints.mk

@@ -1,0 +1,304 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+
+source flow/kit.tcl
+source flow/$level.tcl
+
+proc hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
+  }
+}
+
+proc read_physical_views {} {
+  global kit_tech_lef kit_cell_lefs kit_macro_lefs
+  read_lef $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+  }
+  foreach lef [split $::env(BLOCK_LEFS) ,] {
+    if {$lef ne ""} {
+      read_lef $lef
+    }
+  }
+}
+
+proc read_timing_views {} {
+  global kit_slow_libs kit_macro_libs
+  foreach lib [concat $kit_slow_libs $kit_macro_libs] {
+    read_liberty $lib
+  }
+  foreach lib [split $::env(BLOCK_LIBS) ,] {
+    if {$lib ne ""} {
+      read_liberty $lib
+    }
+  }
+}
+
+# Constraints that match nothing are counted while the SDC is read, so that a
+# stale pattern stops the flow instead of leaving paths untimed.
+set sdc_unmatched {}
+proc read_constraints {} {
+  global sdc_unmatched
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [sdc_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  read_sdc $::env(SDC)
+  foreach query $queries {
+    rename $query {}
+    rename sdc_$query $query
+  }
+  source $::kit_rc_script
+  set_dont_use [concat $::kit_dont_use_layout $::kit_sequential_other_vt]
+}
+
+proc load_stage {stage} {
+  set_thread_count $::env(THREADS)
+  read_db $::build/$stage.odb
+  read_timing_views
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+}
+
+proc db_block {} {
+  return [ord::get_db_block]
+}
+
+proc to_dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc to_um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Multiples of a grid around a value, so many on each side
+proc grid_steps {value grid reach} {
+  set below [expr {int(floor($value / $grid))}]
+  set steps {}
+  for {set step [expr {$below - $reach + 1}]} {$step <= $below + $reach} {incr step} {
+    lappend steps [expr {$step * $grid}]
+  }
+  return $steps
+}
+
+proc macros_of {master_name {name_pattern *}} {
+  set found {}
+  foreach inst [[db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Ports whose names match a pattern, in bus order
+proc ports_matching {pattern} {
+  set found {}
+  foreach bterm [[db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] && [$bterm getSigType] ni {POWER GROUND}} {
+      lappend found $name
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Spreads pins evenly along one edge, alternating between the given layers
+proc spread_pins {names edge from to layers} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set die [[db_block] getDieArea]
+  set step [expr {($to - $from) / double($count)}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      south {set location [list $along [to_um [$die yMin]]]}
+      north {set location [list $along [to_um [$die yMax]]]}
+      west {set location [list [to_um [$die xMin]] $along]}
+      east {set location [list [to_um [$die xMax]] $along]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Cell area as it will stand once every flop is a scan flop
+proc scan_cell_area {} {
+  set db [ord::get_db]
+  array set twin $::kit_scan_pairs
+  set area 0.0
+  foreach inst [[db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    if {[info exists twin([$master getName])]} {
+      set master [$db findMaster $twin([$master getName])]
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Side of a macro that holds its signal pins
+proc macro_pin_face {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set distance [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+}
+
+# Area of a set of boxes {x0 y0 x1 y1}, overlaps counted once
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+          set area [expr {$area + ([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) \
+            * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Core area in um2 less the blocks and macros with their halos
+proc core_area_less_macros {halo} {
+  set core [[db_block] getCoreArea]
+  set cx0 [to_um [$core xMin]]
+  set cy0 [to_um [$core yMin]]
+  set cx1 [to_um [$core xMax]]
+  set cy1 [to_um [$core yMax]]
+  set boxes {}
+  foreach inst [[db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {max($cx0, [to_um [$box xMin]] - $halo)}]
+    set y0 [expr {max($cy0, [to_um [$box yMin]] - $halo)}]
+    set x1 [expr {min($cx1, [to_um [$box xMax]] + $halo)}]
+    set y1 [expr {min($cy1, [to_um [$box yMax]] + $halo)}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $boxes]}]
+}
+
+# Places pin groups {edge patterns from to ..}. From and to name the
+# variables west, east and split of the caller, or packed: the end of the
+# last packed group on that edge.
+proc place_pin_groups {groups layers pitch} {
+  upvar west west east east split split
+  set placed {}
+  array set packed_end [list north $west south $west west $west east $west]
+  foreach {edge patterns from to} $groups {
+    set names {}
+    foreach pattern $patterns {
+      foreach name [ports_matching $pattern] {
+        if {$name ni $placed && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    set start [expr {$from eq "packed" ? $packed_end($edge) : [set $from]}]
+    if {$to eq "packed"} {
+      set end [expr {$start + [llength $names] * $pitch}]
+      set packed_end($edge) $end
+    } else {
+      set end [set $to]
+    }
+    spread_pins $names $edge $start $end $layers
+    lappend placed {*}$names
+  }
+  check_all_ports_placed $placed
+}
+
+proc check_all_ports_placed {placed} {
+  set missing {}
+  foreach bterm [[db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] ports in no pin group, such as [lrange $missing 0 9]"
+  }
+}
+
+# Routing layer of a pin of an instance
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        return [$layer getName]
+      }
+    }
+  }
+  error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+}
+
+# Soft blockage in front of the pin edge of a macro
+proc add_pin_edge_keepout {inst depth} {
+  set box [$inst getBBox]
+  set reach [to_dbu $depth]
+  switch [macro_pin_face $inst] {
+    east {set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]}
+    west {set region [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]}
+    north {set region [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]}
+    south {set region [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]}
+  }
+  set blockage [odb::dbBlockage_create [db_block] {*}$region]
+  $blockage setSoft
+}

@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+load_stage gplace
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+hook placement_settings
+estimate_parasitics -placement
+
+# PORT BUFFERS AND DESIGN RULES
+buffer_ports
+repair_design
+detailed_placement
+
+# SETUP AT THE SLOW CORNER
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage place
+write_verilog $build/place.v
+
+source flow/report.tcl

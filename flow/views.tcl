@@ -1,0 +1,31 @@
+source flow/common.tcl
+
+# One corner a session, so that no corner's delays leak into another's view
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+read_db $build/place.odb
+foreach lib [concat [set kit_${corner}_libs] $kit_macro_libs] {
+  read_liberty $lib
+}
+
+# The timing view is written from the constraints without their driving
+# cells, which would otherwise count into every arc of the model.
+set views $build/views
+file mkdir $views
+set constraints [open $::env(SDC)]
+set filtered [open $views/views_$corner.sdc w]
+foreach line [split [read $constraints] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $filtered $line
+  }
+}
+close $constraints
+close $filtered
+read_sdc $views/views_$corner.sdc
+source $kit_rc_script
+estimate_parasitics -placement
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

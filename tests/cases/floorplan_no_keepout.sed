@@ -1,0 +1,2 @@
+# fault: soft blockage in front of
+/^BLOCKAGES/,/^END BLOCKAGES/d

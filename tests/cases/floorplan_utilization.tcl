@@ -1,0 +1,2 @@
+# fault: settings aim at utilization 0.52
+set target_utilization 0.52
