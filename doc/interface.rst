@@ -217,8 +217,10 @@ bursts apart. The following are protocol errors, which set
   line is discarded),
 * a burst would use a phase that the previous burst still uses.
 
-What reaches the DFI after a protocol error is undefined until the next core
-reset. A controller that sends more than 64 unretired lines overwrites held
+The read-side protocol errors under Reads set the same bit. Every protocol
+error of a subchannel drops its ``ctl_wr_ready`` at the next line boundary
+until the next core reset, and what reaches the DFI after a write-side
+protocol error is undefined until then. A controller that sends more than 64 unretired lines overwrites held
 lines; the block does not detect it.
 
 Every taken line is written to its hold-buffer slot (slots in ring order from
@@ -318,7 +320,7 @@ restarted walk hands it out again. The offer is withdrawn from cycle D+1
 (``ctl_rp_valid_C`` falls with no handshake), every line already handed out
 finishes as usual, and the walk restarts from the oldest unretired entry, with
 its log read in cycle D+6 and its first offer in cycle D+8. A further alert
-during that wait moves D. ``ctl_rp_req_C`` stays high and no new acknowledge
+during that wait moves D, and the restart counts once. ``ctl_rp_req_C`` stays high and no new acknowledge
 is needed. An alert in the cycle after the newest entry's handshake, in which
 the request falls, starts a new request, so the request is low for that one
 cycle.
@@ -396,10 +398,11 @@ reset.
   ``ctl_rd_valid``, ``ctl_rp_req``, ``ctl_rp_valid``, ``dfi_wrdata_en`` and
   ``dfi_rddata_en``) is low. They may first be high in the cycle after edge
   k+3, and a beat offered then is taken.
-* The AXI domain sees ``s_axi_aresetn`` after two stages on ``axi_clk``, and
-  its ready and valid outputs are low from the first ``axi_clk`` edge that
-  samples it low until the second ``axi_clk`` edge after the first that
-  samples it high.
+* The AXI domain sees ``s_axi_aresetn`` after two stages on ``axi_clk``. Let
+  edge j be the first ``axi_clk`` edge that samples it high after a reset.
+  The AXI ready and valid outputs are low from the first ``axi_clk`` edge
+  that samples it low up to ``axi_clk`` edge j+1, and may first be high in
+  the ``axi_clk`` cycle after edge j+1.
 
 At power-on both resets must be asserted together for at least four core
 cycles, because a core reset loads the shadows from the AXI registers.
@@ -411,7 +414,8 @@ them and cancels nothing on the AXI side. A commit that was pending stays
 pending and lands when its conditions hold. Held lines are lost.
 
 A reset of the AXI domain alone returns every AXI register to its reset
-value, cancels a pending commit and ends any transfer in progress. The
+value, cancels a pending commit and ends any transfer in progress. Counters
+and STATUS belong to the core domain and keep their values. The
 shadows keep the committed configuration and traffic goes on.
 
 Partition ports
