@@ -18,6 +18,11 @@ sdc = ["constraints/mdp_subch_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The write-order logs sit in the top, which the bench simulates around the partition
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
 # Partition port budgets, from the plan's split of the top's budgets
 [[timing.port]]
 name = ["*"]
