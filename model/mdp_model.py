@@ -533,15 +533,15 @@ class AlertFilter:
     def __init__(self, filter_cycles=2):
         self.length = stored_alert_filter(filter_cycles)
         self.sample = 1
-        self.low_run = 0
+        self.run_count = 0
+        self.detected = False
 
     def step(self, alert_n):
-        # The pin is registered, so a low level driven in cycle n counts from cycle n+1
-        if self.sample:
-            self.low_run = 0
-        else:
-            self.low_run += 1
-        detected = self.low_run == self.length
+        # The pin is registered and the run of low samples is counted in a
+        # register, so a pulse from cycle n is detected in n + length + 1
+        detected = self.detected
+        self.detected = not self.sample and self.run_count + 1 == self.length
+        self.run_count = 0 if self.sample else self.run_count + 1
         self.sample = alert_n & 1
         return detected
 

@@ -783,7 +783,7 @@ class ReplayTest(unittest.TestCase):
         for setting, length in ((2, 2), (0, 1), (5, 5)):
             alert_filter = model.AlertFilter(setting)
             detected = [cycle for cycle, level in enumerate(levels) if alert_filter.step(level)]
-            expected = [first + length for first, pulse in pulses.items() if pulse >= length]
+            expected = [first + length + 1 for first, pulse in pulses.items() if pulse >= length]
             self.assertEqual(detected, expected)
 
 
