@@ -9,7 +9,7 @@ BENCH_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wi
 BENCH_SOURCES := $(shell cat tb/bench.f)
 
 $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR) $(BENCH_RTL) $(BENCH_SOURCES)
 
 # Every run is attempted, and the target fails if any of them failed
