@@ -229,6 +229,10 @@ log. Its alert window is ``ALERT_WINDOW`` cycles, and its credit pulses in
 cycle A + ``ALERT_WINDOW`` + 2 if no alert was detected before then. The
 credits of one subchannel come back in the order of its lines.
 
+A write and a replay never meet on one slot. A slot is reused only after
+its line's credit has come back, which needs the line's window to close with
+no alert after its last replay, and no new line is taken during a walk.
+
 Both subchannels of a channel can finish a line in the same cycle. The log
 then takes subchannel 0's line first (even, 0 or 2), and the order is the
 DRAM order of the channel.
