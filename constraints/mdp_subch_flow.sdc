@@ -82,7 +82,8 @@ set_output_delay {*}$core -max $half_period $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
 # SCAN ENABLE
-# scan_en switches only between shift and capture at the tester's pace, so the
-# flow gives it the whole period rather than a functional budget.
-set_input_delay {*}$core -max 0 $scan_enable
+# scan_en reaches the pin through the top's own buffer tree, which takes up to
+# about 400 ps to the far partition. The partition's tree gets the rest of the
+# period, so that the two trees are built to one budget.
+set_input_delay {*}$core -max 400 $scan_enable
 set_input_delay {*}$core -min 0 $scan_enable

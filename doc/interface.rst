@@ -311,8 +311,8 @@ H + ``ALERT_WINDOW`` + 2 unless a later alert intervenes.
 End. After the handshake of the newest entry ``ctl_rp_req_C`` falls in cycle
 H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+2. An alert with
 no unretired entry still gives a request and needs the acknowledge. The walk
-then has no step, the request falls in cycle R+1, and ``ctl_wr_ready`` is low
-from K+1 to R+1. Every walk, an empty one and a restart included, counts in
+then has no step, the request falls in cycle R, and ``ctl_wr_ready`` is low
+from K+1 to R. Every walk, an empty one and a restart included, counts in
 ``REPLAYS_C``.
 
 Alerts during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the

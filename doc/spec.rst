@@ -63,7 +63,10 @@ more in each partition, and the top's own core logic uses a parallel pair of
 stages, so that every core register sees the reset after four stages. The top
 holds every core-domain ready and valid output low while any of the four
 stages is low, so no port accepts a transfer while the logic behind it is in
-reset. ``s_axi_aresetn`` is registered twice on ``axi_clk``.
+reset. Each subchannel and each replay sequencer has its own copy of the
+top's four stages, next to the ports that it holds, and the replay link's
+request and offer come straight from registers that load the hold one cycle
+ahead. ``s_axi_aresetn`` is registered twice on ``axi_clk``.
 
 Every flop is a scan flop. Each partition has eight chains, stitched by
 location after placement. The top joins chain k of ``u_subch0`` to
@@ -170,6 +173,7 @@ controller ports                   430 ps outside and about 40 ps across the nor
 DFI ports                          340 ps outside and about 50 ps across the strip, so the partition's ``dfi_*`` budget is 390 ps
 replay ``rp_*``                    480 ps input delay at the partition (above)
 ``cfg_*``, ``sts_*``               single cycle, 50% of the period on each side of the partition pin
+``scan_en`` (layout only)          about 400 ps for the top's buffer tree, the rest of the period for the partition's
 ALERT_n                            380 ps input
 AXI4-Lite                          950 ps of the 1.904 ns ``axi_clk`` period
 =================================  ==========================================

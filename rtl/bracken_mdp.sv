@@ -156,16 +156,17 @@ module bracken_mdp
   input  logic [1:0]     alert_n
 );
 
-  // CORE RESET PIPELINE
-  // Stages 1 and 2 feed the partitions, which add stages 3 and 4 of their own.
-  // The top repeats stages 3 and 4, so every core register leaves reset at the
-  // same edge.
+  // CORE RESET PIPELINES
+  // Every core register leaves reset after four stages. The registers, shadows
+  // and counters at the west end use the stages below. Each subchannel and
+  // each replay sequencer has its own copy of all four, placed next to the
+  // ports that it holds, so that no hold net crosses the die. The copies are
+  // equal registers, which the register policy of synthesis keeps.
   logic core_stage1;
   logic core_stage2;
   logic core_stage3;
   logic core_stage4;
   logic core_rst;
-  logic core_hold;
 
   always_ff @(posedge clk) begin
     core_stage1 <= rst_n;
@@ -175,7 +176,45 @@ module bracken_mdp
   end
 
   assign core_rst = ~core_stage4;
-  assign core_hold = ~(core_stage1 & core_stage2 & core_stage3 & core_stage4);
+
+  // SUBCHANNEL RESET STAGES
+  // Stage 2 is the partition's rst_n, which adds stages 3 and 4 of its own.
+  logic [SUBCHANNELS-1:0] subch_stage1;
+  logic [SUBCHANNELS-1:0] subch_stage2;
+  logic [SUBCHANNELS-1:0] subch_stage3;
+  logic [SUBCHANNELS-1:0] subch_stage4;
+  logic [SUBCHANNELS-1:0] subch_hold;
+
+  always_ff @(posedge clk) begin
+    subch_stage1 <= {SUBCHANNELS{rst_n}};
+    subch_stage2 <= subch_stage1;
+    subch_stage3 <= subch_stage2;
+    subch_stage4 <= subch_stage3;
+  end
+
+  assign subch_hold = ~(subch_stage1 & subch_stage2 & subch_stage3 & subch_stage4);
+
+  // REPLAY RESET STAGES
+  // The replay link leaves from registers, which load the hold one cycle
+  // ahead, from the reset pin and the first three stages.
+  logic [CHANNELS-1:0] replay_stage1;
+  logic [CHANNELS-1:0] replay_stage2;
+  logic [CHANNELS-1:0] replay_stage3;
+  logic [CHANNELS-1:0] replay_stage4;
+  logic [CHANNELS-1:0] replay_rst;
+  logic [CHANNELS-1:0] replay_hold;
+  logic [CHANNELS-1:0] replay_hold_next;
+
+  always_ff @(posedge clk) begin
+    replay_stage1 <= {CHANNELS{rst_n}};
+    replay_stage2 <= replay_stage1;
+    replay_stage3 <= replay_stage2;
+    replay_stage4 <= replay_stage3;
+  end
+
+  assign replay_rst       = ~replay_stage4;
+  assign replay_hold      = ~(replay_stage1 & replay_stage2 & replay_stage3 & replay_stage4);
+  assign replay_hold_next = ~({CHANNELS{rst_n}} & replay_stage1 & replay_stage2 & replay_stage3);
 
   // AXI RESET PIPELINE
   logic axi_stage1;
@@ -251,7 +290,7 @@ module bracken_mdp
   // PARTITIONS
   mdp_subch u_subch0 (
     .clk              (clk),
-    .rst_n            (core_stage2),
+    .rst_n            (subch_stage2[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_link[0]),
@@ -305,7 +344,7 @@ module bracken_mdp
 
   mdp_subch u_subch1 (
     .clk              (clk),
-    .rst_n            (core_stage2),
+    .rst_n            (subch_stage2[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_link[0]),
     .scan_out         (scan_link[1]),
@@ -359,7 +398,7 @@ module bracken_mdp
 
   mdp_subch u_subch2 (
     .clk              (clk),
-    .rst_n            (core_stage2),
+    .rst_n            (subch_stage2[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_link[1]),
     .scan_out         (scan_link[2]),
@@ -413,7 +452,7 @@ module bracken_mdp
 
   mdp_subch u_subch3 (
     .clk              (clk),
-    .rst_n            (core_stage2),
+    .rst_n            (subch_stage2[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_link[2]),
     .scan_out         (scan_out),
@@ -468,7 +507,8 @@ module bracken_mdp
   // REPLAY SEQUENCERS
   mdp_channel_retry u_retry0 (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (replay_rst[0]),
+    .port_hold_next  (replay_hold_next[0]),
     .scan_en         (scan_en),
 
     .alert_n         (alert_n[0]),
@@ -512,7 +552,8 @@ module bracken_mdp
 
   mdp_channel_retry u_retry1 (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (replay_rst[1]),
+    .port_hold_next  (replay_hold_next[1]),
     .scan_en         (scan_en),
 
     .alert_n         (alert_n[1]),
@@ -649,35 +690,37 @@ module bracken_mdp
 
   // PORT HOLD
   // Stage 1 is seen only here, so the top holds every core-domain ready and
-  // valid from the first edge that samples the reset.
-  assign ctl_wr_ready_0 = wr_ready[0] & ~core_hold;
-  assign ctl_wr_credit_0 = credit[0] & ~core_hold;
-  assign ctl_rd_valid_0 = rd_valid[0] & ~core_hold;
-  assign dfi_wrdata_en_0 = wrdata_en[0] & ~{4{core_hold}};
-  assign dfi_rddata_en_0 = rddata_en[0] & ~{4{core_hold}};
+  // valid from the first edge that samples the reset. The credits come from
+  // the sequencers and take the hold of their replay stages.
+  assign ctl_wr_ready_0 = wr_ready[0] & ~subch_hold[0];
+  assign ctl_wr_credit_0 = credit[0] & ~replay_hold[0];
+  assign ctl_rd_valid_0 = rd_valid[0] & ~subch_hold[0];
+  assign dfi_wrdata_en_0 = wrdata_en[0] & ~{4{subch_hold[0]}};
+  assign dfi_rddata_en_0 = rddata_en[0] & ~{4{subch_hold[0]}};
 
-  assign ctl_wr_ready_1 = wr_ready[1] & ~core_hold;
-  assign ctl_wr_credit_1 = credit[1] & ~core_hold;
-  assign ctl_rd_valid_1 = rd_valid[1] & ~core_hold;
-  assign dfi_wrdata_en_1 = wrdata_en[1] & ~{4{core_hold}};
-  assign dfi_rddata_en_1 = rddata_en[1] & ~{4{core_hold}};
+  assign ctl_wr_ready_1 = wr_ready[1] & ~subch_hold[1];
+  assign ctl_wr_credit_1 = credit[1] & ~replay_hold[0];
+  assign ctl_rd_valid_1 = rd_valid[1] & ~subch_hold[1];
+  assign dfi_wrdata_en_1 = wrdata_en[1] & ~{4{subch_hold[1]}};
+  assign dfi_rddata_en_1 = rddata_en[1] & ~{4{subch_hold[1]}};
 
-  assign ctl_wr_ready_2 = wr_ready[2] & ~core_hold;
-  assign ctl_wr_credit_2 = credit[2] & ~core_hold;
-  assign ctl_rd_valid_2 = rd_valid[2] & ~core_hold;
-  assign dfi_wrdata_en_2 = wrdata_en[2] & ~{4{core_hold}};
-  assign dfi_rddata_en_2 = rddata_en[2] & ~{4{core_hold}};
+  assign ctl_wr_ready_2 = wr_ready[2] & ~subch_hold[2];
+  assign ctl_wr_credit_2 = credit[2] & ~replay_hold[1];
+  assign ctl_rd_valid_2 = rd_valid[2] & ~subch_hold[2];
+  assign dfi_wrdata_en_2 = wrdata_en[2] & ~{4{subch_hold[2]}};
+  assign dfi_rddata_en_2 = rddata_en[2] & ~{4{subch_hold[2]}};
 
-  assign ctl_wr_ready_3 = wr_ready[3] & ~core_hold;
-  assign ctl_wr_credit_3 = credit[3] & ~core_hold;
-  assign ctl_rd_valid_3 = rd_valid[3] & ~core_hold;
-  assign dfi_wrdata_en_3 = wrdata_en[3] & ~{4{core_hold}};
-  assign dfi_rddata_en_3 = rddata_en[3] & ~{4{core_hold}};
+  assign ctl_wr_ready_3 = wr_ready[3] & ~subch_hold[3];
+  assign ctl_wr_credit_3 = credit[3] & ~replay_hold[1];
+  assign ctl_rd_valid_3 = rd_valid[3] & ~subch_hold[3];
+  assign dfi_wrdata_en_3 = wrdata_en[3] & ~{4{subch_hold[3]}};
+  assign dfi_rddata_en_3 = rddata_en[3] & ~{4{subch_hold[3]}};
 
-  assign ctl_rp_req_0 = rp_req[0] & ~core_hold;
-  assign ctl_rp_valid_0 = rp_valid[0] & ~core_hold;
+  // The replay link holds itself, from registers.
+  assign ctl_rp_req_0 = rp_req[0];
+  assign ctl_rp_valid_0 = rp_valid[0];
 
-  assign ctl_rp_req_1 = rp_req[1] & ~core_hold;
-  assign ctl_rp_valid_1 = rp_valid[1] & ~core_hold;
+  assign ctl_rp_req_1 = rp_req[1];
+  assign ctl_rp_valid_1 = rp_valid[1];
 
 endmodule

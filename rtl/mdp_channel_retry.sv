@@ -2,6 +2,7 @@
 module mdp_channel_retry (
   input  logic       clk,
   input  logic       rst,
+  input  logic       port_hold_next,     // the top holds its ports low next cycle
   input  logic       scan_en,
 
   input  logic       alert_n,
@@ -52,7 +53,9 @@ module mdp_channel_retry (
   logic [6:0]  queue_address;
   logic [15:0] queue_entry;
   logic [7:0]  head;
+  logic [7:0]  head_next;
   logic        queue_empty;
+  logic        queue_empty_next;
 
   logic        walking;
   logic        log_read;
@@ -97,7 +100,9 @@ module mdp_channel_retry (
     .log_address (queue_address),
     .log_entry   (queue_entry),
     .head        (head),
-    .empty       (queue_empty)
+    .empty       (queue_empty),
+    .head_next   (head_next),
+    .empty_next  (queue_empty_next)
   );
 
   // WRITE-ORDER LOG
@@ -131,6 +136,7 @@ module mdp_channel_retry (
   mdp_retry_walk u_walk (
     .clk              (clk),
     .rst              (rst),
+    .port_hold_next   (port_hold_next),
     .scan_en          (scan_en),
     .alert_event      (alert_event),
     .cfg_retry_limit  (cfg_retry_limit),
@@ -153,8 +159,10 @@ module mdp_channel_retry (
     .log_read_address (log_read_address),
     .log_read_data    (log_read_data[15:0]),
     .head             (head),
+    .head_next        (head_next),
     .tail             (tail),
     .queue_empty      (queue_empty),
+    .queue_empty_next (queue_empty_next),
     .retire_any       (retire_any),
     .lines_open       (lines_open),
     .replay_insert    (replay_insert),

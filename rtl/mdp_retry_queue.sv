@@ -21,7 +21,9 @@ module mdp_retry_queue (
   output logic [15:0] log_entry,          // tag, rank, subchannel, slot
 
   output logic [7:0]  head,               // wrap bit and log address
-  output logic        empty
+  output logic        empty,
+  output logic [7:0]  head_next,
+  output logic        empty_next
 );
 
   logic [1:0]  count;
@@ -49,15 +51,16 @@ module mdp_retry_queue (
   assign kept  = count - {1'b0, log_write};
   assign total = {1'b0, kept} + {2'b0, line0_valid} + {2'b0, line1_valid};
 
+  assign empty_next = (total == 3'd0);
+  assign head_next  = log_write ? head + 8'd1 : head;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       head  <= '0;
     end else begin
       count <= (total > 3'd2) ? 2'd2 : total[1:0];
-      if (log_write) begin
-        head <= head + 8'd1;
-      end
+      head  <= head_next;
     end
   end
 

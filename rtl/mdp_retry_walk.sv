@@ -2,6 +2,7 @@
 module mdp_retry_walk (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_hold_next,     // the top holds its ports low next cycle
   input  logic        scan_en,
 
   input  logic        alert_event,
@@ -31,8 +32,10 @@ module mdp_retry_walk (
   output logic [6:0]  log_read_address,
   input  logic [15:0] log_read_data,      // tag, rank, subchannel, slot
   input  logic [7:0]  head,
+  input  logic [7:0]  head_next,
   input  logic [7:0]  tail,
   input  logic        queue_empty,
+  input  logic        queue_empty_next,
 
   // DELAY LINE
   input  logic        retire_any,
@@ -68,6 +71,7 @@ module mdp_retry_walk (
   logic [7:0] read_next;
   logic       log_data_valid;
   logic       offer_valid;
+  logic       offer_next;
   logic       offer_last;
   logic [2:0] restart_timer;
   logic [3:0] retry_count;
@@ -84,6 +88,10 @@ module mdp_retry_walk (
   logic       step;
   logic       step_read;
   logic       walk_end;
+  logic       last_taken;
+  logic       request_next;
+  logic       acked_next;
+  logic       empty_next;
 
   // REGISTERED CONTROLLER INPUTS
   always_ff @(posedge clk) begin
@@ -123,14 +131,51 @@ module mdp_retry_walk (
   assign step_read = step && (read_next != head);
   assign walk_end  = (state == WALK) && handshake && offer_last;
 
+  // REQUEST FALL
+  // The request must be low in the cycle of walk_end or empty_end, so its
+  // register falls one cycle ahead: when the newest entry is taken at the
+  // port, or when an empty walk can start in the next cycle. No line retires
+  // while a request waits, so the tail stays as it is. A restart always finds
+  // the entries that it handed out still in the log, so only a first walk
+  // can be empty.
+  assign last_taken = (state == WALK) && ctl_rp_valid && ctl_rp_ready && offer_last && !alert_event;
+
+  assign request_next = ((state == IDLE) && alert_event) || ((state == REQUEST) && !ack_q)
+                        || (walk_end && alert_event);
+  assign acked_next   = ((state == REQUEST) && ack_q) || (state == ACKED);
+  assign empty_next   = !start_ready && queue_empty_next && (tail == head_next)
+                        && ((request_next && ctl_rp_ack) || acked_next);
+
   assign walking          = (state == WALK);
   assign log_read         = start_read || step_read;
   assign log_read_address = start_read ? tail[6:0] : read_next[6:0];
 
   // CONTROLLER OUTPUTS
-  assign ctl_rp_req   = req_q && !walk_end && !empty_end;
-  assign ctl_rp_valid = offer_valid && !handshake;
-  assign rp_hold      = hold_q || ack_now;
+  // The request and the offer leave straight from registers, because their
+  // pins lie on the north edge across the partitions. Both registers take the
+  // top's port hold one cycle ahead, so the ports are low from the first edge
+  // that samples the reset.
+  assign ctl_rp_req = req_q;
+  assign rp_hold    = hold_q || ack_now;
+
+  always_comb begin
+    offer_next = offer_valid;
+    if (state == WALK) begin
+      if (walk_end || alert_event) begin
+        offer_next = 1'b0;
+      end else if (step) begin
+        offer_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || port_hold_next) begin
+      ctl_rp_valid <= 1'b0;
+    end else begin
+      ctl_rp_valid <= offer_next && !(ctl_rp_valid && ctl_rp_ready);
+    end
+  end
 
   // PARTITION OUTPUTS
   // rp_read and rp_slot come from the log's read data in the same cycle,
@@ -166,6 +211,8 @@ module mdp_retry_walk (
     end else begin
       walk_event <= start;
 
+      offer_valid <= offer_next;
+
       case (state)
         IDLE: begin
           if (alert_event) begin
@@ -183,20 +230,17 @@ module mdp_retry_walk (
 
         WALK: begin
           if (walk_end) begin
-            offer_valid <= 1'b0;
-            offer_last  <= 1'b0;
-            hold_q      <= 1'b0;
+            offer_last <= 1'b0;
+            hold_q     <= 1'b0;
             // An alert in the cycle after the last handshake is a new request.
-            state       <= alert_event ? REQUEST : IDLE;
-            req_q       <= alert_event;
+            state      <= alert_event ? REQUEST : IDLE;
+            req_q      <= alert_event;
           end else if (alert_event) begin
             state          <= RESTART;
             restart_timer  <= RESTART_DELAY;
-            offer_valid    <= 1'b0;
             offer_last     <= 1'b0;
             log_data_valid <= 1'b0;
           end else if (step) begin
-            offer_valid <= 1'b1;
             offer_last  <= !step_read;
             if (step_read) begin
               read_next <= read_next + 8'd1;
@@ -217,6 +261,10 @@ module mdp_retry_walk (
         default: begin
         end
       endcase
+
+      if (last_taken || empty_next || port_hold_next) begin
+        req_q <= 1'b0;
+      end
 
       // walk start, empty walk or fatal status
       if (start_ready) begin
