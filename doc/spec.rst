@@ -14,12 +14,12 @@ floorplan and clocking, and derives the main sizes and margins.
 Levels
 ------
 
-==========  ===============  =========  =================  ======================  =========
-level       module           instances  own cells (plan)   macros                  layers
-==========  ===============  =========  =================  ======================  =========
+==========  ===============  =========  =================  =======================  =========
+level       module           instances  own cells (plan)   macros                   layers
+==========  ===============  =========  =================  =======================  =========
 top         ``bracken_mdp``  1          12,000             2 x ``fakeram7_128x64``  M1 to M7
 partition   ``mdp_subch``    4          24,000             2 x ``fakeram7_64x256``  M1 to M6
-==========  ===============  =========  =================  ======================  =========
+==========  ===============  =========  =================  =======================  =========
 
 Subchannels 0 and 1 form channel 0, subchannels 2 and 3 channel 1. The four
 partitions are one hardened master, placed R0 and named ``u_subch0`` to
