@@ -20,11 +20,12 @@ RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FLOW = constraints/$(LEVEL)_flow.sdc
 FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/$(LEVEL).tcl
 
-# Views of the hardened partition, made from its placed database
+# Views and GDS of the hardened partition, made from its routed database
 BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef)
 BLOCK_LIBS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
+BLOCK_GDS = $(foreach block,$(BLOCKS),build/$(block)/final.gds)
 
-.PHONY: synth floorplan pdn scan gplace place views image doc-image ci-place \
+.PHONY: synth floorplan pdn scan gplace place cts route final views image picture doc-image signoff ci-place \
   check-floorplan check-floorplan-fails align-trial runs-row ci FORCE
 
 synth: $(BUILD)/synth.v
@@ -33,8 +34,12 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
 views: $(BUILD)/views/$(LEVEL).lef
 image: $(BUILD)/place.png
+picture: $(BUILD)/final.png
 
 # CI
 # Through global placement of the partition, with the DEF that the early
@@ -43,6 +48,18 @@ ci-place: $(BUILD)/ci/place.def
 
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Every level from its sources to GDS, then one whole run a level, the
+# partition first because the top's run reads its verdict. A run takes about
+# 36 GB at the top, so the two never overlap.
+SIGNOFF_JOBS = 4
+signoff:
+	$(MAKE) --no-print-directory final LEVEL=mdp_subch
+	$(MAKE) --no-print-directory views LEVEL=mdp_subch
+	$(MAKE) --no-print-directory final LEVEL=bracken_mdp
+	signoff run signoff/mdp_subch.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bracken_mdp.toml -j $(SIGNOFF_JOBS)
 
 # Row of the run table for the placed level
 runs-row: $(BUILD)/place.odb
@@ -54,4 +71,5 @@ check-floorplan: $(BUILD)/check_floorplan.ok
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
--include model/murphi/model.mk model/model_py.mk tb/bench.mk tools/equiv.mk tools/constraints.mk
+-include model/murphi/model.mk model/model_py.mk tools/bench.mk tools/equiv.mk tools/constraints.mk
+-include tools/xcheck.mk tools/scanshift.mk tools/flat.mk scripts/checks.mk

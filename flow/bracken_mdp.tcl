@@ -14,13 +14,16 @@ set partition_halo 1.08                ;# um of rows cut around each partition
 
 # WRITE-ORDER LOGS
 # Each log lies in the strip below the channel between its two partitions,
-# turned so that its pins face north, with a soft keep-out in front of them.
+# with its pins facing east, towards the west-end pins of the second one, and
+# a soft keep-out in front of them. The logs stand upright because a fakeram
+# turned by 90 degrees puts its M4 pins across the M4 tracks and inside its
+# own M4 obstruction, where the router finds no access to them.
 set log_master fakeram7_128x64
 set logs {
   u_retry0 {u_subch0 u_subch1}
   u_retry1 {u_subch2 u_subch3}
 }
-set log_face north
+set log_face east
 set macro_halo 1.08                    ;# um of rows cut around each log
 set pin_edge_keepout 6.0               ;# um of soft blockage in front of each pin edge
 
@@ -61,6 +64,42 @@ set cut_pitch_m6_m7 {0.078 0.078}
 set scan_chains 8
 set scan_band 5.4
 set scan_head_clock axi_clk            ;# its flops open the last chain
+
+# CLOCK TREE
+# The partitions' clock pins hang on a trunk of our own along the strip: root
+# at the west pin, a centre node, one node between the pins of each pair of
+# partitions and a tap at each pin, so that every tap sees the same wire and
+# cells. The registers of the top get their own tree, delayed to the
+# partitions' mean register arrival, and each log hangs on a branch from the
+# node of its pair, about 40 ps ahead of the registers that feed it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew 60                      ;# ps at every clock pin
+set clock_skew 25                      ;# ps within each register tree
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set trunk_y 12.0                       ;# um, middle of the strip
+set trunk_step 60.0                    ;# um of wire between trunk buffers
+set trunk_layers M5-M6
+set tap_rise 2.0                       ;# um between a tap buffer and its pin
+set partition_clock_pin clk
+set log_clock_pin clk
+set log_clock_advance 40               ;# ps at the slow corner
+set log_clock_buffer BUFx12f_ASAP7_75t_L
+set log_clock_step 30.0                ;# um of wire a buffer of the early branch
+set delay_buffer BUFx4_ASAP7_75t_L     ;# to delay a register tree's root
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set hold_margin 10                     ;# ps kept in hand at both corners
+set route_setup_margin 10              ;# ps kept in hand on global routes
+# Just under zero, so that the repair mends only what fails on global routes.
+# At zero it pads every end that meets hold narrowly against crosstalk, which
+# no limit asks for, and that took over 2,000 buffers at the input ports.
+set route_hold_margin -0.1
+# Shift mode loads every output with 10 fF, the DFI outputs too, where the
+# flow constraints give 4 fF, so the port buffers keep a share of the slew
+# limit in hand for the difference.
+set slew_margin 30                     ;# percent of the slew limits kept in hand
 
 # PLACEMENT
 set tap_distance 25.0

@@ -137,6 +137,31 @@ check_all_ports_placed $placed
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# SIDE MARGINS
+# The rows in the margins beside the outer partitions go, with their taps.
+# They drew logic of the west end up beside u_subch0, and its wires crowded
+# the corner where the strip meets that partition's west-end pins.
+set margin_bottom [to_dbu $south_strip]
+set margin_top [to_dbu [expr {$south_strip + $block_height}]]
+set west_margin [to_dbu $west_edge]
+set east_margin [to_dbu [expr {$west_edge + ($count - 1) * $pitch + $block_width}]]
+foreach row [[db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $margin_bottom || [$box yMax] > $margin_top} {
+    continue
+  }
+  if {[$box xMax] <= $west_margin || [$box xMin] >= $east_margin} {
+    foreach inst [[db_block] getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] \
+          && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+  }
+}
+
 # REPORT
 set report [open $build/floorplan.rpt w]
 puts $report "die_um [format {%.3f %.3f} $die_width $die_height]"

@@ -28,11 +28,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # LOG GRID
-# The turned logs carry their supply bars upright on M4, so the strip's M6
-# straps cross them.
+# The logs bring their supply on M4 bars, which the M5 straps cross.
 define_pdn_grid -name logs -voltage_domains CORE -macro -cells $log_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid logs -layers {M4 M6}
+add_pdn_connect -grid logs -layers {M4 M5}
 
 pdngen
 

@@ -26,14 +26,25 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {} {
-  global kit_slow_libs kit_macro_libs
-  foreach lib [concat $kit_slow_libs $kit_macro_libs] {
-    read_liberty $lib
+# The block views are named by corner, and the slow one stands in the list.
+proc read_timing_views {{corners slow}} {
+  global kit_macro_libs
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [split $::env(BLOCK_LIBS) ,] {
-    if {$lib ne ""} {
-      read_liberty $lib
+  foreach corner $corners {
+    set libs [concat [set ::kit_${corner}_libs] $kit_macro_libs]
+    foreach lib [split $::env(BLOCK_LIBS) ,] {
+      if {$lib ne ""} {
+        lappend libs [string map [list _slow.lib _$corner.lib] $lib]
+      }
+    }
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
     }
   }
 }
@@ -63,15 +74,216 @@ proc read_constraints {} {
   set_dont_use [concat $::kit_dont_use_layout $::kit_sequential_other_vt]
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
   set_thread_count $::env(THREADS)
   read_db $::build/$stage.odb
-  read_timing_views
+  read_timing_views $corners
   read_constraints
 }
 
 proc save_stage {stage} {
   write_db $::build/$stage.odb
+}
+
+# Clock arrival at a pin for one corner, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\([^ ]+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrives at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean clock arrival at the edge-triggered registers of a clock, blocks and
+# macros left out
+proc mean_register_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Latest clock tree path behind a clock pin in a block's Liberty view, at the
+# smallest input slew of its table
+proc view_clock_insertion {file pin} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set at [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || $at < 0} {
+    error "$file has no clock tree path behind $pin"
+  }
+  regexp -start $at {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> value
+  return $value
+}
+
+# Clock nets below a root net through plain buffers, root first
+proc clock_buffer_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Hangs macro clock pins, taken off the clock before the tree was built, on a
+# branch of their own: a chain of buffers from a tree net to the macros, with
+# a buffer at least every step of wire. The net and the length of the chain
+# are those that bring the macros closest to the given advance on the mean
+# arrival of the registers that feed them. Returns the advance reached.
+proc hang_early {iterms root advance corner buffer_cell step name} {
+  set inputs {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && $pin ne $iterm} {
+        lappend inputs [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      set sum [expr {$sum + [clock_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register feeds the macros of $name"
+  }
+  set target [expr {$sum / $count - $advance}]
+  set centre_x [expr {$sum_x / [llength $iterms]}]
+  set centre_y [expr {$sum_y / [llength $iterms]}]
+
+  # Tree nets by arrival at their driver, with the way to the macros. A
+  # stage is first taken to add 28 ps.
+  set stage_guess 28.0
+  set ranked {}
+  foreach net [clock_buffer_nets $root] {
+    set at 0.0
+    set place {}
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set place [list [$box xMin] [$box yMin]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set at [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+        set place [[$iterm getInst] getLocation]
+      }
+    }
+    if {$place eq {} || $at > $target} {
+      continue
+    }
+    lassign $place x y
+    set reach [to_um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+    set least [expr {$reach < $step ? 1 : int(ceil($reach / $step)) + 1}]
+    set stages [expr {max($least, int(round(($target - $at) / $stage_guess)))}]
+    lappend ranked [list [expr {abs($at + $stage_guess * $stages - $target)}] $net $x $y $at $least $stages]
+  }
+  if {[llength $ranked] == 0} {
+    error "no tree net below [$root getName] arrives before the target of $name"
+  }
+
+  # Each net is tried at the guessed length, then at the length that its
+  # measured stage delay asks for and one stage either side of it.
+  set best_error inf
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    lassign $candidate guess net x y at least stages
+    set tried {}
+    set lengths [list $stages]
+    while {[llength $lengths] > 0} {
+      set lengths [lassign $lengths stages]
+      if {$stages < $least || $stages in $tried} {
+        continue
+      }
+      lappend tried $stages
+      set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name]
+      estimate_parasitics -placement
+      set arrival 0.0
+      foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {$arrival + [clock_arrival $pin $corner] / [llength $iterms]}]
+      }
+      remove_branch $iterms $chain
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set best [list $net $x $y $stages]
+        set best_advance [expr {$target + $advance - $arrival}]
+      }
+      if {[llength $tried] == 1 && $arrival > $at} {
+        set measured [expr {int(round(($target - $at) / (($arrival - $at) / $stages)))}]
+        lappend lengths $measured [expr {$measured - 1}] [expr {$measured + 1}]
+      }
+    }
+  }
+  lassign $best net x y stages
+  set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name]
+  foreach inst $chain {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts "hang_early: $name from [$net getName] through $stages buffers,\
+ [format %.1f $best_advance] ps ahead of [format %.1f [expr {$target + $advance}]] ps"
+  return $best_advance
+}
+
+# Chain of buffers from a net, evenly from x y to the macro pins, the last
+# one at the pins
+proc build_branch {iterms net x y to_x to_y stages buffer_cell name} {
+  set block [db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set chain {}
+  set driven $net
+  for {set index 0} {$index < $stages} {incr index} {
+    set share [expr {$stages == 1 ? 1.0 : double($index) / ($stages - 1)}]
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    $inst setLocation [expr {int($x + ($to_x - $x) * $share)}] [expr {int($y + ($to_y - $y) * $share)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_net_$index]
+    $driven setSigType CLOCK
+    [$inst findITerm Y] connect $driven
+    lappend chain $inst
+  }
+  foreach iterm $iterms {
+    $iterm connect $driven
+  }
+  global_connect
+  return $chain
+}
+
+proc remove_branch {iterms chain} {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 
 proc db_block {} {

@@ -10,7 +10,8 @@ proc kit_libs {corner vts} {
   set files {}
   foreach vt $vts {
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend files {*}[glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+      # Some groups ship a later partial release beside the full one.
+      lappend files [lindex [lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
     lappend files $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
@@ -38,8 +39,19 @@ set kit_cell_lefs [list \
   $kit_lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $kit_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+# Layout of the cells, and the layer map of the platform's KLayout technology.
+# The platform ships no layout for the fakerams, which stay empty cells.
+set kit_cell_gds [list \
+  $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set kit_layer_map $kit_dir/KLayout/asap7.lyt
+set kit_empty_cells {^fakeram7_}
+
 set kit_site asap7sc7p5t
 set kit_tap_cell TAPCELL_ASAP7_75t_L
+set kit_lockup_cell DLLx1_ASAP7_75t_L
+set kit_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set kit_tie_high {TIEHIx1_ASAP7_75t_L H}
 set kit_tie_low {TIELOx1_ASAP7_75t_L L}
 set kit_rc_script $kit_dir/setRC.tcl

@@ -45,6 +45,22 @@ set scan_band 5.4                      ;# um, height of one pass of a chain's sn
 set tap_distance 25.0                  ;# um
 set place_density 0.62
 
+# CLOCK TREE
+# The hold-buffer macros hang on an early branch of their own, so that their
+# 50 ps input hold is met with few hold cells.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew 60                      ;# ps at every clock pin
+set clock_skew 25                      ;# ps
+set clock_wire_layer M5
+set macro_clock_pin clk
+set macro_clock_advance 40             ;# ps at the slow corner
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_step 30.0              ;# um of wire a buffer of the early branch
+set hold_margin 10                     ;# ps kept in hand at both corners
+set route_setup_margin 10              ;# ps kept in hand on global routes
+set route_hold_margin 5
+set slew_margin 0                      ;# percent of the slew limits kept in hand
+
 # REPORTS
 # The replay path: log read data through the top into the hold-buffer address
 set named_paths {

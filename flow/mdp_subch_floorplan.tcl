@@ -48,8 +48,10 @@ if {[llength $macros] != 2} {
 }
 # The upper macro goes first. Placing snaps each macro's pins onto the M4
 # tracks, which can lift it past the core edge, so it is set a track lower
-# until it stays inside. The lower one goes a track below the upper one.
+# until it stays inside. The lower one goes below it with a gap for the
+# spacing of wide M4, since both macros block M4 up to their edges.
 set m4_pitch 0.048
+set macro_gap 0.072                    ;# um, wide M4 to any M4
 lassign $macros lower upper
 lassign $hold_buffer_orients lower_orient upper_orient
 set y [expr {$stack_top - $macro_height}]
@@ -62,8 +64,15 @@ while 1 {
   set y [expr {$y - $m4_pitch}]
 }
 set upper_bottom [to_um [[$upper getBBox] yMin]]
-place_macro -macro_name [$lower getName] -orientation $lower_orient \
-  -location [list $stack_west [expr {$upper_bottom - $macro_height - $m4_pitch}]]
+set y [expr {$upper_bottom - $macro_height - $m4_pitch}]
+while 1 {
+  $lower setPlacementStatus PLACED
+  place_macro -macro_name [$lower getName] -orientation $lower_orient -location [list $stack_west $y]
+  if {$upper_bottom - [to_um [[$lower getBBox] yMax]] >= $macro_gap} {
+    break
+  }
+  set y [expr {$y - $m4_pitch}]
+}
 
 # KEEP-OUTS
 # Rows are cut for the halo by the tap step. A soft blockage covers the strip

@@ -1,11 +1,27 @@
-# PLACED TIMING
-set timing_report $build/place_timing.rpt
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns [worst_slack -min]
-report_worst_slack -max -digits 1 > $timing_report
-report_tns -max -digits 1 >> $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
+# TIMING
+# Setup is judged at the slow corner and hold at the fast one, once both are loaded.
+if {![info exists stage]} {
+  set stage place
+}
+set corners [lmap scene [sta::scenes] {$scene name}]
+proc at_corner {corner} {
+  return [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+}
+set setup_corner [lindex $corners 0]
+set hold_corner [lindex $corners end]
+set timing_report $build/${stage}_timing.rpt
+set setup_wns [worst_slack -max {*}[at_corner $setup_corner]]
+set setup_tns [total_negative_slack -max {*}[at_corner $setup_corner]]
+set hold_wns [worst_slack -min {*}[at_corner $hold_corner]]
+set hold_tns [total_negative_slack -min {*}[at_corner $hold_corner]]
+set file [open $timing_report w]
+foreach corner $corners {
+  puts $file "corner $corner: setup WNS [format %.1f [worst_slack -max {*}[at_corner $corner]]]\
+ TNS [format %.1f [total_negative_slack -max {*}[at_corner $corner]]]\
+ hold WNS [format %.1f [worst_slack -min {*}[at_corner $corner]]]\
+ TNS [format %.1f [total_negative_slack -min {*}[at_corner $corner]]]"
+}
+close $file
 report_checks -path_delay max -group_path_count 30 -format end -digits 1 >> $timing_report
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 >> $timing_report
@@ -14,7 +30,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_report
 # NAMED PATHS
 # A named path of the settings is reported whatever its slack, so its margin
 # is seen before it fails.
-set named_report $build/place_named_paths.rpt
+set named_report $build/${stage}_named_paths.rpt
 set named_slack {}
 close [open $named_report w]
 foreach {name selection} $named_paths {
@@ -46,10 +62,13 @@ foreach inst [[db_block] getInsts] {
 set free_core [core_area_less_macros $macro_halo]
 
 # SUMMARY
-set summary [open $build/place.summary w]
+set summary [open $build/$stage.summary w]
+puts $summary "setup_corner $setup_corner"
 puts $summary "setup_wns_ps [format %.1f $setup_wns]"
 puts $summary "setup_tns_ps [format %.1f $setup_tns]"
+puts $summary "hold_corner $hold_corner"
 puts $summary "hold_wns_ps [format %.1f $hold_wns]"
+puts $summary "hold_tns_ps [format %.1f $hold_tns]"
 foreach {name slack} $named_slack {
   puts $summary "${name}_slack_ps [expr {$slack eq "none" ? $slack : [format %.1f [sta::time_sta_ui $slack]]}]"
 }
@@ -64,5 +83,7 @@ close $summary
 hook placement_reports
 
 # CONGESTION
-# A trial global route of the placed design, for its overflow
-global_route -allow_congestion -verbose
+# A trial global route of a design not yet routed, for its overflow
+if {$stage in {place cts}} {
+  global_route -allow_congestion -verbose
+}

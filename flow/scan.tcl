@@ -125,14 +125,22 @@ foreach inst $flops {
 }
 set head [snake $head $scan_band 1]
 set body [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $body]
+# The other chains share the rest evenly, the first ones cut taking one flop
+# more, so that no two chains differ by more than one flop.
 set length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 set last_body [expr {max(0, $length - [llength $head])}]
-set other_body [expr {int(ceil(([llength $body] - $last_body) / double($scan_chains - 1)))}]
+set rest [expr {[llength $body] - $last_body}]
+set other_body [expr {$rest / ($scan_chains - 1)}]
+set longer [expr {$rest % ($scan_chains - 1)}]
 
 set chains [dict create]
 set start 0
 for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
-  set size [expr {$chain == $scan_chains - 1 ? $last_body : $other_body}]
+  if {$chain == $scan_chains - 1} {
+    set size $last_body
+  } else {
+    set size [expr {$other_body + ($scan_chains - 2 - $chain < $longer ? 1 : 0)}]
+  }
   set stripe [lrange $body $start [expr {$start + $size - 1}]]
   incr start $size
   set west_half {}
@@ -157,6 +165,27 @@ if {$start < [llength $body]} {
   error "scan ordering left [expr {[llength $body] - $start}] flops out"
 }
 
+# LOCKUP LATCHES
+# Where a chain changes clock or enters a block, a latch that is open while
+# the launching clock is low holds the bit for half a cycle, so the hold of
+# the next segment does not depend on the skew between the two trees.
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set body_clock [get_name [lindex [all_clocks] 0]]
+set lockups {}
+proc lockup {from_net clock name} {
+  set block [db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::kit_lockup_cell] $name]
+  [$latch findITerm D] connect $from_net
+  [$latch findITerm CLK] connect [net_of_port [dict get $::clock_ports $clock]]
+  set held [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $held
+  lappend ::lockups $name
+  return $held
+}
+
 # STITCH
 # A chain starts at its scan_in port. Whatever that port drove in the netlist
 # (the next block's chain at the top) moves behind the chain's last flop, and
@@ -169,11 +198,20 @@ dict for {chain order} $chains {
     lappend onward $iterm
   }
   set previous $in_net
+  set previous_clock ""
   foreach inst $order {
+    set clock [expr {[dict exists $head_names [$inst getName]] ? $scan_head_clock : $body_clock}]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set previous [lockup $previous $previous_clock scan_lockup_${chain}_$clock]
+    }
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
+    set previous_clock $clock
   }
   foreach iterm $onward {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set previous [lockup $previous $previous_clock scan_lockup_${chain}_[[$iterm getInst] getName]]
+    }
     $iterm disconnect
     $iterm connect $previous
   }
@@ -199,6 +237,28 @@ dict for {chain order} $chains {
     puts $report "  [$inst getName]"
   }
 }
+
+# Chains that pass from one block straight into the next
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> chain] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock] && [$load getInst] ne $inst} {
+        $load disconnect
+        $load connect [lockup [$iterm getNet] $body_clock scan_lockup_${chain}_[[$load getInst] getName]]
+      }
+    }
+  }
+}
+foreach name $lockups {
+  puts $report "lockup $name"
+}
 close $report
+global_connect
 
 save_stage scan

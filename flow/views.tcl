@@ -2,8 +2,9 @@ source flow/common.tcl
 
 # One corner a session, so that no corner's delays leak into another's view
 set corner $::env(CORNER)
+set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
-read_db $build/place.odb
+read_db $build/final.odb
 foreach lib [concat [set kit_${corner}_libs] $kit_macro_libs] {
   read_liberty $lib
 }
@@ -22,8 +23,9 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 close $filtered
 read_sdc $views/views_$corner.sdc
+set_propagated_clock [all_clocks]
 source $kit_rc_script
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

@@ -12,3 +12,16 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-19,322f864+work tree with rp_hold registered outside it,mdp_subch,place,97.9,0.0,17.5,0,-,3869.1,21993
 2026-12-19,322f864+work tree,mdp_subch,place,76.5,0.0,18.8,0,-,3863.0,22107
 2026-12-19,322f864+work tree,bracken_mdp,place,-3.0,-3.0,30.0,0,-,1446.0,11784
+2026-12-20,5f437ca+work tree with scan_en at 0 ps,mdp_subch,place,66.0,0.0,18.5,0,-,3857.2,21935
+2026-12-20,5f437ca+work tree,mdp_subch,place,46.8,0.0,19.0,0,-,3864.2,22195
+2026-12-20,6e55b25+work tree,mdp_subch,route (one marker between the stacked macros),-,-,-,0,1,-,-
+2026-12-20,6e55b25+work tree,mdp_subch,final,45.9,0.0,8.5,0,0,4214.7,25920
+2026-12-20,6e55b25+work tree,mdp_subch,sign-off (all but record),51.1,0.0,8.1,-,0,4214.7,25920
+2026-12-20,6e55b25+work tree,bracken_mdp,route (stopped: overflow after repair on global routes),-,-,-,204,-,-,-
+2026-12-20,6e55b25+work tree,bracken_mdp,route (stopped: no access to the turned logs' pins),-,-,-,0,-,-,-
+2026-12-20,6e55b25+work tree,bracken_mdp,route (hold padded at zero margin),23.2,0.0,4.7,0,0,-,16481
+2026-12-20,6e55b25+work tree,bracken_mdp,sign-off slack electrical ir (trunk nets unannotated),-26.7,-252.9,-22.8,-,-,-,-
+2026-12-20,6e55b25+work tree,bracken_mdp,sign-off ir (every strap fed),-,-,-,-,-,-,-
+2026-12-20,6e55b25+work tree,mdp_subch,final (chains evened out),37.0,0.0,7.6,0,0,4185.4,25384
+2026-12-20,6e55b25+work tree,mdp_subch,sign-off (recorded),51.9,0.0,6.0,-,0,4185.4,25384
+2026-12-20,6e55b25+work tree,bracken_mdp,final,33.4,0.0,6.9,0,0,1620.3,13379

@@ -399,7 +399,7 @@ if {$level eq "mdp_subch"} {
       fault "no log of $owner"
       continue
     }
-    if {[macro_face $log] ne "north"} {
+    if {[macro_face $log] ne "east"} {
       fault "pins of [$log getName] face [macro_face $log]"
     }
     set west_box [[[block] findInst [lindex $pair 0]] getBBox]
@@ -456,7 +456,7 @@ proc chain_step {net} {
         lappend flops $inst
       } elseif {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
         lappend ends "[$inst getName]/$pin"
-      } elseif {[$iterm isInputSignal] && [is_repeater $inst]} {
+      } elseif {[$iterm isInputSignal] && ([is_repeater $inst] || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D"))} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

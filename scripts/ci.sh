@@ -24,8 +24,8 @@ function_group() {
     step lock signoff lock
     step model make model-test
     step vectors make vectors CHECK=1
-    step function-top signoff run signoff/bracken_mdp.toml --only lock,design,bench,mutants -j 4
-    step function-subch signoff run signoff/mdp_subch.toml --only lock,design,bench -j 4
+    step function-top signoff run signoff/bracken_mdp.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_top
+    step function-subch signoff run signoff/mdp_subch.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_subch
 }
 
 # LAYOUT: placement of both levels, equivalence and early sign-off
@@ -36,11 +36,11 @@ layout_group() {
     step floorplan-subch make check-floorplan LEVEL=mdp_subch
     step floorplan-check-fails make check-floorplan-fails
     step equiv-subch make equiv LEVEL=mdp_subch
-    step early-subch signoff run signoff/mdp_subch.toml --early build/mdp_subch/ci/place.def -j 4
+    step early-subch signoff run signoff/mdp_subch.toml --early build/mdp_subch/ci/place.def -j 4 --out build/signoff/ci_early_subch
     step place-top make place LEVEL=bracken_mdp
     step constraints-top make check-constraints LEVEL=bracken_mdp
     step floorplan-top make check-floorplan LEVEL=bracken_mdp
-    step early-top signoff run signoff/bracken_mdp.toml --early build/bracken_mdp/place.def -j 4
+    step early-top signoff run signoff/bracken_mdp.toml --early build/bracken_mdp/place.def -j 4 --out build/signoff/ci_early_top
 }
 
 function_group &
