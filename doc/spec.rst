@@ -216,10 +216,13 @@ and reset pins at the west end of the south edge, closest to the sequencers.
 The north edge carries 546 pins and the south edge about 730 on 85 um, a pin
 every 0.116 um, so pins alternate between M3 (0.036 um pitch) and M5
 (0.048 um pitch). About 6 um in front of each macro's pin edge is kept free of
-cells (a soft blockage) for the 512 data pins that leave it. The logs in the
-strip (16.72 x 21.6 um) are rotated so that their pins face north, with 6 um
-free in front of them. Rotated, a log is 16.72 um tall, which with the 6 um
-keep-out needs the 24 um strip.
+cells (a soft blockage) for the 512 data pins that leave it. The plan turned the logs in the
+strip (16.72 x 21.6 um) so that their pins face north. Turned by 90 degrees,
+a log's 0.024 um square M4 pins fall across the M4 tracks inside its own M4
+obstruction and have no access point, so the logs stand upright, 21.6 um
+tall in the 24.3 um strip, with their pins facing east toward the west-end
+pins of the second partition of their pair and 6 um free in front of them.
+This change of the plan has not been reviewed again.
 
 Utilization is standard-cell area over the core area left after the macros
 and their halos. Partitions start at 46% on the scan-inserted netlist,
