@@ -89,7 +89,7 @@ band::
     fail drop/VDD: 2.5191 % (at most 1.2), 17.6 mV at u_subch1 (145.152, 88.377)
 
 Fed at every strap where the chip's M8 straps cross it, every 21.6 um, the
-drop was 1.11%.
+drop was 1.11% on that layout.
 
 Figures
 -------
@@ -109,3 +109,31 @@ cell area (um2)        1,468.2   1,577.7   1,620.3
 Placed figures are at the slow corner with ideal clocks. On the routed
 database the partitions' registers sit at 425 ps slow and 265 ps fast, and
 the top's core registers at 443 ps and 259 ps.
+
+Whole sign-off
+--------------
+
+The first whole run of the present layout wrote the top's row of
+``runs/signoff.csv`` and failed three checks::
+
+    FAIL  equiv        5 of 6 items passed, 1095 s
+            fail macros: 32 of 2692 macro inputs differ from the synthesised netlist: u_subch3/scan_in[0], ...
+    FAIL  ir           0 of 2 items passed, 1236 s
+            fail drop/VDD: 1.2386 % (at most 1.2), 8.67 mV at u_subch0 (48.384, 88.377)
+            fail drop/VSS: 1.3836 % (at most 1.2), 9.68 mV at u_subch0 (48.384, 87.993)
+    FAIL  rtl          5 of 6 items passed, 1024 s
+    PASS  drc          3 of 3 items passed, 3548 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=150.01 period_ns=0.952 setup_slack_ns=0.033042 hold_slack_ns=0.007101
+    SIGNOFF FAIL bracken_mdp (not signed off): 26 passed; failed: equiv, rtl, ir
+
+- The partitions' scan inputs now come from the top's last flop or the last
+  partition through a lockup latch, where the synthesized netlist and the
+  RTL connect them straight. Both checks compare them with ``scan_en`` held
+  at 0, where they carry nothing, so the configuration holds them at 0 as
+  well, like the scan enable. ``equiv`` then passed alone.
+- The drop rose from 1.11% on the earlier layout to 1.38%. Each
+  partition's current (33 mW) enters the grid at its centre, and most of it
+  runs on the one M7 strap nearest that point. M7 straps are already at the widest width that the kit
+  allows (0.544 um). With the chip's M8 straps every 10.8 um instead of
+  21.6 um the drop is 1.02% (7.2 mV) on this layout.

@@ -1,7 +1,7 @@
 include = "signoff/bracken_mdp.limits.toml"
 design = "design.json"
-# The audit of the constraints walks each of the 4,800 ports alone and takes
-# about an hour a mode at this size.
+# The audit of the constraints walks each of the 4,800 ports alone, which
+# took 25 minutes a mode.
 patience = 3
 
 [files]
@@ -106,10 +106,10 @@ lib = { slow = "build/mdp_subch/views/mdp_subch_slow.lib", fast = "build/mdp_sub
 report = "build/signoff/mdp_subch/report.json"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_subch*/scan_in*"]
+hold = { scan_en = 0, "u_subch*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement, and each chain enters a partition through a lockup latch"
+reason = "scan chains are stitched by location after placement, and enter each partition through a lockup latch, so the partitions' scan inputs are held like the scan enable"
 
 [[allow]]
 what = "constant_output"
