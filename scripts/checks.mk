@@ -56,3 +56,39 @@ b0-count-fails: constraints/mdp_subch_flow.sdc scripts/b0_count.tcl $(B0_CASE)
 	else \
 	  tail -n 20 build/checks/b0_case.log; echo "b0-count-fails: the check failed for another reason"; exit 1; \
 	fi
+
+# HOLD-BUFFER AREA
+# Each level's final DEF, with LEVEL in the path standing for the level. The
+# check reads what the flow left and builds nothing itself.
+HOLD_AREA_LEVELS = mdp_subch bracken_mdp
+HOLD_AREA_DEF ?= build/LEVEL/final.def
+HOLD_AREA_CASE = tests/cases/hold_buffer_area_strong.sed
+hold_area_lefs = $(call commas,$(foreach block,$(BLOCKS_$(1)),build/$(block)/views/$(block).lef))
+
+.PHONY: hold-buffer-area hold-buffer-area-fails
+
+hold-buffer-area: scripts/hold_buffer_area.tcl
+	@mkdir -p build/checks
+	@failed=0; \
+	$(foreach level,$(HOLD_AREA_LEVELS), \
+	  LEVEL=$(level) DEF=$(subst LEVEL,$(level),$(HOLD_AREA_DEF)) BLOCK_LEFS=$(call hold_area_lefs,$(level)) \
+	    $(VIEWER) -no_splash -exit scripts/hold_buffer_area.tcl > build/checks/hold_area_$(level).log 2>&1 || failed=1; \
+	  grep -h '^hold buffers' build/checks/hold_area_$(level).log || tail -n 20 build/checks/hold_area_$(level).log;) \
+	exit $$failed
+
+# The case swaps the partition's hold buffers for stronger ones, and the
+# share must go over the limit.
+hold-buffer-area-fails: scripts/hold_buffer_area.tcl $(HOLD_AREA_CASE)
+	@test -f build/mdp_subch/final.def || { echo "hold-buffer-area-fails: build/mdp_subch/final.def is missing"; exit 1; }
+	@mkdir -p build/checks
+	@fault=$$(sed -n 's/^# fault: //p' $(HOLD_AREA_CASE)); \
+	sed -f $(HOLD_AREA_CASE) build/mdp_subch/final.def > build/checks/hold_area_case.def || exit 1; \
+	if LEVEL=mdp_subch DEF=build/checks/hold_area_case.def \
+	    $(VIEWER) -no_splash -exit scripts/hold_buffer_area.tcl > build/checks/hold_area_case.log 2>&1; then \
+	  grep -h '^hold buffers' build/checks/hold_area_case.log; echo "hold-buffer-area-fails: $(HOLD_AREA_CASE) passed the check"; exit 1; \
+	fi; \
+	if grep -q "^hold buffers FAIL: $$fault " build/checks/hold_area_case.log; then \
+	  grep -h '^hold buffers' build/checks/hold_area_case.log; echo "hold-buffer-area-fails: $(HOLD_AREA_CASE) fails as it must ($$fault)"; \
+	else \
+	  tail -n 20 build/checks/hold_area_case.log; echo "hold-buffer-area-fails: the check failed for another reason"; exit 1; \
+	fi

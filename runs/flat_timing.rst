@@ -1,0 +1,172 @@
+Flat timing and hold-buffer area
+================================
+
+Sign-off times each level on its own, the top with the partition's Liberty
+view, so no sign-off run sees a path that crosses a partition pin as it is
+built. ``make flat-timing`` times the whole A0 hierarchy at once. It reads
+the final netlists of both levels (the partition module once, under its four
+instances), the top's SPEF and the partition's SPEF beneath each instance,
+at the slow corner (SS with the SS extraction) and the fast corner (FF with
+the FF extraction), in func and shift mode, one session for each. The
+constraints are the top's own for each mode, read with the clock trees
+built, so every port budget counts from the mean register arrival of the
+whole hierarchy. The script adds the 10% derate on the hold-buffer macros,
+which the top's constraints do not reach. Every run must have every loaded
+net annotated at its own level and every cell linked, or it fails.
+
+The figures below come from the routed databases of both levels, as
+exported and extracted by the sign-off command. The top's folder of its
+whole run held no layout when the check ran, so ``FLAT_TOP`` named an
+earlier sign-off run on the same final DEF, whose netlist is the same byte
+for byte.
+
+Results
+-------
+
+==========  ======  =============  =============  ============  ============  =======
+corner      mode    setup WNS      setup TNS      hold WNS      hold TNS      verdict
+==========  ======  =============  =============  ============  ============  =======
+slow (SS)   func    -26.2 ps       -40.5 ps       14.7 ps       0.0 ps        fail
+slow (SS)   shift   4,562.2 ps     0.0 ps         14.7 ps       0.0 ps        pass
+fast (FF)   func    232.3 ps       0.0 ps         7.1 ps        0.0 ps        pass
+fast (FF)   shift   4,776.3 ps     0.0 ps         7.1 ps        0.0 ps        pass
+==========  ======  =============  =============  ============  ============  =======
+
+From ``build/flat/summary.txt``::
+
+    flat slow func: setup WNS -26.2 TNS -40.5, hold WNS 14.7 TNS 0.0 (ps)
+    flat slow func: across partition pins setup -26.2 (rp_hold) hold 52.2 (ctl_in), replay path setup 318.8 hold 250.4
+    flat slow func FAIL: setup WNS -26.2 ps
+    flat fast func: across partition pins setup 232.3 (rp_hold) hold 12.1 (dfi_in), replay path setup 464.6 hold 195.4
+
+The worst hold of the whole design, 7.1 ps at the fast corner, lies on a
+scan input inside the top's counters and crosses no partition pin.
+
+Paths across the partition pins in func mode, worst of the four instances,
+with setup at the slow corner and hold at the fast one:
+
+=================================================  ===========  ==========
+paths                                              setup (ps)   hold (ps)
+=================================================  ===========  ==========
+replay: log read data, ``rp_slot``, macro address  318.8        195.4
+``rp_hold`` to ``ctl_wr_ready``                    -26.2        88.4
+other ``rp_*``                                     124.7        66.4
+``ctl_*`` inputs                                   83.9         13.5
+``ctl_*`` outputs                                  -26.2        23.0
+``dfi_*`` inputs                                   233.1        12.1
+``dfi_*`` outputs                                  111.1        24.4
+``cfg_*``                                          144.5        71.8
+``sts_*``                                          119.2        30.7
+``rst_n`` and scan                                 38.2         30.2
+=================================================  ===========  ==========
+
+The replay path meets with room. The log's 218 ps access is 239.8 ps with its
+derate, the top adds 75 ps up to the slot pin of ``u_subch0``, and the
+partition 205 ps more up to the address of the hold-buffer macro. With 5% OCV
+the macro's clock is taken at 363.6 ps and the log's at 423.7 ps.
+
+Failing path
+------------
+
+Two endpoints fail, ``ctl_wr_ready_0`` (-26.2 ps) and ``ctl_wr_ready_2``
+(-14.3 ps). Both are the same-cycle path from the sequencer's walk state
+through ``rp_hold`` and the write ingress of the partition to the port::
+
+    Startpoint: u_retry0.u_walk.state[0]$_SDFFE_PP0P_
+    Endpoint: ctl_wr_ready_0 (output port clocked by core_clk)
+     474.1  474.1   clock network delay (propagated)
+     698.1 ^ rebuffer2229/Y (BUFx3_ASAP7_75t_SL)          into u_subch0/rp_hold
+     861.6 v u_subch0/output7020/Y (BUFx12f_ASAP7_75t_SL)  out of u_subch0/ctl_wr_ready
+     909.5 v ctl_wr_ready_0 (out)
+     391.3 1343.3   clock network delay (propagated)    at u_subch0/u_gearbox.output_en[0]
+     -30.0 1313.3   clock uncertainty
+       0.0 1313.3   clock reconvergence pessimism
+    -430.0  883.3   output external delay
+     -26.2   slack (VIOLATED)
+
+Timed at the top alone, with the partition's slow view, the same path
+meets::
+
+     163.5  861.7 v u_subch0/ctl_wr_ready (mdp_subch)
+     909.5 v ctl_wr_ready_0 (out)
+     413.0 1365.0   clock network delay (propagated)    at u_counters.g_count[38].value[5]
+     -30.0 1335.0   clock uncertainty
+      49.0 1384.0   clock reconvergence pessimism
+    -430.0  954.0   output external delay
+      44.5   slack (MET)
+
+The arrival is the same in both, so the view gives the partition's part
+exactly. The 70.7 ps lie on the capture side, in the reference register that
+the output budget counts from:
+
+- At the top alone only the top's 1,419 core registers are counted, with a
+  mean arrival of 443.8 ps at the slow corner (midway between early and
+  late). Flat, the 26,004 partition registers, at 417 to 425 ps, bring the
+  mean down to 422.2 ps, and the reference moves inside ``u_subch0``. That
+  is 21.7 ps.
+- The reference at the top shares most of its clock path with the
+  launching register, which earns 49.0 ps of pessimism removal. The one
+  inside the partition shares only the clock port, which earns none.
+
+The top's tree was balanced to the partitions at both corners (see Top
+clock tree, routing and sign-off, section Clock tree), and the top's
+registers still sit 18 ps later than the partitions' at the slow corner and
+6 ps earlier at the fast one. Moving them would win at most the 21.7 ps and
+cost hold at the fast corner. The path itself should go. As Partition
+placement (section Second run) proposes, the write ingress can register
+``rp_hold`` at line boundaries and drive ``ctl_wr_ready`` from registers
+alone. That changes the partition's RTL and was not made here.
+
+Hold-buffer area
+----------------
+
+``make hold-buffer-area`` reads each level's final DEF and sums the area of
+the hold buffers over the level's standard-cell area. Macros, partitions,
+taps and fillers are left out, as in the flow's own cell area. Hold buffers
+are found by name: the router's hold repair calls each buffer it inserts
+``hold`` and a number, and marks it in the DEF as placed for timing. The
+script also requires a buffer cell of the kit and that mark on each one, and
+fails otherwise. The buffers of the early clock branch to the hold-buffer
+macros (``hold_buffer_clock``) do not match. In the partition the count
+equals the sum of the hold repairs' own reports at the tree and routing
+stages (22, 2,686, 22 and 414). At the top the reports add up to 997, and the
+DEF holds 1,002 buffers so named.
+
+===========  =======  ======================  ==========  ===============  ======  =====
+level        buffers  cells                   area (um2)  cell area (um2)  share   limit
+===========  =======  ======================  ==========  ===============  ======  =====
+mdp_subch    3,144    2,221 BUFx2, 923 BUFx4  256.1       4,185.4          6.12%   8%
+bracken_mdp  1,002    936 BUFx2, 66 BUFx4     75.0        1,620.3          4.63%   8%
+===========  =======  ======================  ==========  ===============  ======  =====
+
+Over the whole design the share is 5.99%. The limit is that of B0, and the
+check holds A0 to it too, because B0 only adds cells. The partition has 1.9
+points of room. The specification (section B0 revision) expects about 530
+more hold cells a partition at B0, and as BUFx2 they would bring the share to
+about 7.0%.
+
+Failing inputs
+--------------
+
+Each check was seen to fail on a bad input, and to fail when an input is
+missing:
+
+- ``make flat-timing-fails``, at the fast corner in func mode, where the
+  design passes: a clock of 600 ps (setup WNS -193.6 ps), a cell of the
+  partition's netlist that no library has, and the partition's SPEF without
+  the net of its ``cfg_crc_en`` pin. The last one is not seen by the
+  timer's own annotation report, since the top's piece of the net still
+  annotates its driver, so the script also checks that every net joining two
+  or more pins has an entry in its own level's SPEF.
+- ``make hold-buffer-area-fails``: the partition's BUFx2 hold buffers turned
+  into BUFx6f give 9.62%.
+
+Not checked
+-----------
+
+- The typical corner, and slew, capacitance and fanout on the flat design.
+- B0. No B0 database exists yet, so its hold uncertainty and hold-buffer
+  share are not measured.
+- The fakeram models have a typical view only, so every figure on a path
+  through a log or a hold-buffer macro is an estimate.
+- The failing path is not fixed.
