@@ -18,7 +18,9 @@ in a whole `signoff` run. The top misses the static IR drop limit (1.38%
 against 1.2%), and its `equiv` and `rtl` checks failed on the partitions'
 scan inputs, which the configuration now holds like the scan enable
 (`runs/bracken_mdp_route.rst`). The misses stand in `signoff/pending`. The
-B0 ECO has not started, and flat timing across the hierarchy has not run.
+B0 ECO has not started. Flat timing across the hierarchy misses by
+26.2 ps at the slow corner on the path from the sequencer through `rp_hold`
+to `ctl_wr_ready`, which neither level's own run sees.
 
 ## Targets and results
 
@@ -47,14 +49,16 @@ figure on an SRAM path is an estimate.
 | SLVT share | at most 35% of cells | 0.23% (placement) | 3.22% (placement), 0.59% over the design |
 | coverage | 90% of lines and branches | 100% and 100% | 99.8% and 98.1% |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% | 96.7% and 95% |
-| hold buffers at B0 | under 8% of cell area | not measured yet | not measured yet |
+| hold buffers | under 8% of cell area at B0 | 6.12% at A0 | 4.63% at A0 |
+| flat timing of the whole hierarchy | not negative | | **-26.2 ps** setup at SS in func (rp_hold to ctl_wr_ready), other corners and modes met (runs/flat_timing.rst) |
 | B0 cells touched | at most 4% of instances | 7 (0.03%) on the routed partition | not measured on the routed top |
 
 ## Open
 
 - The top's IR drop, and a whole top run after the scan-input hold (see
   `runs/bracken_mdp_route.rst`).
-- Flat timing of the whole hierarchy (`make flat-timing`, `runs/flat_timing.rst`).
+- Flat timing: the `rp_hold` to `ctl_wr_ready` path (-26.2 ps). Registering
+  `rp_hold` in the write ingress ends it (`runs/flat_timing.rst`).
 - The B0 hold and transition ECO and its sign-off configurations.
 - RTL freeze has not been declared.
 - The write-order logs stand upright with their pins facing east. The
