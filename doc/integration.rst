@@ -50,6 +50,9 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The top's M7 straps are its supply
-pins and expect the chip's grid above M7 to land on them at a regular pitch.
+pins. The sign-off feeds them where the chip's M8 straps would cross them,
+every 10.8 um from y = 5.4 um, and the static drop of 1.02% rests on that
+pitch. At 21.6 um the drop was 1.38%, over the top's 1.2% share, so the
+chip's grid must land on the M7 straps at least every 10.8 um.
 The static drop budget inside the block is 2% of the supply per rail, 0.8%
 inside a partition and 1.2% at the top.

@@ -134,6 +134,40 @@ The first whole run of the present layout wrote the top's row of
   well, like the scan enable. ``equiv`` then passed alone.
 - The drop rose from 1.11% on the earlier layout to 1.38%. Each
   partition's current (33 mW) enters the grid at its centre, and most of it
-  runs on the one M7 strap nearest that point. M7 straps are already at the widest width that the kit
-  allows (0.544 um). With the chip's M8 straps every 10.8 um instead of
-  21.6 um the drop is 1.02% (7.2 mV) on this layout.
+  runs on the one M7 strap nearest that point. The M7 straps are already at
+  the widest width that the kit allows (0.544 um). The configuration now
+  takes the chip's M8 straps every 10.8 um instead of 21.6 um, which gives
+  1.02% (7.2 mV) on this layout. That pitch is an assumption about the
+  chip's grid, which chip integration has to confirm.
+
+``make signoff`` then rebuilt nothing and passed the partition. Its top run
+had every check pass, but ``rtl`` and ``ir`` failed on their pending rows,
+under which nothing failed any more. We stopped it, removed the two rows and
+ran the top again on the same layout::
+
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  rtl          6 of 6 items passed, 547 s
+    PASS  ir           2 of 2 items passed, 1484 s
+    PASS  clocks       16 of 16 items passed, 1974 s
+    PASS  drc          3 of 3 items passed, 3272 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: power_mw=150.01 period_ns=0.952 setup_slack_ns=0.033042 hold_slack_ns=0.007101
+    SIGNOFF PASS bracken_mdp: 30 passed
+
+=====================  ==========  ==========  =============
+figure                 first run   last run    target
+=====================  ==========  ==========  =============
+setup WNS, SS (ps)     33.0        33.0        0 or better
+hold WNS, FF (ps)      7.1         7.1         0 or better
+IR drop                1.38%       1.02%       1.2%
+DRC markers            0           0           0
+power (mW)             150.0       150.0
+clock skew (ps)        59.1        59.1
+=====================  ==========  ==========  =============
+
+Not checked here: flat timing across the hierarchy, the SLVT share and the
+hold-buffer share, which the project's own scripts measure. The whole run
+takes about 55 minutes at this size, most of it in DRC and the constraint
+audit. The fakeram's typical view makes every figure on a path through the
+macros or the logs an estimate.

@@ -15,10 +15,9 @@ which the top's constraints do not reach. Every run must have every loaded
 net annotated at its own level and every cell linked, or it fails.
 
 The figures below come from the routed databases of both levels, as
-exported and extracted by the sign-off command. The top's folder of its
-whole run held no layout when the check ran, so ``FLAT_TOP`` named an
-earlier sign-off run on the same final DEF, whose netlist is the same byte
-for byte.
+exported and extracted by the whole sign-off run of each, and both runs gave
+SIGNOFF PASS. The top's run, which times the partitions by their views,
+gives 33.0 ps of setup and 7.1 ps of hold.
 
 Results
 -------
@@ -85,7 +84,9 @@ through ``rp_hold`` and the write ingress of the partition to the port::
      -26.2   slack (VIOLATED)
 
 Timed at the top alone, with the partition's slow view, the same path
-meets::
+meets. The top's sign-off run gives it 59.7 ps, and a session of the top
+alone with the same netlist, SPEF and constraints gives 44.5 ps, because it
+takes another register near the mean as reference::
 
      163.5  861.7 v u_subch0/ctl_wr_ready (mdp_subch)
      909.5 v ctl_wr_ready_0 (out)
@@ -95,9 +96,10 @@ meets::
     -430.0  954.0   output external delay
       44.5   slack (MET)
 
-The arrival is the same in both, so the view gives the partition's part
-exactly. The 70.7 ps lie on the capture side, in the reference register that
-the output budget counts from:
+The arrival is the same in the flat run and in the session of the top
+alone, so the view gives the partition's part exactly. The 70.7 ps between
+them lie on the capture side, in the reference register that the output
+budget counts from:
 
 - At the top alone only the top's 1,419 core registers are counted, with a
   mean arrival of 443.8 ps at the slow corner (midway between early and

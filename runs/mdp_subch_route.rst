@@ -81,6 +81,12 @@ The first whole run passed every check but ``record``, which needs a row in
     figures: power_mw=33.256 period_ns=0.952 setup_slack_ns=0.051874 hold_slack_ns=0.006033
     SIGNOFF PASS mdp_subch: 27 passed
 
+``make signoff`` then rebuilt nothing and ran the partition again, which
+held the recorded figures::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdp_subch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not checked here: flat timing across the hierarchy, and the share of hold
 buffers in the cell area at B0. The fakeram's typical view makes every
 figure on a path through the macros an estimate.

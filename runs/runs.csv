@@ -28,3 +28,6 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-20,6e55b25+work tree,bracken_mdp,sign-off (recorded; equiv rtl ir failed),33.0,0.0,7.1,-,0,1620.3,13379
 2026-12-20,4784f0b+work tree,bracken_mdp,flat timing func (whole hierarchy),-26.2,-40.5,7.1,-,-,18361.9,114915
 2026-12-20,4784f0b+work tree,bracken_mdp,flat timing shift (whole hierarchy),4562.2,0.0,7.1,-,-,18361.9,114915
+2026-12-20,9bac435+work tree,mdp_subch,sign-off by make signoff (pass),51.9,0.0,6.0,-,0,4185.4,25384
+2026-12-20,9bac435+work tree,bracken_mdp,sign-off by make signoff (stopped: stale pending rows),-,-,-,-,-,1620.3,13379
+2026-12-20,9bac435+work tree,bracken_mdp,sign-off (pass),33.0,0.0,7.1,-,0,1620.3,13379

@@ -13,22 +13,20 @@ the AXI4-Lite registers, about 115,000 placed cells and 10 SRAMs in all.
 The picture is the routed top (`make doc-image`). The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `design_review.rst`, `replay_model.rst`, `integration.rst`).
 
-**Status: not signed off.** The partition `mdp_subch` gives SIGNOFF PASS
-in a whole `signoff` run. The top misses the static IR drop limit (1.38%
-against 1.2%), and its `equiv` and `rtl` checks failed on the partitions'
-scan inputs, which the configuration now holds like the scan enable
-(`runs/bracken_mdp_route.rst`). The misses stand in `signoff/pending`. The
-B0 ECO has not started. Flat timing across the hierarchy misses by
+**Status: not signed off as a design.** Both levels give SIGNOFF PASS in a
+whole `signoff` run on the layout built from commit `764c93b` (the top's
+feed points assume the chip's M8 straps every 10.8 um, which chip
+integration must confirm). Flat timing across the hierarchy misses by
 26.2 ps at the slow corner on the path from the sequencer through `rp_hold`
-to `ctl_wr_ready`, which neither level's own run sees.
+to `ctl_wr_ready`, which neither level's own run sees, and it stands in
+`signoff/pending`. The B0 ECO has not started.
 
 ## Targets and results
 
 Figures come from the whole sign-off run of each level on the layout built
-from commit `9bac435` (slow corner SS 0.63 V 100 C and fast corner FF, 5%
+from commit `764c93b` (slow corner SS 0.63 V 100 C and fast corner FF, 5%
 derates, 10% on the SRAMs, extracted parasitics, propagated clocks), unless
-a row says otherwise. The partition's run gave SIGNOFF PASS. The top's gave
-SIGNOFF FAIL on `ir`, `equiv` and `rtl`, with every other check passed. The SRAMs have only a typical view and an abstract, so every
+a row says otherwise. Both runs gave SIGNOFF PASS. The SRAMs have only a typical view and an abstract, so every
 figure on an SRAM path is an estimate.
 
 | target | specification | partition `mdp_subch` | top `bracken_mdp` |
@@ -39,7 +37,7 @@ figure on an SRAM path is an estimate.
 | hold at FF (5 ps uncertainty) | not negative | +6.0 ps | +7.1 ps |
 | data transition | at most 120 ps | met (electrical) | met (electrical) |
 | clock transition | at most 60 ps | 38.4 ps at TT | 42.9 ps at TT |
-| static IR drop | 0.8% partition, 1.2% top | 0.58% | **1.38%** (VSS), 1.24% (VDD): missed |
+| static IR drop | 0.8% partition, 1.2% top | 0.58% | 1.02% (feed points every 10.8 um) |
 | DRC and router markers | none beyond a stock block | 0 and 0 | 0 and 0 |
 | size | partition about 24,000, top about 12,000 own cells | 16,698 synthesized (ALIGN_DEPTH 6), 25,384 placed | 5,269 synthesized, 13,379 placed (about 4,900 port buffers) |
 | partition utilization | 46% (cells over core less macros and halos) | 45.8% | |
@@ -55,8 +53,8 @@ figure on an SRAM path is an estimate.
 
 ## Open
 
-- The top's IR drop, and a whole top run after the scan-input hold (see
-  `runs/bracken_mdp_route.rst`).
+- The top's IR figure rests on feed points every 10.8 um on its M7 straps
+  (`runs/bracken_mdp_route.rst`).
 - Flat timing: the `rp_hold` to `ctl_wr_ready` path (-26.2 ps). Registering
   `rp_hold` in the write ingress ends it (`runs/flat_timing.rst`).
 - The B0 hold and transition ECO and its sign-off configurations.
