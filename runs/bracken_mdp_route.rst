@@ -166,6 +166,9 @@ power (mW)             150.0       150.0
 clock skew (ps)        59.1        59.1
 =====================  ==========  ==========  =============
 
+A build of both levels from a clean export of the repository, at the same
+thread counts, gave final DEFs equal to the signed-off ones line for line.
+
 Not checked here: flat timing across the hierarchy, the SLVT share and the
 hold-buffer share, which the project's own scripts measure. The whole run
 takes about 55 minutes at this size, most of it in DRC and the constraint
