@@ -286,6 +286,15 @@ foreach inst [[block] getInsts] {
 }
 
 # MACROS AND PINS
+# Fins and gates run one way only, so no SRAM may be turned by 90 degrees.
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [string match fakeram* [$master getName]] \
+      && [$inst getOrient] ni {R0 MX MY R180}} {
+    fault "SRAM [$inst getName] is turned by 90 degrees ([$inst getOrient])"
+  }
+}
+
 if {$level eq "mdp_subch"} {
   set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
     [insts_of $hold_buffer_master]]
