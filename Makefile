@@ -50,16 +50,10 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Every level from its sources to GDS, then one whole run a level, the
-# partition first because the top's run reads its verdict. A run takes about
-# 36 GB at the top, so the two never overlap.
-SIGNOFF_JOBS = 4
+# Every level from its sources to GDS, one whole sign-off run a level and the
+# project's own checks (scripts/signoff.sh). Its failures are the next work.
 signoff:
-	$(MAKE) --no-print-directory final LEVEL=mdp_subch
-	$(MAKE) --no-print-directory views LEVEL=mdp_subch
-	$(MAKE) --no-print-directory final LEVEL=bracken_mdp
-	signoff run signoff/mdp_subch.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/bracken_mdp.toml -j $(SIGNOFF_JOBS)
+	bash scripts/signoff.sh
 
 # Row of the run table for the placed level
 runs-row: $(BUILD)/place.odb

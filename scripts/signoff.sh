@@ -1,0 +1,85 @@
+#!/bin/bash
+# Rebuilds every level from its sources to GDS, runs one whole sign-off a
+# level and then the project's own checks, and ends with a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+results=build/signoff_all/results
+rm -rf build/signoff_all
+mkdir -p "$results"
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_all/$name.log
+    local start=$SECONDS
+    echo "$(date +%H:%M:%S) $name"
+    if "$@" >"$log" 2>&1; then
+        echo "passed $((SECONDS - start))" >"$results/$name"
+    else
+        echo "FAILED $((SECONDS - start))" >"$results/$name"
+    fi
+}
+
+# A step left out because an earlier one failed counts as failed.
+not_run() {
+    echo "FAILED 0" >"$results/$1"
+    echo "not run: $2" >"build/signoff_all/$1.log"
+}
+
+passed() {
+    grep -q '^passed' "$results/$1" 2>/dev/null
+}
+
+# LAYOUT
+# The top needs the partition's views, so a failed partition stops the rest.
+step layout-subch make --no-print-directory final views LEVEL=mdp_subch
+if passed layout-subch; then
+    step layout-top make --no-print-directory final LEVEL=bracken_mdp
+else
+    not_run layout-top "the partition's layout failed"
+fi
+
+# SIGN-OFF
+# A whole run takes up to 36 GB at the top, so the runs never overlap. The
+# top's run reads the partition's verdict.
+if passed layout-subch; then
+    step signoff-subch signoff run signoff/mdp_subch.toml -j "$jobs"
+else
+    not_run signoff-subch "the partition's layout failed"
+fi
+if passed layout-top; then
+    step signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs"
+else
+    not_run signoff-top "the top's layout failed"
+fi
+
+# OWN CHECKS
+step xcheck make --no-print-directory xcheck
+step scanshift-subch make --no-print-directory scanshift LEVEL=mdp_subch
+step scanshift-top make --no-print-directory scanshift LEVEL=bracken_mdp
+step vt-share make --no-print-directory vt-share
+step floorplan-subch make --no-print-directory check-floorplan LEVEL=mdp_subch
+step floorplan-top make --no-print-directory check-floorplan LEVEL=bracken_mdp
+step b0-count-subch make --no-print-directory b0-count LEVEL=mdp_subch \
+    B0_DEF=build/mdp_subch/final.def B0_SPEF=build/mdp_subch/final.spef
+step b0-count-top make --no-print-directory b0-count LEVEL=bracken_mdp \
+    B0_DEF=build/bracken_mdp/final.def B0_SPEF=build/bracken_mdp/final.spef
+step hold-buffer-area make --no-print-directory hold-buffer-area
+step flat-timing make --no-print-directory flat-timing
+
+count_passed=0
+count_failed=0
+for name in $(ls -tr --time=ctime "$results"); do
+    read -r verdict seconds <"$results/$name"
+    echo "$verdict $name ($seconds s)"
+    if [ "$verdict" = passed ]; then
+        count_passed=$((count_passed + 1))
+    else
+        count_failed=$((count_failed + 1))
+        tail -n 15 "build/signoff_all/$name.log" | sed 's/^/  | /'
+    fi
+done
+echo "signoff: $count_passed passed, $count_failed failed"
+[ "$count_failed" -eq 0 ]
