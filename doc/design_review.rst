@@ -154,3 +154,80 @@ that shows the fix holds.
      - minor
      - West end of the south edge, next to ``rp_*``.
      - Floorplan check of pin sides.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases
+below. Each was checked against the interface and the RTL of the time, and
+the last column names the run that shows the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - A replay handshake is the controller's write command, but the log
+       holds no phase and no register holds the write latency. Two lines
+       replayed at the nine-phase cadence with a 14-cycle latency must start
+       14 cycles after their commands on phases 0 and 1. A fixed 6-cycle
+       launch samples the wrong beats and runs into the retry limit.
+     - serious
+     - The controller gives the phase with each handshake
+       (``ctl_rp_phase_C``), and the committed ``REPLAY_LATENCY`` (7 to 31)
+       times the burst. A launch delay line in each sequencer carries the
+       handed-out lines, so the hold-buffer read now starts at a register.
+     - ``write_cadence``: walks at the nine-phase cadence with latencies 7,
+       10, 14, 20 and 31, every replayed burst checked by a DRAM-side model
+       that knows only the command cycle, its phase and the latency.
+   * - DR-19
+     - A line's first window mark could retire it after its replay failed,
+       and a second alert would then find nothing to walk.
+     - serious
+     - Already handled: an alert removes every mark, each replayed line gets
+       a new one at its launch, and retirement goes on during a walk. Marks
+       of lines still waiting for their launch are removed too.
+     - ``walk_alert``: a second alert at six offsets after a replay, at
+       latencies 7, 16 and 31. ``credits_window``: 128-line walks in which
+       credits return during the walk, every one exactly once.
+   * - DR-20
+     - Reads go on during an alert window and a walk, so a read of an address
+       can return older data than a read before it, or data that was never
+       written correctly.
+     - serious
+     - The block has no addresses, so the interface makes it the
+       controller's rule: no read of an address with an unretired write, or
+       an answer from the controller's own copy, until the credit returns.
+     - The replay message model with reads, and its negative run without
+       the rule (Bracken-MDP replay models).
+   * - DR-21
+     - A commit that waits only for the FIFO and gearbox moves the window's
+       tap under held lines, so credits are lost or counted twice.
+     - serious
+     - Already handled: a commit waits until no line is in a window and no
+       replay is requested, walking or waiting for a launch.
+     - ``credits_window``: four window changes between 40 and 60 under
+       full-rate traffic, and a commit during a walk, with every credit
+       counted.
+   * - DR-22
+     - A core reset alone leaves the controller without credits, and ready
+       can fall between the beats of a line, so later lines are framed from
+       the wrong beat.
+     - serious
+     - A core reset is a link restart for the controller: it drops the half
+       line and its outstanding writes and starts from beat 0 with 64
+       credits. The block returns no credit for a line taken before it.
+     - ``reset_core``: reset between beat 0 and beat 1 on each subchannel,
+       then 64 lines and every credit back.
+   * - DR-23
+     - The logs are turned by 90 degrees, which a FinFET process with a
+       fixed gate direction can't build. DRC and LVS of the abstracts pass.
+     - serious
+     - Already handled in the layout: the logs stand upright with pins
+       facing east. Every SRAM is placed R0, MX, MY or R180 only.
+     - Floorplan check in CI (case ``floorplan_sram_turned``).

@@ -203,8 +203,9 @@ data is zero.
 ``ctl_wr_ready_N`` is high except:
 
 * during a reset of the core domain,
-* from the controller's replay acknowledge until the walk has ended, on both
-  subchannels of the channel,
+* from the cycle after the controller's replay acknowledge until the cycle
+  after the newest replayed line has entered the write path, on both
+  subchannels of the channel (see Write retry),
 * after a protocol error on the subchannel, until the next core reset,
 * after a fatal replay status on the channel, until the next core reset.
 
@@ -298,36 +299,54 @@ Walk. The walk reads the log for the first time in cycle R, the first cycle
 from K+1 on in which every line taken before the acknowledge is in the log
 (R is at most K+4). It offers
 every unretired entry of the log, oldest first, on ``ctl_rp_valid_C`` with
-its tag, rank and subchannel, the first one in cycle R+2. Each handshake
-stands for the controller's write command, and in the handshake cycle H the
-controller gives the burst's phase on ``ctl_rp_phase_C``. The held line then
-goes out like a new write, with its burst starting in cycle H+6 at that
-phase, with fresh check symbols and CRC under the committed configuration.
-``ctl_rp_valid_C`` is low in the cycle after each handshake, and the next
-entry is offered in cycle H+2. A replayed line enters the delay line as if it
-had been taken in cycle H, and its credit pulses in cycle
-H + ``ALERT_WINDOW`` + 2 unless a later alert intervenes.
+its tag, rank and subchannel, the first one in cycle R+2. Each handshake is
+the controller's write command for the offered line, so the controller takes
+it in the cycle in which it issues that command to the DRAM. In the handshake
+cycle H the controller also gives the burst's phase on ``ctl_rp_phase_C``.
+The block times the burst itself from the committed ``REPLAY_LATENCY``
+(written Q below). The held line goes out like a new write, with its burst
+starting in cycle H+Q at that phase, with fresh check symbols and CRC under
+the committed configuration. Q is the DRAM's write latency in controller
+cycles, counted from the cycle of the command to the cycle of the burst's
+first phase. ``ctl_rp_valid_C`` is low in the cycle after each handshake,
+and the next entry is offered in cycle H+2, so the controller can keep the
+nine-phase command cadence. A replayed line enters the delay line as if it
+had been taken in cycle H+Q-5, which is five cycles before its burst, as for
+a new line, and its credit pulses in cycle H+Q-5+``ALERT_WINDOW``+2 unless a
+later alert intervenes.
 
 End. After the handshake of the newest entry ``ctl_rp_req_C`` falls in cycle
-H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+2. An alert with
-no unretired entry still gives a request and needs the acknowledge. The walk
+H+1 and ``ctl_wr_ready`` rises on both subchannels in cycle H+Q-4, the cycle
+after the newest line has entered the write path. An alert with no
+unretired entry still gives a request and needs the acknowledge. The walk
 then has no step, the request falls in cycle R, and ``ctl_wr_ready`` is low
 from K+1 to R. Every walk, an empty one and a restart included, counts in
-``REPLAYS_C``.
+``REPLAYS_C``. A walk is in progress from the acknowledge until
+``ctl_wr_ready`` rises again.
 
 Alerts during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
 same partition does not change the launched line. An alert detected from the request up to and including
 cycle R only counts. One detected after R, up to and including the cycle of
 the newest entry's handshake, interrupts the walk. A handshake in cycle D
-still stands, and its line is launched but enters the delay line only when the
-restarted walk hands it out again. The offer is withdrawn from cycle D+1
-(``ctl_rp_valid_C`` falls with no handshake), every line already handed out
-finishes as usual, and the walk restarts from the oldest unretired entry, with
+still stands, and its line still goes out in cycle D+Q. Every line handed out
+up to and including cycle D goes out as usual, but none of them enters the
+delay line after D, so each is handed out again by the restarted walk. The offer is withdrawn from cycle D+1
+(``ctl_rp_valid_C`` falls with no handshake), and the walk restarts from the oldest unretired entry, with
 its log read in cycle D+6 and its first offer in cycle D+8. A further alert
 during that wait moves D, and the restart counts once. ``ctl_rp_req_C`` stays high and no new acknowledge
 is needed. An alert in the cycle after the newest entry's handshake, in which
 the request falls, starts a new request, so the request is low for that one
-cycle.
+cycle. The same holds for an alert after the request has fallen: every line
+handed out before it still goes out, the alert removes every line from the
+delay line as below, and the new walk hands out every unretired line again.
+
+Alert windows and retirement. A detected alert removes every line from the
+delay line, so no credit pulses from cycle D+1 for a line that was taken or
+handed out before the alert. Each line that the walk hands out gets a new
+place in the delay line as above, and retirement goes on during the walk,
+so a replayed line's credit returns even while later entries are still
+being walked. Lines retire in log order. A line whose replayed burst fails
+is therefore still unretired at the next alert and is walked again.
 
 Retry limit. The sequencer counts the non-empty walks that start while no
 line of the channel retires. A retirement clears the count, and an empty walk
@@ -338,6 +357,16 @@ first log read (R+1, or D+7 for a restart), ``STATUS.FATAL_C`` is set,
 ``ctl_wr_ready`` stays low on both subchannels of the channel until the next
 core reset. Lines handed out before the alert still launch. With
 ``RETRY_LIMIT`` = 0 every non-empty walk is fatal.
+
+Reads during a replay. The block has no addresses and returns what the
+DRAM sends. A write stays at the DRAM unconfirmed until its credit returns,
+and a walk writes the held lines again, oldest first. A read of an address
+with an unretired write can therefore return older data than a read that was
+issued before it, or data that was never written correctly. The controller
+must not issue a read to an address that has an unretired write, or must
+answer it from its own copy of the line, until that write's credit has
+returned. The replay message model checks this rule (Bracken-MDP replay
+models, Message model).
 
 Registers
 ---------
@@ -360,6 +389,7 @@ offset  name              type  reset  fields
 0x010   RETRY_LIMIT       RW    3      bits 3:0, walks
 0x014   COMMIT            RW    0      write 1 to bit 0 to request a commit; bit 0 reads 1 while pending
 0x018   COUNTER_CLEAR     WO    0      write 1 to bit 0 to clear every counter and overrun bit
+0x01C   REPLAY_LATENCY    RW    16     bits 4:0, cycles from a replay handshake to its burst; values below 7 are stored as 7
 0x020   SKEW_0            RW    0      bits 2:0 rank 0, bits 6:4 rank 1, each stored as min(value, ALIGN_DEPTH-1)
 0x024   SKEW_1            RW    0      as SKEW_0, subchannel 1
 0x028   SKEW_2            RW    0      as SKEW_0, subchannel 2
@@ -379,10 +409,11 @@ an event wins. ``WALK_C`` is high from the request to its fall.
 
 Configuration is used by the core domain only through shadow registers. A
 write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
-ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT and SKEW_N are then loaded together
+ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT, REPLAY_LATENCY and SKEW_N are then loaded together
 in the first cycle in which every alignment FIFO and write gearbox is empty,
-no line is inside an alert window and no walk is in progress, and the pending
-bit clears. Under continuous traffic a commit therefore waits, and software
+no line is inside an alert window, and no replay is requested, walking or
+waiting for a launch, and the pending bit clears. After a fatal status the
+channel counts as idle. Under continuous traffic a commit therefore waits, and software
 must pause traffic to apply it. Registers written after the request and
 before the load are loaded with it. Read bursts that have been issued but
 have not yet returned are aligned with the skews in force when they arrive,
@@ -412,10 +443,18 @@ At power-on both resets must be asserted together for at least four core
 cycles, because a core reset loads the shadows from the AXI registers.
 
 A reset of the core domain alone clears the data path, the log, the
-sequencers, STATUS and every counter, returns all credits (the controller
-must start again from 64), keeps the AXI registers, loads the shadows from
-them and cancels nothing on the AXI side. A commit that was pending stays
-pending and lands when its conditions hold. Held lines are lost.
+sequencers, STATUS and every counter, keeps the AXI registers, loads the
+shadows from them and cancels nothing on the AXI side. A commit that was
+pending stays pending and lands when its conditions hold.
+
+For the controller a core reset is a restart of every link. ``rst_n`` is
+also the reset of the controller's side of the links, and ``ctl_wr_ready``
+can fall between the two beats of a line. The controller must then drop the
+half-sent line, forget every write command whose line it has not sent in
+full and every unretired line, set its credits back to 64 and send its first
+line after the reset from beat 0. The block returns no credit for a line
+taken before the reset, replays none of them, and the DRAM's data at their
+addresses is undefined until they are written again.
 
 A reset of the AXI domain alone returns every AXI register to its reset
 value, cancels a pending commit and ends any transfer in progress. Counters
@@ -433,7 +472,7 @@ partition is the core reset after the top's first two stages.
 port                   dir  width  meaning
 =====================  ===  =====  ==========================================
 ``rp_read``            in   1      read both hold-buffer macros at ``rp_slot`` in this cycle
-``rp_slot``            in   6      slot, straight from the log's read data
+``rp_slot``            in   6      slot, with ``rp_read``
 ``rp_launch``          in   1      the line from the last ``rp_read`` enters the write path
 ``rp_phase``           in   2      burst phase, with ``rp_launch``
 ``rp_rank``            in   1      rank, with ``rp_launch``
@@ -454,9 +493,9 @@ port                   dir  width  meaning
 ``sts_proto_err``      out  1      a protocol error (one cycle)
 =====================  ===  =====  ==========================================
 
-A line launched by ``rp_launch`` in cycle L starts its burst in cycle L+5, so
-that a controller handshake in cycle H, registered in the top and launched in
-cycle H+1, starts its burst in cycle H+6. The hold-buffer macros keep their
-read data until the next read, and no line is written to the hold buffer
-during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
+A line launched by ``rp_launch`` in cycle L starts its burst in cycle L+5.
+The top reads a replayed line's slot in cycle H+Q-6 and launches it in cycle
+H+Q-5, so that its burst starts in cycle H+Q. The hold-buffer macros keep
+their read data until the next read, and no line is written to the hold
+buffer during a walk. ``rp_hold`` comes straight from a register in the top. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
 same partition does not change the launched line.

@@ -137,27 +137,26 @@ writes a cycle, and retirement never reads the log: a delay line in flops
 counts the lines whose window has closed, and the log's tail advances by that
 count. The log is read only in a walk.
 
-During a walk the log's read data addresses the next hold-buffer read in the
-same cycle, with no register between, which keeps the walk at one line every
-two cycles. This is the design's critical timing path:
+Each handshake on the replay link is the controller's write command, so
+the block times the replayed burst from the committed ``REPLAY_LATENCY``
+(Q, 7 to 31 cycles), the DRAM's write latency in controller cycles. A walk
+offers a line every two cycles at best, which lets the controller keep the
+nine-phase command cadence, and up to 13 lines of a channel can wait between
+their handshake and their burst. A launch delay line in flops in each
+sequencer carries each handed-out line's subchannel, slot, phase and rank
+for Q-6 cycles. At its end the top reads the hold buffer at the line's slot
+and launches the line in the next cycle, five cycles ahead of its burst. A
+line's retirement mark enters the window's delay line at its launch. An
+alert removes the marks of every line, also of those still in the launch
+delay line, so a line whose replay was not yet confirmed is walked again.
 
-===================================================  ==========
-segment                                              budget (ps)
-===================================================  ==========
-log clock to read data (218 ps, 10% derate)          240
-next-address logic in the top                        150
-wire from the strip to the partition pin             130
-partition pin to macro address                       297
-macro address setup                                  55
-OCV on the unshared clock paths                      25
-setup uncertainty                                    30
-spare                                                25
-total, one period                                    952
-===================================================  ==========
-
-Both macros are clocked about 40 ps early, so launch to capture is one
-period. The partition's ``rp_*`` inputs therefore get an input delay of 480 ps
-from the mean register arrival. Every figure includes its derate.
+The plan had the log's read data address the hold buffer in the same cycle,
+which could not time a burst from the command and made the log read the
+critical path (240 ps access, 150 ps logic, 130 ps wire, 297 ps in the
+partition). With the slot taken from a register, the hold-buffer read path
+starts at a flip-flop in the strip. We keep the plan's 480 ps input delay on
+the partition's ``rp_*`` pins, so the partition is still built for the old
+path and the top has the margin.
 
 The message protocol and the sequencer pipeline were model-checked before
 the sequencer RTL was written. The Bracken-MDP replay models document lists
@@ -171,7 +170,7 @@ path                               split
 =================================  ==========================================
 controller ports                   430 ps outside and about 40 ps across the north band, so the partition's ``ctl_*`` budget is 470 ps
 DFI ports                          340 ps outside and about 50 ps across the strip, so the partition's ``dfi_*`` budget is 390 ps
-replay ``rp_*``                    480 ps input delay at the partition (above)
+replay ``rp_*``                    480 ps input delay at the partition (above), ``rp_hold`` 200 ps because it reaches ``ctl_wr_ready`` in the same cycle
 ``cfg_*``, ``sts_*``               single cycle, 50% of the period on each side of the partition pin
 ``scan_en`` (layout only)          about 400 ps for the top's buffer tree, the rest of the period for the partition's
 ALERT_n                            380 ps input
@@ -222,7 +221,9 @@ a log's 0.024 um square M4 pins fall across the M4 tracks inside its own M4
 obstruction and have no access point, so the logs stand upright, 21.6 um
 tall in the 24.3 um strip, with their pins facing east toward the west-end
 pins of the second partition of their pair and 6 um free in front of them.
-This change of the plan has not been reviewed again.
+A turned SRAM would also put its transistors across the fixed gate direction
+of a FinFET process, so every SRAM is placed R0, MX, MY or R180 only, and
+the floorplan check fails any other orientation.
 
 Utilization is standard-cell area over the core area left after the macros
 and their halos. Partitions start at 46% on the scan-inserted netlist,
