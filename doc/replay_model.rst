@@ -1,42 +1,90 @@
 Bracken-MDP replay models
 =========================
 
-The write retry of one channel was model-checked with rumur before the
-sequencer RTL was written. There are two Murphi models. The message model
-(``model/murphi/replay_messages.m``) holds the controller, the data path and
-the DRAM, and the messages and transfers between them. The pipeline model
-(``model/murphi/replay_pipeline.m``) holds the sequencer cycle by cycle,
-with the registers and tables that the RTL has. ``make model`` generates each
-verifier, compiles it with ``-O2 -mcx16`` and runs it. It runs outside CI and
-takes under a minute. A failed property, a deadlock or a cover point that is
-never reached makes it fail.
+The write retry of one channel is model-checked with rumur. There are two
+Murphi models. The message model (``model/murphi/replay_messages.m``) holds
+the controller, the data path and the DRAM, the messages and transfers
+between them, the DRAM's data at each address and the controller's reads.
+The pipeline model (``model/murphi/replay_pipeline.m``) holds the sequencer
+cycle by cycle, with the registers and tables that the RTL has, the launch
+delay line included. ``make model`` generates each verifier, compiles it with
+``-O2 -mcx16`` and runs it, and then runs the message model once more with
+the controller's read rule switched off, which must fail (Reads, below). It
+runs outside CI and takes about a minute. A failed property, a deadlock or a
+cover point that is never reached makes it fail.
 
 Both models are kept at the smallest size at which requests collide: two
 subchannels, two slots and two credits each, a log that is exactly full when
-every credit is spent, and three alerts. Fields that mean nothing in a
-state (an empty channel entry, a log entry outside the window, an offer that
-is not valid) are undefined, so that they do not multiply the states.
+every credit is spent, three alerts and two DRAM addresses per subchannel.
+The pipeline model has a launch delay line of two stages, which is the
+smallest at which an alert after the end of a walk still meets a line that
+waits for its hold-buffer read. Fields that mean nothing in a state (an empty
+channel entry, a log entry outside the window, an empty stage of a delay
+line, an offer that is not valid) are undefined, so that they do not
+multiply the states.
 
 Message model
 -------------
 
 Time advances in ticks. Within a tick the three agents act in any order, and
-every message sent in a tick is taken before the next tick. The controller
-issues a write command with a credit, and its data follows two ticks later
-whatever the state of the data path. The data path takes the line into its
-slot and its log, passes the burst to the DRAM and opens the line's window of
-two ticks. A burst may be corrupted, and the DRAM then raises an alert in the
-same tick. The DRAM can also raise an alert on its own. Both draw from one
-budget of three alerts.
+every message sent in a tick is taken before the next tick. The DRAM expects
+the burst of every write command, new or replayed, exactly Q ticks after the
+command (``WRITE_LATENCY``, 2 ticks) and compares it with the command. For a
+new line the controller sends the data in that tick, whatever the state of
+the data path. For a replayed line the handshake is the command, and the data
+path launches the held line Q ticks later, as the block times the burst from
+``REPLAY_LATENCY``. The controller issues no new write command in the tick of
+a replay handshake. This stands for the nine-phase spacing of commands, which
+puts the first new burst after the last replayed one.
+
+The data path takes a new line into its slot and its log and opens the
+line's window of two ticks. A replayed line is marked at its handshake and
+enters its window at its launch if the mark is still set. A detected alert
+clears every window and every mark, also those of lines handed out and not
+yet launched. Those lines still go out. A burst may be corrupted, and the
+DRAM then raises an alert in the same tick. The DRAM can also raise an alert
+on its own. Both draw from one budget of three alerts.
 
 The data path and the controller then follow the Write retry section of the
 Bracken-MDP interface: request, draining of the issued writes, acknowledge,
 the walk from the oldest unretired entry, and the restart, retry limit and
-fatal status. A replay handshake is one transfer. It issues the replay
-command to the DRAM, and the data path owes the burst one tick later. The
-controller takes at most one offer per tick.
+fatal status. The restart does not wait for the lines handed out before the
+alert. The controller takes at most one offer per tick.
 
-The model checks:
+Reads
+~~~~~
+
+Lines 0 and 1 of a subchannel go to address 0 and line 2 to address 1, so
+each line is a new version of its address, and two unretired lines can
+share an address. The DRAM keeps, for each address, the line of the last
+burst to it, or junk after a corrupted burst. The controller counts the
+credits of each subchannel, which come back in the order of its lines, so it
+knows which of its writes are unretired. It sends a read of an address to the
+DRAM only when no write to that address is unretired, and otherwise answers
+the read from its own copy of the line.
+
+A read takes no time in the model, so instead of a read rule the model checks
+every state in which the controller may send one. The property is:
+
+    In every state, for every subchannel and every address that the
+    controller may read from the DRAM, the DRAM holds the newest line that
+    the controller has written to that address, or its initial contents if
+    there is none.
+
+The rule lets the controller read the DRAM only when every write to that
+address has retired, so that line is also the newest one whose credit the
+controller has received. A read answered from the controller's copy returns
+the newest written line by construction and is not modeled. A read behind a
+write command to the same address returns after that write's burst, because
+the DRAM executes commands in order, so a state with such a command still
+waiting is not checked for that address.
+
+``IGNORE_READ_RULE`` lets the controller read any address from the DRAM.
+It is false in the model. ``make model`` builds a copy with it set to true
+and passes only if that verifier reports the read property as failed.
+
+Checks
+~~~~~~
 
 * Ownership. A line is never written into a slot whose line is unretired,
   and the controller's credits plus those in flight plus the unretired lines
@@ -44,13 +92,16 @@ The model checks:
 * Data. Every burst is matched to the oldest command of its subchannel, which
   must be due in that tick and be for the same line. A command whose tick
   passes without its burst is an error, because the DRAM would take junk.
-  When every line has retired, each DRAM address holds the newest line
-  written to it (lines 0 and 2 of a subchannel share an address).
-* Order. Windows close oldest first, and the walk offers the log from its
-  oldest unretired entry.
-* Messages. Write data that arrives while ready is low, an acknowledge
-  outside a request, and a request, walk end or fatal status in a controller
-  state that does not expect it are all errors.
+  Reads follow the property above, and when every line has retired each DRAM
+  address holds the newest line written to it.
+* Order. Windows close oldest first, no line retires before the walk in
+  progress has handed it out, the walk offers the log from its oldest
+  unretired entry, and a marked launch finds its line unretired and outside
+  its window.
+* Messages. Write data that arrives while ready is low (in a walk, a restart,
+  the fatal status, or while a handed-out line waits for its launch), an
+  acknowledge outside a request, and a request, walk end or fatal status in a
+  controller state that does not expect it are all errors.
 * Deadlock. Rumur's deadlock check, and two liveness properties: from every
   state the sequencer can get back to idle or fatal, and the run can finish
   with every line retired.
@@ -68,6 +119,11 @@ and then loads every register, as the RTL does. The model contains:
   ``sts_line_*`` in the cycle after beat 1,
 * the two-entry write queue and the log of four entries with head and tail
   pointers that carry a wrap bit,
+* the launch delay line of Q-6 stages (``LAUNCH_DELAY``, 2, so Q is 8). A line
+  taken in cycle H enters its last stage with its subchannel, slot and mark,
+  reaches stage 0 in H+Q-6 and reads the hold buffer there, is launched from
+  the launch register in H+Q-5, and its mark reaches the window's delay line
+  in H+Q-4, the cycle in which a new line with beat 1 in H+Q-5 would reach it,
 * the retirement delay line (window of 3 cycles), the credit registers and
   the tail advance,
 * the registered ``ctl_rp_ready``, ``ctl_rp_ack`` and shown valid, the offer
@@ -76,27 +132,34 @@ and then loads every register, as the RTL does. The model contains:
 
 The only stalls are the ones in the RTL. The walk starts only with the
 write queue empty, the queue does not write while a walk owns the log port,
-an offer waits for its handshake and a restart waits for its timer. The only
-bypass is the log's read data, which selects the partition and slot of the
-hold-buffer read in the same cycle.
+an offer waits for its handshake and a restart waits for its timer. There is
+no bypass. The log's read data loads the offer registers, and the hold buffer
+is addressed from stage 0. ``rp_hold`` is also high while a line waits in
+the launch delay line or the launch register, so ``ctl_wr_ready`` rises in
+H+Q-4 after the newest handshake H.
 
 The controller model spends a credit with each line, sends lines after a
 request until it chooses to acknowledge, and then answers offers at random.
-A checker beside it keeps the unretired lines in DRAM order with the cycle in
+After a replay handshake in H it sends no beat 0 before H+Q-4, which is the
+earliest data of a write command issued after the last replay command. A
+checker beside it keeps the unretired lines in DRAM order with the cycle in
 which each one's credit is due. The model checks:
 
-* every handshake is launched in the next cycle on the right partition, and
-  that partition's read data is the line of the offered entry,
+* every handshake in H is launched in H+Q-5 on the right partition, and that
+  partition's read data is the line of the offered entry,
+* ``ctl_wr_ready`` is low while a handed-out line has not been launched, and
+  a line is never refused while its command is at the DRAM,
 * the log port never has a walk read and a queue write in one cycle, and a
   partition is never read while it writes its hold buffer,
-* every credit comes exactly ``ALERT_WINDOW`` + 2 cycles after beat 1 or
-  after the replay handshake, for the oldest line of its subchannel, and no
-  credit comes for a line caught by an alert until it has been replayed,
-* offers follow the DRAM order from the oldest unretired entry, the next
-  offer is valid two cycles after a handshake, and no offer comes earlier
-  than eight cycles after an alert during a walk,
-* a line is never refused while its command is at the DRAM, the queue never
-  overflows, and a walk never ends before its newest entry,
+* every credit comes exactly ``ALERT_WINDOW`` + 2 cycles after beat 1, or
+  after H+Q-5 for a replayed line, for the oldest line of its subchannel, and
+  no credit comes for a line caught by an alert, also one that waits in the
+  launch delay line, until it has been handed out again,
+* offers follow the DRAM order from the oldest unretired entry, so every
+  unretired line is walked again after an alert, the next offer is valid two
+  cycles after a handshake, and no offer comes earlier than eight cycles after
+  an alert during a walk,
+* the queue never overflows, and a walk never ends before its newest entry,
 * from every state the run can finish, or stop in the fatal state.
 
 What the models leave out
@@ -105,67 +168,107 @@ What the models leave out
 * The ALERT_n filter. The pipeline model takes the detected alert as an
   input. The filter's timing is left to the testbench.
 * Ranks, burst phases, the encoder and the gearbox. The tag stands for the
-  data of a line.
-* Configuration changes. The window is fixed in each run. A commit lands only
-  when the delay line is empty, and lines already inside keep their place.
-* Reset, and the second channel.
+  data of a line. Bursts that would overlap at the DFI are left to the
+  testbench.
+* Configuration changes. Q and the window are fixed in each run. A commit
+  lands only when no line is inside its window and no walk is in progress,
+  which covers the launch delay line, so neither model needs one.
+* Reset, and the second channel. A core reset restarts every link and
+  forgets every unretired line on both sides, so there is no replay state
+  left to check.
+* Larger latencies. ``make model`` runs the pipeline model with Q = 8. Q = 7,
+  9 and 15 were run once (below). From Q = 15 on, a restarted walk hands out
+  lines while their older copies still wait in the launch delay line. The
+  delay line is a queue with one entry a cycle, so more stages add no new
+  order of events.
 * Time in the message model is coarse. A tick stands for several cycles, so
   the exact cycles of the interface are checked only by the pipeline model.
+  In ticks a replayed line enters its window at its burst, which in the
+  design is five cycles after its launch.
+* The read path. A read is atomic and returns the stored line, with no
+  latency, rank skew or correction.
 * Alert latency. The message model raises the alert in the tick of the bad
   burst. In the design the window must cover the time from beat 1, or from
-  the replay handshake, to the detection of the alert. An alert for a line
-  must be detected no later than ``ALERT_WINDOW`` + 1 cycles after that
-  cycle. This is a rule for choosing ``ALERT_WINDOW``, not something the
-  models check.
-* Larger sizes. Three slots a subchannel with four lines each was run once
-  with the constants edited (results below). The message model then takes
-  about four minutes on one thread, too close to the five minutes allowed
-  for a model, so ``make model`` keeps two slots.
+  H+Q-5, to the detection of the alert. An alert for a line must be detected
+  no later than ``ALERT_WINDOW`` + 1 cycles after that cycle. This is a rule
+  for choosing ``ALERT_WINDOW``, not something the models check.
+* Larger sizes. Three slots a subchannel were run once with the constants
+  edited (results below). The message model then takes about eight minutes on
+  one thread, more than the five minutes allowed for a model, so ``make
+  model`` keeps two slots.
 
 Results
 -------
 
-The committed sizes, with two verifier threads:
+The committed sizes, with two verifier threads (``make model``, about 55 s
+in all):
 
-===============  =====  =====  ======  ======  =========  ==========  =====
-model            slots  lines  window  alerts  states     rules       time
-===============  =====  =====  ======  ======  =========  ==========  =====
-message          2      3      2       3       349,799    857,103     10 s
-pipeline         2      4      3       3       183,211    444,436     12 s
-===============  =====  =====  ======  ======  =========  ==========  =====
+=====================  =====  =====  ======  =======  ======  =======  =========  =====
+model                  slots  lines  window  Q        alerts  states   rules      time
+=====================  =====  =====  ======  =======  ======  =======  =========  =====
+message                2      3      2       2 ticks  3       684,345  1,607,121  21 s
+pipeline               2      4      3       8        3       239,910  592,549    17 s
+message, no read rule  2      3      2       2 ticks  3       136      189        0 s
+=====================  =====  =====  ======  =======  ======  =======  =========  =====
 
-Both use a retry limit of 2 and report no error, and every cover point is
-reached. The cover points include an alert during a walk with a handed-out
-line not yet launched, an alert while a write command waits for its data, an
-alert between request and acknowledge, an empty walk, the fatal status, a
-full log and a queue with two lines.
+Both models use a retry limit of 2 and report no error, and every cover
+point is reached. The cover points include an alert while a handed-out line
+waits for its launch, a restart with such a line still waiting, an alert
+after the end of a walk while a line waits for its hold-buffer read, a DRAM
+read during a walk, an older line replayed while a newer line to its address
+is unretired, an alert while a write command waits for its data, an empty
+walk, the fatal status, a full log and a queue with two lines. The run
+without the read rule fails as it must.
 
-Other sizes run once with one thread, all without error:
+Other sizes run once, all without error except for the cover noted:
 
-===============  ================================  =========  ======
-model            change                            states     time
-===============  ================================  =========  ======
-message          3 slots, 4 lines, log of 6        4,043,452  235 s
-pipeline         3 slots, log of 6                 426,304    42 s
-pipeline         window of 2                       139,121    16 s
-pipeline         window of 4                       234,427    26 s
-===============  ================================  =========  ======
+===============  =================================  =========  ======  =======
+model            change                             states     time    threads
+===============  =================================  =========  ======  =======
+message          3 slots, 4 lines, log of 6         7,106,614  452 s   1
+message          Q of 3 ticks                       1,327,738  64 s    1
+pipeline         Q = 7 (one stage)                  201,388    4 s     2
+pipeline         Q = 9 (three stages)               295,202    29 s    1
+pipeline         Q = 15 (nine stages)               1,405,860  162 s   1
+pipeline         3 slots, log of 6                  602,289    64 s    1
+===============  =================================  =========  ======  =======
+
+With Q = 7 the cover point of an alert after the end of a walk while a line
+waits for its read is never reached, because the line's read is in H+1 and
+the earliest such alert is in H+2. The alert then meets the line in the
+launch register instead. The run with Q = 15 had one more cover point, a
+restarted walk handing out a line while an older one waits in the launch
+delay line, and reached it.
 
 To see that the checks can fail, we ran each model once with a rule changed
 by hand. Every change below was caught.
 
-=========  ============================================  ===================================
-model      rule changed                                  caught by
-=========  ============================================  ===================================
-message    handed-out lines dropped on a restart         command got no data
-message    ready low from the request                    write data while ready is low
-message    lines taken after an alert open a window      windows close out of order
-message    the DRAM loses an alert                       final DRAM contents
-pipeline   pointers without the wrap bit                 walk ended before its newest entry
-pipeline   restart timer loaded with 4                   offer earlier than eight cycles
-pipeline   handshakes enter the delay line in a restart  credit of a frozen line
-pipeline   walk starts with lines in the queue           log port used twice
-=========  ============================================  ===================================
+=========  ================================================  ==============================================
+model      rule changed                                      caught by
+=========  ================================================  ==============================================
+message    handed-out lines dropped on a restart             command got no data
+message    ready low from the request                        write data while ready is low
+message    lines taken after an alert open a window          line retired before the walk handed it out
+message    the DRAM loses an alert                           read property
+message    an alert keeps the marks of handed-out lines      line retired before the walk handed it out
+message    replayed line marked at its handshake             read property
+message    read rule off (``make model``)                    read property
+pipeline   pointers without the wrap bit                     walk ended before its newest entry
+pipeline   restart timer loaded with 4                       offer earlier than eight cycles
+pipeline   walk starts with lines in the queue               log port used twice
+pipeline   an alert keeps the mark of a line in a stage,     credit while the line is frozen
+           in the launch register, or taken in its cycle
+pipeline   replayed line marked in H+1                       credit at the wrong cycle
+pipeline   ``rp_hold`` without the launch delay line         ready rose before the newest line launched
+pipeline   ``rp_hold`` one cycle longer                      line refused while its command is at the DRAM
+=========  ================================================  ==============================================
+
+Two changes passed. With ready low only in a walk, a restart or the fatal
+status, and not while a handed-out line waits, the message model still
+passes, because a controller that keeps the command spacing has no data to
+send before the last launch. With the restart waiting until every
+handed-out line has launched, as in the first version of the model, it also
+passes (607,129 states).
 
 What the models found
 ---------------------
@@ -190,12 +293,46 @@ What the models found
 
 3. Lines handed out before an alert must still be launched (the review's
    case). Dropping them leaves a write command at the DRAM with no data,
-   which the model reports. Whether the restarted walk waits for their bursts
-   does not matter to the DRAM, for the same reason as in finding 2. The model
-   keeps the interface's rule and restarts only after those bursts, and a run
-   without that wait also passed (372,951 states). The sequencer reads the
-   log for the restart six cycles after the alert, when every handed-out line
-   has been launched.
+   which the model reports. The restarted walk does not wait for them. With
+   Q of 15 or more they are still in the launch delay line when the restart
+   hands out its first line in D+8, and they leave ahead of it in order.
+
+4. Without the read rule a read returns stale data (message model). The
+   shortest trace is a corrupted burst followed by a read of its address
+   before the walk: the DRAM holds junk. With corrupted bursts switched off
+   by hand the model finds the replay case (1,860 states): lines 0 and 1 are
+   written to address 0, an alert comes, and the walk writes line 0 again, so
+   until line 1's replay the DRAM holds the older version, and a read there
+   returns it after an earlier read may have returned line 1. The rule in the
+   interface (Write retry, Reads during a replay) answers both from the
+   controller's copy.
+
+5. An alert must clear the marks of lines that are handed out and not yet
+   launched. If it keeps them, such a line retires at its old mark while the
+   restarted walk has not yet reached it, so the log's tail passes the walk's
+   read pointer, and the line's new replay could then fail after its credit
+   has come back. Both models report it.
+
+6. A replayed line must enter its window at its launch and not at its
+   handshake. Marked at the handshake, its credit comes in H +
+   ``ALERT_WINDOW`` + 2, which is before its burst in H+Q whenever the window
+   is shorter than Q-2 (for example 8 against a Q of 31). An alert for that
+   burst then comes after the credit, and the line is lost. The message
+   model finds junk returned by a read under the rule.
+
+7. ``ctl_wr_ready`` rises in H+Q-4 after the newest handshake H, which is
+   the first cycle in which a controller that keeps the nine-phase command
+   spacing can send a new line. One cycle later it would refuse that line
+   while its command is at the DRAM (pipeline model). Held low up to the
+   newest launch, ready also keeps the mark of any new line behind that of the
+   newest replayed line, which the tail count needs. A controller that keeps
+   the spacing never needs this, and the message model passes without it.
+
+8. An alert after a walk has ended also removes the lines that have already
+   entered the window's delay line. We ran the message model once with those
+   lines keeping their place. The replayed line whose burst had caused the
+   alert then retired during the next walk (line retired before the walk
+   handed it out).
 
 We also had to decide the following, which the interface does not state.
 
@@ -212,45 +349,47 @@ We also had to decide the following, which the interface does not state.
 * An empty walk is not counted toward the retry limit and never sets the
   fatal status. The limit is there for a line that keeps failing, and an
   empty walk has no line.
-* A line handed out in the alert cycle is launched but does not enter the
-  delay line. Its window opens again at its handshake in the restarted walk.
+* A line handed out in the alert cycle is launched but gets no mark. It
+  enters its window only at its launch in the restarted walk.
 * Lines taken between the alert and the start of the walk go into the log
   but not into the delay line. They return their credits only after their
   replay.
 * ``rp_hold`` is high in every cycle in which ``ctl_wr_ready`` must be low,
-  from the cycle after the acknowledge up to and including the cycle in which
-  the request falls, and from the fatal status on.
+  from the cycle after the acknowledge up to and including the launch of
+  the newest handed-out line (H+Q-5), and from the fatal status on.
 * The alert is detected (``alert_event`` high) in cycle t + ``ALERT_FILTER``
   + 1 for a pulse whose first low cycle at the pin is t. The request rises in
   the cycle after the detection.
 * When a walk would exceed the retry limit, ``STATUS.FATAL_C`` is set and the
   request falls in the cycle after the walk would have read the log.
+* The controller learns that a write has retired from the count of credits
+  of its subchannel, because they come back in the order of its lines. It
+  must keep the address of every unretired write for the read rule.
 
 Testbench cases
 ---------------
 
 Each case comes from a counterexample above or from a changed rule in the
 table of checks. As in the interface, D is the cycle in which the alert is
-detected, H a handshake and A the cycle of beat 1. K is the cycle of the
-acknowledge.
+detected, H a handshake, A the cycle of beat 1, K the cycle of the
+acknowledge and Q the committed ``REPLAY_LATENCY``.
 
 1. Alert during a walk with lines handed out (the review case). Run a walk of
    at least four entries with ``ctl_rp_ready`` high and place D on a
    handshake cycle, on the cycle after one, and on a cycle with an offer not
-   taken. The line taken in H launches in H+1 and its burst starts in H+6.
-   ``ctl_rp_valid`` is low from D+1, the request stays high, no second
-   acknowledge is needed, and the first offer of the restart comes in D+8
-   with the oldest unretired entry.
+   taken. The line taken in H is read in H+Q-6, launched in H+Q-5 and its
+   burst starts in H+Q. ``ctl_rp_valid`` is low from D+1, the request stays
+   high, no second acknowledge is needed, and the first offer of the restart
+   comes in D+8 with the oldest unretired entry.
 2. Alert in the cycle of the last handshake, and in the cycle after it.
    The first restarts the walk with the request held high. The second gives
-   a one-cycle low request, ready back high in D+1, and a new walk only after
-   a new acknowledge.
+   a one-cycle low request and a new walk only after a new acknowledge.
 3. Acknowledge in the cycle after the last beat 1, with no other line
    unretired. The walk must offer that line, and its credit must come after
    its replay.
 4. Alert one to five cycles after a walk's last handshake, with the
-   acknowledge at once. Every burst of the old walk reaches DFI, and the new
-   walk's bursts follow in log order.
+   acknowledge at once. Every burst of the old walk reaches DFI at H+Q, and
+   the new walk's bursts follow in log order.
 5. Restart timing. After an alert during a walk no offer is valid before
    D+8, also when a second alert comes during the wait (D moves).
 6. Full log. With ``ALERT_WINDOW`` at 63 both subchannels run to 64
@@ -271,3 +410,30 @@ acknowledge.
     started, ``STATUS.FATAL_C`` is set, the request falls, ready stays low and
     no credit returns until the core reset. Lines handed out before the last
     alert still launch.
+11. Replay latency. With Q at 7, 16 and 31, a walk of two lines: each burst
+    starts in H+Q, each credit pulses in H+Q-5+``ALERT_WINDOW``+2, and with
+    Q at 31 and ``ALERT_WINDOW`` at 8 no credit comes before the burst. A
+    write of 0 to 6 to ``REPLAY_LATENCY`` reads back 7, 0x3F reads back 31,
+    and a new value takes effect only after a commit that lands with no walk
+    in progress.
+12. Ready after a walk. ``ctl_wr_ready`` is low up to H+Q-5 after the newest
+    handshake and high in H+Q-4, with Q at 7 and at 31. A beat 0 offered in
+    H+Q-4 is taken.
+13. Alert while handed-out lines wait for their launch. Place D between a
+    handshake H and H+Q-5, during the walk and after the request has fallen,
+    and let the controller take the restart's offers, or acknowledge the new
+    request, only after H+Q-5+``ALERT_WINDOW``+2. No credit comes for those
+    lines at their first marks, every one of them is handed out again, and
+    their credits come from the new handshakes. Repeat with D in H+Q-5 (the
+    launch cycle) and in H+Q-5+``ALERT_WINDOW``+1, and check that an alert in
+    H+Q-5+``ALERT_WINDOW``+2 leaves the credit.
+14. Restart with lines still in the launch delay line. With Q at 31 put D
+    on the third handshake of a walk. The three old bursts reach DFI at their
+    H+Q, then the restart's bursts follow in log order from D+8+Q on.
+15. Stale reads. Write two lines to one address of the bench's DRAM model
+    and a third elsewhere, corrupt the CRC of the first burst, and let the
+    walk replay all three. The controller model of the bench must answer every
+    read of the first address from its own copy until the second line's
+    credit has returned, and every read that it sends to the DRAM must return
+    the newest line written there. Between the replays of the first and the
+    second line the DRAM model holds the older line.

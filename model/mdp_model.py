@@ -496,6 +496,90 @@ def stored_retry_limit(value):
     return value & 0xF
 
 
+def stored_replay_latency(value):
+    return max(value & 0x1F, 7)
+
+
+def stored_skew_pair(value, align_depth=ALIGN_DEPTH):
+    return stored_skew(value, align_depth) | (stored_skew(value >> 4, align_depth) << 4)
+
+
+# REGISTERS
+
+ID_VALUE = 0x4D445001
+ADDR_ID = 0x000
+ADDR_CONFIG = 0x004
+ADDR_ALERT_WINDOW = 0x008
+ADDR_ALERT_FILTER = 0x00C
+ADDR_RETRY_LIMIT = 0x010
+ADDR_COMMIT = 0x014
+ADDR_REPLAY_LATENCY = 0x01C
+ADDR_SKEW = 0x020       # SKEW_N at ADDR_SKEW + 4N
+
+
+class ConfigRegisters:
+    RESETS = {
+        ADDR_CONFIG: 0x3,
+        ADDR_ALERT_WINDOW: 48,
+        ADDR_ALERT_FILTER: 2,
+        ADDR_RETRY_LIMIT: 3,
+        ADDR_REPLAY_LATENCY: 16,
+        ADDR_SKEW + 0x0: 0,
+        ADDR_SKEW + 0x4: 0,
+        ADDR_SKEW + 0x8: 0,
+        ADDR_SKEW + 0xC: 0,
+    }
+
+    def __init__(self, align_depth=ALIGN_DEPTH):
+        self.align_depth = align_depth
+        self.values = dict(self.RESETS)
+        self.pending = False
+        self.shadow = dict(self.values)
+
+    def stored(self, offset, data):
+        if offset == ADDR_CONFIG:
+            return data & 0x3
+        if offset == ADDR_ALERT_WINDOW:
+            return stored_alert_window(data)
+        if offset == ADDR_ALERT_FILTER:
+            return stored_alert_filter(data)
+        if offset == ADDR_RETRY_LIMIT:
+            return stored_retry_limit(data)
+        if offset == ADDR_REPLAY_LATENCY:
+            return stored_replay_latency(data)
+        return stored_skew_pair(data, self.align_depth)
+
+    def write(self, offset, data, strobe=0xF):
+        # Every field lies in byte 0
+        if not strobe & 1:
+            return
+        if offset == ADDR_COMMIT:
+            self.pending = self.pending or bool(data & 1)
+        elif offset in self.values:
+            self.values[offset] = self.stored(offset, data)
+
+    def read(self, offset):
+        if offset == ADDR_ID:
+            return ID_VALUE
+        if offset == ADDR_COMMIT:
+            return int(self.pending)
+        return self.values.get(offset, 0)
+
+    def land_commit(self, path_idle):
+        if not (self.pending and path_idle):
+            return False
+        self.shadow = dict(self.values)
+        self.pending = False
+        return True
+
+    def core_reset(self):
+        self.shadow = dict(self.values)
+
+    def axi_reset(self):
+        self.values = dict(self.RESETS)
+        self.pending = False
+
+
 class LogEntry:
     def __init__(self, subch, slot, tag, rank, logged, due):
         self.subch = subch
@@ -510,7 +594,8 @@ class LogEntry:
 
 
 class Launch(NamedTuple):
-    cycle: int          # handshake cycle H, the burst starts in H+6
+    cycle: int          # handshake cycle H
+    burst: int          # H + REPLAY_LATENCY
     subch: int
     slot: int
     tag: int
@@ -547,9 +632,10 @@ class AlertFilter:
 
 
 class ReplayChannel:
-    def __init__(self, alert_window=48, retry_limit=3):
+    def __init__(self, alert_window=48, retry_limit=3, replay_latency=16):
         self.window = stored_alert_window(alert_window)
         self.retry_limit = stored_retry_limit(retry_limit)
+        self.latency = stored_replay_latency(replay_latency)
         self.cycle = 0
         self.state = IDLE
         self.log = []
@@ -609,11 +695,14 @@ class ReplayChannel:
                                 self.write_ready(cycle), self.fatal)
 
         # Walk handshake
+        # A replayed line counts as taken five cycles before its burst, as a
+        # new line's beat 1 does. An alert before then still clears its credit.
         handshake = offer is not None and ready
         if handshake:
-            offer.due = cycle + self.window + 2
+            burst = cycle + self.latency
+            offer.due = self.replay_taken(cycle) + self.window + 2
             line = self.held[offer.subch][offer.slot]
-            self.launches.append(Launch(cycle, offer.subch, offer.slot, offer.tag, offer.rank, phase, line))
+            self.launches.append(Launch(cycle, burst, offer.subch, offer.slot, offer.tag, offer.rank, phase, line))
             self.walk_index += 1
             self.offer_from = cycle + 2
 
@@ -650,10 +739,13 @@ class ReplayChannel:
 
         # Walk end
         if handshake and self.state == WALK and self.decide_at is None and self.walk_index == len(self.walk):
-            self.end_walk(cycle + 2)
+            self.end_walk(self.replay_taken(cycle) + 1)
 
         self.cycle += 1
         return outputs
+
+    def replay_taken(self, handshake_cycle):
+        return handshake_cycle + self.latency - (WRITE_LATENCY - 1)
 
     def decide_walk(self, cycle):
         self.decide_at = None

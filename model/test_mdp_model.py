@@ -502,6 +502,14 @@ def cycles_where(outputs, name):
     return [item.cycle for item in outputs if getattr(item, name)]
 
 
+def replayed_credit(handshake, window, latency=16):
+    return handshake + latency - 5 + window + 2
+
+
+def ready_rise(handshake, latency=16):
+    return handshake + latency - 4
+
+
 class ReplayTest(unittest.TestCase):
     def test_register_clamps(self):
         self.assertEqual(model.stored_alert_window(3), 8)
@@ -545,20 +553,23 @@ class ReplayTest(unittest.TestCase):
         second_handshake = first_handshake + 3
         ready_during(events, first_handshake, first_handshake, phase=2)
         ready_during(events, second_handshake, second_handshake, phase=3)
-        outputs = drive(channel, 45, events)
+        outputs = drive(channel, 60, events)
 
         credits = [(item.cycle, item.credit) for item in outputs if any(item.credit)]
         self.assertEqual(credits, [(2 + window + 2, (True, False)),
                                    (detect, (False, True)),
-                                   (first_handshake + window + 2, (True, False)),
-                                   (second_handshake + window + 2, (False, True))])
+                                   (replayed_credit(first_handshake, window), (True, False)),
+                                   (replayed_credit(second_handshake, window), (False, True))])
 
         self.assertEqual(cycles_where(outputs, "request"), list(range(detect + 1, second_handshake + 1)))
         self.assertEqual(cycles_where(outputs, "valid"), [first_handshake, first_handshake + 2, second_handshake])
-        self.assertEqual([item.cycle for item in outputs if not item.write_ready], list(range(ack + 1, second_handshake + 2)))
+        self.assertEqual([item.cycle for item in outputs if not item.write_ready],
+                         list(range(ack + 1, ready_rise(second_handshake))))
         self.assertEqual([entry.tag for entry in channel.walks[0]], [3, 4])
-        self.assertEqual([(launch.cycle, launch.tag, launch.subch, launch.rank, launch.phase) for launch in channel.launches],
-                         [(first_handshake, 3, 0, 1, 2), (second_handshake, 4, 1, 0, 3)])
+        self.assertEqual([(launch.cycle, launch.burst, launch.tag, launch.subch, launch.rank, launch.phase)
+                          for launch in channel.launches],
+                         [(first_handshake, first_handshake + 16, 3, 0, 1, 2),
+                          (second_handshake, second_handshake + 16, 4, 1, 0, 3)])
         self.assertEqual((channel.alerts, channel.replays, channel.retry_count), (1, 1, 0))
 
     def test_offer_waits_for_ready(self):
@@ -625,11 +636,11 @@ class ReplayTest(unittest.TestCase):
         add(events, 6, alert=True)
         add(events, ack, alert=True, ack=True)
         ready_during(events, handshake, handshake)
-        outputs = drive(channel, 30, events)
+        outputs = drive(channel, 40, events)
         self.assertEqual((channel.alerts, channel.replays), (3, 1))
         self.assertEqual(cycles_where(outputs, "valid"), [handshake])
         self.assertEqual(cycles_where(outputs, "request"), list(range(detect + 1, handshake + 1)))
-        self.assertEqual([item.cycle for item in outputs if any(item.credit)], [handshake + window + 2])
+        self.assertEqual([item.cycle for item in outputs if any(item.credit)], [replayed_credit(handshake, window)])
 
     def test_alert_during_walk_restarts(self):
         window = 20
@@ -647,14 +658,14 @@ class ReplayTest(unittest.TestCase):
         add(events, detect, alert=True)
         restart = [detect + 8, detect + 10, detect + 12]
         ready_during(events, restart[0], 40)
-        outputs = drive(channel, 70, events)
+        outputs = drive(channel, 90, events)
 
         self.assertEqual([(launch.cycle, launch.tag) for launch in channel.launches],
                          list(zip(first_walk + restart, [1, 2, 1, 2, 3])))
         self.assertEqual(cycles_where(outputs, "valid"), first_walk + restart)
         self.assertEqual(cycles_where(outputs, "request"), list(range(first_detect + 1, restart[-1] + 1)))
-        self.assertEqual([item.cycle for item in outputs if not item.write_ready], list(range(ack + 1, restart[-1] + 2)))
-        self.assertEqual([item.cycle for item in outputs if any(item.credit)], [cycle + window + 2 for cycle in restart])
+        self.assertEqual([item.cycle for item in outputs if not item.write_ready], list(range(ack + 1, ready_rise(restart[-1]))))
+        self.assertEqual([item.cycle for item in outputs if any(item.credit)], [replayed_credit(cycle, window) for cycle in restart])
         self.assertEqual((channel.alerts, channel.replays, channel.retry_count), (2, 2, 0))
 
     def test_alert_withdraws_offer(self):
@@ -723,18 +734,18 @@ class ReplayTest(unittest.TestCase):
         add(events, first_ack, ack=True)
         first_handshake = first_ack + 3
         ready_during(events, first_handshake, first_handshake)
-        add(events, 20, lines=[(1, 2, 0, LINE_A)])
-        add(events, 22, alert=True)
-        second_ack = 24
+        add(events, 40, lines=[(1, 2, 0, LINE_A)])
+        add(events, 42, alert=True)
+        second_ack = 44
         add(events, second_ack, ack=True)
         second_handshake = second_ack + 3
         ready_during(events, second_handshake, second_handshake)
-        outputs = drive(channel, 40, events)
+        outputs = drive(channel, 80, events)
 
         self.assertFalse(channel.fatal)
         self.assertEqual(channel.replays, 2)
         self.assertEqual([item.cycle for item in outputs if any(item.credit)],
-                         [first_handshake + window + 2, second_handshake + window + 2])
+                         [replayed_credit(first_handshake, window), replayed_credit(second_handshake, window)])
         self.assertEqual(channel.retry_count, 0)
 
     def test_repeated_walks_without_retirement(self):
@@ -753,6 +764,135 @@ class ReplayTest(unittest.TestCase):
         self.assertEqual([launch.cycle for launch in channel.launches], [ack + 3 for ack in acks[:3]])
         self.assertEqual(cycles_where(outputs, "fatal")[0], acks[3] + 1)
         self.assertFalse(any(any(item.credit) for item in outputs))
+
+    def test_replay_latency_register(self):
+        for value, stored in ((0, 7), (3, 7), (6, 7), (7, 7), (16, 16), (31, 31), (0x3F, 31), (0x26, 7), (0x28, 8)):
+            self.assertEqual(model.stored_replay_latency(value), stored)
+
+        registers = model.ConfigRegisters()
+        self.assertEqual(registers.read(model.ADDR_REPLAY_LATENCY), 16)
+        registers.write(model.ADDR_REPLAY_LATENCY, 5)
+        self.assertEqual(registers.read(model.ADDR_REPLAY_LATENCY), 7)
+        registers.write(model.ADDR_REPLAY_LATENCY, 20, strobe=0xE)
+        self.assertEqual(registers.read(model.ADDR_REPLAY_LATENCY), 7)
+        registers.write(model.ADDR_REPLAY_LATENCY, 20)
+        self.assertEqual(registers.shadow[model.ADDR_REPLAY_LATENCY], 16)
+
+        # The shadow follows only a commit that lands, and a core reset
+        registers.write(model.ADDR_COMMIT, 1)
+        self.assertEqual(registers.read(model.ADDR_COMMIT), 1)
+        self.assertFalse(registers.land_commit(path_idle=False))
+        self.assertEqual(registers.shadow[model.ADDR_REPLAY_LATENCY], 16)
+        self.assertTrue(registers.land_commit(path_idle=True))
+        self.assertEqual(registers.read(model.ADDR_COMMIT), 0)
+        self.assertEqual(registers.shadow[model.ADDR_REPLAY_LATENCY], 20)
+        registers.axi_reset()
+        self.assertEqual(registers.read(model.ADDR_REPLAY_LATENCY), 16)
+        self.assertEqual(registers.shadow[model.ADDR_REPLAY_LATENCY], 20)
+        registers.core_reset()
+        self.assertEqual(registers.shadow[model.ADDR_REPLAY_LATENCY], 16)
+
+        channel = model.ReplayChannel(replay_latency=2)
+        self.assertEqual(channel.latency, 7)
+
+    def two_line_walk(self, latency, window=8, detect=4, ack=6):
+        channel = model.ReplayChannel(alert_window=window, replay_latency=latency)
+        events = {}
+        add(events, 1, lines=[(0, 1, 0, LINE_A)])
+        add(events, 3, lines=[(1, 2, 1, LINE_A)])
+        add(events, detect, alert=True)
+        add(events, ack, ack=True)
+        handshakes = [ack + 3, ack + 5]
+        ready_during(events, handshakes[0], handshakes[-1], phase=1)
+        outputs = drive(channel, handshakes[-1] + latency + window + 10, events)
+        return channel, outputs, handshakes
+
+    def test_replayed_burst_follows_latency(self):
+        for latency in (7, 16, 31):
+            channel, outputs, handshakes = self.two_line_walk(latency)
+            self.assertEqual([(launch.cycle, launch.burst) for launch in channel.launches],
+                             [(cycle, cycle + latency) for cycle in handshakes])
+
+    def test_ready_rises_after_newest_launch(self):
+        ack = 6
+        for latency in (7, 16, 31):
+            channel, outputs, handshakes = self.two_line_walk(latency, ack=ack)
+            self.assertEqual(cycles_where(outputs, "request")[-1], handshakes[-1])
+            self.assertEqual([item.cycle for item in outputs if not item.write_ready],
+                             list(range(ack + 1, handshakes[-1] + latency - 4)))
+
+    def test_replayed_credit_cycle(self):
+        for latency, window in ((7, 8), (16, 20), (31, 63)):
+            channel, outputs, handshakes = self.two_line_walk(latency, window)
+            self.assertEqual([(item.cycle, item.credit) for item in outputs if any(item.credit)],
+                             [(handshakes[0] + latency - 5 + window + 2, (True, False)),
+                              (handshakes[1] + latency - 5 + window + 2, (False, True))])
+            self.assertEqual(channel.log, [])
+
+    def test_alert_clears_pending_marks(self):
+        window = 10
+        channel = model.ReplayChannel(alert_window=window)
+        events = {}
+        for tag, cycle in ((1, 1), (2, 3), (3, 5)):
+            add(events, cycle, lines=[(0, tag, 0, LINE_A)])
+        add(events, 8, alert=True)
+        ack = 10
+        add(events, ack, ack=True)
+        first_walk = [ack + 3, ack + 5]
+        ready_during(events, first_walk[0], first_walk[-1])
+
+        # Both lines handed out are still waiting for their launch. The
+        # controller takes the restart's offers late, after the credits that
+        # the first walk's marks would have given.
+        detect = first_walk[-1] + 1
+        add(events, detect, alert=True)
+        first_offer = detect + 8
+        restart = [detect + 30, detect + 32, detect + 34]
+        ready_during(events, restart[0], restart[-1])
+        outputs = drive(channel, 100, events)
+
+        self.assertLess(detect, first_walk[0] + 16 - 5)
+        self.assertGreater(restart[0], replayed_credit(first_walk[-1], window))
+        self.assertEqual(cycles_where(outputs, "valid"),
+                         first_walk + list(range(first_offer, restart[0] + 1)) + restart[1:])
+        self.assertEqual([(launch.cycle, launch.burst, launch.tag) for launch in channel.launches],
+                         [(cycle, cycle + 16, tag) for cycle, tag in zip(first_walk + restart, [1, 2, 1, 2, 3])])
+        self.assertEqual([item.cycle for item in outputs if any(item.credit)],
+                         [replayed_credit(cycle, window) for cycle in restart])
+        self.assertEqual([entry.tag for entry in channel.walks[1]], [1, 2, 3])
+
+    def test_alert_after_request_fall_clears_pending_mark(self):
+        window = 10
+        latency = 16
+        for offset in (2, latency - 5, latency - 5 + window + 1, latency - 5 + window + 2):
+            channel = model.ReplayChannel(alert_window=window, replay_latency=latency)
+            events = {}
+            add(events, 1, lines=[(0, 1, 0, LINE_A)])
+            add(events, 3, alert=True)
+            ack = 5
+            add(events, ack, ack=True)
+            handshake = ack + 3
+            ready_during(events, handshake, handshake)
+            # A late acknowledge, after the credit that a kept mark would give
+            detect = handshake + offset
+            add(events, detect, alert=True)
+            second_ack = max(detect + 2, replayed_credit(handshake, window, latency) + 2)
+            add(events, second_ack, ack=True)
+            second_handshake = second_ack + 3
+            ready_during(events, second_handshake, second_handshake)
+            outputs = drive(channel, 110, events)
+
+            credits = [item.cycle for item in outputs if any(item.credit)]
+            not_ready = [item.cycle for item in outputs if not item.write_ready]
+            if offset <= latency - 5 + window + 1:
+                self.assertEqual(credits, [replayed_credit(second_handshake, window, latency)], offset)
+                self.assertEqual([launch.cycle for launch in channel.launches], [handshake, second_handshake])
+                expected = list(range(ack + 1, ready_rise(handshake, latency)))
+                expected += list(range(max(second_ack + 1, ready_rise(handshake, latency)), ready_rise(second_handshake, latency)))
+                self.assertEqual(not_ready, expected, offset)
+            else:
+                self.assertEqual(credits, [replayed_credit(handshake, window, latency)], offset)
+                self.assertEqual(channel.walks[-1], [])
 
     def test_slot_ring(self):
         channel = model.ReplayChannel(alert_window=63)

@@ -5,7 +5,7 @@ MURPHI_MODELS = replay_messages replay_pipeline
 
 .PHONY: model
 
-model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log)
+model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log) $(MURPHI_BUILD)/stale_read.log
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
 	mkdir -p $(MURPHI_BUILD)
@@ -19,3 +19,21 @@ $(MURPHI_BUILD)/%.log: $(MURPHI_BUILD)/%.bin
 	./$< > $@.run || { tail -60 $@.run; exit 1; }
 	mv $@.run $@
 	@grep -E "cover|states, .* rules fired" $@
+
+# STALE READ
+# With the controller's read rule switched off the message model must fail on
+# the read invariant, so this target passes only on that failure.
+STALE_READ_MESSAGE = invariant "a read returns the newest line written to its address" failed
+
+$(MURPHI_BUILD)/stale_read.m: $(MURPHI_DIR)/replay_messages.m
+	mkdir -p $(MURPHI_BUILD)
+	sed 's/IGNORE_READ_RULE : false;/IGNORE_READ_RULE : true;/' $< > $@
+	grep -q 'IGNORE_READ_RULE : true;' $@
+
+$(MURPHI_BUILD)/stale_read.c: $(MURPHI_BUILD)/stale_read.m
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection stuck --colour off --output $@ $<
+
+$(MURPHI_BUILD)/stale_read.log: $(MURPHI_BUILD)/stale_read.bin
+	! ./$< > $@.run
+	grep -F '$(STALE_READ_MESSAGE)' $@.run
+	mv $@.run $@

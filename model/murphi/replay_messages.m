@@ -2,11 +2,11 @@ const
   SUBCHANNELS : 2;
   SLOTS : 2;              -- credits and hold-buffer slots per subchannel
   LINES : 3;              -- lines written per subchannel
-  ADDRESSES : 2;          -- line i goes to address i mod ADDRESSES
+  ADDRESSES : 2;          -- lines 0 and 1 go to address 0, line 2 to address 1
   WINDOW : 2;             -- alert window in ticks
-  DATA_LATENCY : 2;       -- controller write command to its data, ticks
-  REPLAY_LATENCY : 1;     -- replay handshake to burst, ticks
+  WRITE_LATENCY : 2;      -- write command to burst, ticks, for new and replayed lines
   RESTART_WAIT : 1;       -- alert during a walk to the restart, ticks
+  IGNORE_READ_RULE : false;  -- true lets the controller read any address from the DRAM
   ALERTS : 3;             -- corrupted bursts plus spurious alerts
   RETRY_LIMIT : 2;
   LOG_SIZE : 4;           -- SUBCHANNELS * SLOTS
@@ -21,7 +21,7 @@ type
   addr_t : 0..ADDRESSES-1;
   credit_t : 0..SLOTS;
   line_count_t : 0..LINES;
-  data_wait_t : 0..DATA_LATENCY;
+  data_wait_t : 0..WRITE_LATENCY;
   window_t : 0..WINDOW;
   log_count_t : 0..LOG_SIZE;
   log_index_t : 0..LOG_SIZE-1;
@@ -58,7 +58,8 @@ type
     subch : subch_t;
     slot : slot_t;
     line : line_t;
-    wait : 0..REPLAY_LATENCY;
+    wait : data_wait_t;
+    mark : boolean;             -- the line enters its window at the launch
   end;
   held_t : record
     valid : boolean;
@@ -175,7 +176,19 @@ end;
 
 function address(line : line_t) : addr_t;
 begin
-  return line % ADDRESSES;
+  return line / 2;
+end;
+
+function dram_write_waits(subch : subch_t; a : addr_t) : boolean;
+begin
+  for i : 0..COMMAND_DEPTH-1 do
+    if i < dram_commands[subch].count then
+      if address(dram_commands[subch].entry[i].line) = a then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure dram_command(subch : subch_t; line : line_t; wait : data_wait_t);
@@ -232,9 +245,11 @@ end;
 
 function ready_low() : boolean;
 begin
-  return dp_state = SeqWalk | dp_state = SeqRestart | dp_state = SeqFatal;
+  return dp_state = SeqWalk | dp_state = SeqRestart | dp_state = SeqFatal
+       | dp_handed_out_count > 0;
 end;
 
+-- An alert clears the marks of lines handed out and not yet launched too.
 procedure clear_windows();
 begin
   for i : log_index_t do
@@ -242,6 +257,27 @@ begin
       undefine dp_log[i].window;
     endif;
   endfor;
+  for i : 0..HANDED_OUT_DEPTH-1 do
+    if i < dp_handed_out_count then
+      dp_handed_out[i].mark := false;
+    endif;
+  endfor;
+end;
+
+procedure open_window(subch : subch_t; line : line_t);
+var found : boolean;
+begin
+  found := false;
+  for i : log_index_t do
+    if i < dp_log_count then
+      if dp_log[i].subch = subch & dp_log[i].line = line then
+        assert isundefined(dp_log[i].window) "line launched twice with a mark";
+        dp_log[i].window := WINDOW;
+        found := true;
+      endif;
+    endif;
+  endfor;
+  assert found "marked launch of a retired line";
 end;
 
 -- Walk start, first or restarted. An empty walk is not counted.
@@ -333,6 +369,56 @@ begin
   return dp_state = SeqWalk & !dp_offer_valid & dp_walk_next = dp_log_count;
 end;
 
+-- CONTROLLER VIEW OF ITS WRITES
+-- Credits of a subchannel return in the order of its lines.
+
+function retired_lines(subch : subch_t) : line_count_t;
+begin
+  return ctl_issued[subch] + ctl_credits[subch] - SLOTS;
+end;
+
+function unretired_write(subch : subch_t; a : addr_t) : boolean;
+begin
+  for i : line_t do
+    if i >= retired_lines(subch) & i < ctl_issued[subch] & address(i) = a then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function newest_written(subch : subch_t; a : addr_t) : cell_t;
+var cell : cell_t;
+begin
+  cell.kind := CellInit;
+  undefine cell.line;
+  for i : line_t do
+    if i < ctl_issued[subch] & address(i) = a then
+      cell.kind := CellLine;
+      cell.line := i;
+    endif;
+  endfor;
+  return cell;
+end;
+
+function holds_newest(subch : subch_t; a : addr_t) : boolean;
+var newest : cell_t;
+begin
+  newest := newest_written(subch, a);
+  if dram_cell[subch][a].kind != newest.kind then
+    return false;
+  endif;
+  return newest.kind != CellLine | dram_cell[subch][a].line = newest.line;
+end;
+
+-- A read of an address with an unretired write is answered from the
+-- controller's copy and never reaches the DRAM. A read behind a write command
+-- to its address returns after that write's burst.
+function dram_read_allowed(subch : subch_t; a : addr_t) : boolean;
+begin
+  return (IGNORE_READ_RULE | !unretired_write(subch, a)) & !dram_write_waits(subch, a);
+end;
+
 function finished() : boolean;
 begin
   for s : subch_t do
@@ -398,17 +484,19 @@ end;
 -- CONTROLLER
 
 ruleset s : subch_t do
+  -- A write command after a replay command keeps the nine-phase spacing,
+  -- so it never shares a tick with one.
   rule "controller issues a write command"
-    ctl_mode = CtlNormal & ctl_credits[s] > 0 & ctl_issued[s] < LINES
+    ctl_mode = CtlNormal & ctl_credits[s] > 0 & ctl_issued[s] < LINES & !ctl_took_offer
   ==>
   var n : 0..SLOTS;
   begin
     ctl_credits[s] := ctl_credits[s] - 1;
     n := ctl_pending[s].count;
     ctl_pending[s].entry[n].line := ctl_issued[s];
-    ctl_pending[s].entry[n].wait := DATA_LATENCY;
+    ctl_pending[s].entry[n].wait := WRITE_LATENCY;
     ctl_pending[s].count := n + 1;
-    dram_command(s, ctl_issued[s], DATA_LATENCY);
+    dram_command(s, ctl_issued[s], WRITE_LATENCY);
     ctl_issued[s] := ctl_issued[s] + 1;
   end;
 
@@ -439,7 +527,8 @@ begin
 end;
 
 -- The handshake is one transfer: the offer is taken and the replay write
--- command goes to the DRAM in the same step.
+-- command goes to the DRAM in the same step. The block times the burst
+-- from the handshake.
 rule "controller takes the offer"
   ctl_mode = CtlWalking & dp_offer_valid & !ctl_took_offer
 ==>
@@ -447,14 +536,14 @@ var entry : log_entry_t;
 begin
   assert dp_state = SeqWalk "offer outside a walk";
   entry := dp_log[dp_walk_next];
-  dram_command(entry.subch, entry.line, REPLAY_LATENCY);
+  dram_command(entry.subch, entry.line, WRITE_LATENCY);
   assert dp_handed_out_count < HANDED_OUT_DEPTH "too many lines handed out";
   dp_handed_out[dp_handed_out_count].subch := entry.subch;
   dp_handed_out[dp_handed_out_count].slot := entry.slot;
   dp_handed_out[dp_handed_out_count].line := entry.line;
-  dp_handed_out[dp_handed_out_count].wait := REPLAY_LATENCY;
+  dp_handed_out[dp_handed_out_count].wait := WRITE_LATENCY;
+  dp_handed_out[dp_handed_out_count].mark := true;
   dp_handed_out_count := dp_handed_out_count + 1;
-  dp_log[dp_walk_next].window := WINDOW;
   dp_walk_next := dp_walk_next + 1;
   dp_offer_valid := false;
   ctl_took_offer := true;
@@ -530,6 +619,9 @@ ruleset corrupt : boolean do
     undefine dp_handed_out[dp_handed_out_count];
     assert dp_hold[entry.subch][entry.slot].valid "replay of an empty slot";
     assert dp_hold[entry.subch][entry.slot].line = entry.line "replay of a stale slot";
+    if entry.mark then
+      open_window(entry.subch, entry.line);
+    endif;
     dram_burst(entry.subch, entry.line, corrupt);
   end;
 end;
@@ -559,9 +651,9 @@ begin
   send_up(UpDone, 0);
 end;
 
--- Every line handed out before the alert has had its burst.
+-- Lines handed out before the alert may still wait for their launch.
 rule "data path restarts the walk"
-  dp_state = SeqRestart & dp_restart_wait = 0 & dp_handed_out_count = 0
+  dp_state = SeqRestart & dp_restart_wait = 0
 ==>
 begin
   assert dp_log_count > 0 "restart with an empty log";
@@ -573,13 +665,12 @@ rule "data path sees an alert"
 ==>
 begin
   dram_alert := false;
+  clear_windows();
   switch dp_state
   case SeqIdle:
-    clear_windows();
     dp_state := SeqRequest;
     send_up(UpRequest, 0);
   case SeqWalk:
-    clear_windows();
     dp_offer_valid := false;
     undefine dp_walk_next;
     dp_state := SeqRestart;
@@ -666,6 +757,7 @@ begin
     endfor;
     dp_log_count := dp_log_count - retired;
     if dp_state = SeqWalk then
+      assert retired <= dp_walk_next "line retired before the walk handed it out";
       dp_walk_next := dp_walk_next - retired;
     endif;
     dp_retry_count := 0;
@@ -691,10 +783,16 @@ invariant "DRAM holds the newest line of every address"
   finished() ->
     forall s : subch_t do
       forall a : addr_t do
-        dram_cell[s][a].kind = CellLine
-        & dram_cell[s][a].line = ((LINES - 1 - a) / ADDRESSES) * ADDRESSES + a
+        dram_cell[s][a].kind = CellLine & holds_newest(s, a)
       end
     end;
+
+invariant "a read returns the newest line written to its address"
+  forall s : subch_t do
+    forall a : addr_t do
+      dram_read_allowed(s, a) -> holds_newest(s, a)
+    end
+  end;
 
 invariant "walk order from the oldest unretired entry"
   dp_state = SeqWalk -> dp_walk_next <= dp_log_count;
@@ -732,3 +830,21 @@ cover "fatal"
 
 cover "every slot in use"
   dp_log_count = LOG_SIZE;
+
+cover "alert while a handed-out line waits for its launch"
+  dram_alert & dp_handed_out_count > 0 & dp_handed_out[0].mark;
+
+cover "restart with a handed-out line still waiting"
+  dp_state = SeqWalk & dp_handed_out_count > 0 & !dp_handed_out[0].mark;
+
+cover "DRAM read during a walk after a write to its address"
+  dp_state = SeqWalk
+  & exists s : subch_t do exists a : addr_t do
+      dram_read_allowed(s, a) & dram_cell[s][a].kind = CellLine
+    end end;
+
+cover "older line replayed while a newer one to its address waits"
+  dp_handed_out_count > 0
+  & dp_handed_out[0].line + 1 < LINES
+  & address(dp_handed_out[0].line + 1) = address(dp_handed_out[0].line)
+  & ctl_issued[dp_handed_out[0].subch] > dp_handed_out[0].line + 1;

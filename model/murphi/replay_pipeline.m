@@ -5,10 +5,12 @@ const
   LOG_SIZE : 4;              -- SUBCHANNELS * SLOTS
   POINTERS : 8;              -- log pointers carry a wrap bit
   WINDOW : 3;                -- ALERT_WINDOW in cycles
+  LAUNCH_DELAY : 2;          -- REPLAY_LATENCY - 6, handshake to hold-buffer read
   RESTART_DELAY : 5;         -- timer load on an alert during a walk
   ALERTS : 3;
   RETRY_LIMIT : 2;
-  AGE_LIMIT : 5;             -- WINDOW + 2
+  AGE_LIMIT : WINDOW + LAUNCH_DELAY + 3;    -- handshake to credit
+  REPLAY_AGE : LAUNCH_DELAY + 2;            -- handshake to the next line's beat 0
 
 type
   subch_t : 0..SUBCHANNELS-1;
@@ -19,6 +21,7 @@ type
   pointer_t : 0..POINTERS-1;
   log_index_t : 0..LOG_SIZE-1;
   stage_t : 0..WINDOW-1;
+  launch_stage_t : 0..LAUNCH_DELAY-1;
   age_t : 0..AGE_LIMIT;
 
   entry_t : record
@@ -47,11 +50,25 @@ type
     age : age_t;             -- undefined while no credit is due
   end;
 
+  launch_t : record
+    valid : boolean;
+    subch : subch_t;
+    slot : slot_t;
+    mark : boolean;          -- the line enters its window after the launch
+  end;
+
+  expected_launch_t : record
+    valid : boolean;
+    subch : subch_t;
+    tag : tag_t;
+  end;
+
 var
   -- CONTROLLER
   ctl_mode : ctl_mode_t;
   ctl_credits : array [subch_t] of credit_t;
   ctl_sent : array [subch_t] of line_count_t;
+  ctl_replay_age : 1..REPLAY_AGE;                    -- cycles since the last handshake
 
   -- PARTITIONS
   part_beat1 : array [subch_t] of pending_line_t;    -- beat 1 in this cycle
@@ -67,6 +84,11 @@ var
   log : array [log_index_t] of entry_t;
   log_read_data : entry_t;                           -- log rd_out
   log_data_valid : boolean;
+
+  -- LAUNCH DELAY LINE
+  launch_stage : array [launch_stage_t] of launch_t; -- stage 0 reads the hold buffer
+  launch_q : launch_t;                               -- rp_launch
+  insert_q : array [subch_t] of boolean;             -- marked launch, into the window
 
   -- RETIREMENT
   delay : array [stage_t] of array [subch_t] of boolean;
@@ -92,8 +114,7 @@ var
   unretired : array [0..LOG_SIZE-1] of unretired_t;
   unretired_count : 0..LOG_SIZE;
   walk_expect : 0..LOG_SIZE;
-  launch_due : boolean;
-  launch_line : entry_t;
+  launch_expect : array [0..LAUNCH_DELAY] of expected_launch_t;   -- index: cycles to the launch
   offer_wait : 0..2;             -- cycles to the next offer after a handshake
   since_alert : 0..8;            -- cycles since an alert during a walk, saturating
   request_pending : boolean;
@@ -170,6 +191,46 @@ begin
   return true;
 end;
 
+function launch_waiting() : boolean;
+begin
+  for k : launch_stage_t do
+    if launch_stage[k].valid then
+      return true;
+    endif;
+  endfor;
+  return launch_q.valid;
+end;
+
+function unmarked_waiting() : boolean;
+begin
+  for k : launch_stage_t do
+    if launch_stage[k].valid then
+      if !launch_stage[k].mark then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function launch_expected() : boolean;
+begin
+  for k : 0..LAUNCH_DELAY do
+    if launch_expect[k].valid then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure clear_launch(var line : launch_t);
+begin
+  line.valid := false;
+  undefine line.subch;
+  undefine line.slot;
+  undefine line.mark;
+end;
+
 function finished() : boolean;
 begin
   for s : subch_t do
@@ -178,12 +239,12 @@ begin
     endif;
   endfor;
   return unretired_count = 0 & !line_in_flight() & queue_count = 0 & state = SeqIdle
-       & ctl_mode = CtlNormal;
+       & ctl_mode = CtlNormal & !launch_waiting() & !insert_q[0] & !insert_q[1];
 end;
 
 function stopped() : boolean;
 begin
-  return state = SeqFatal & ctl_mode = CtlFatal & !launch_due;
+  return state = SeqFatal & ctl_mode = CtlFatal & !launch_waiting() & !launch_expected();
 end;
 
 -- RESET
@@ -191,6 +252,7 @@ end;
 startstate "reset"
 begin
   ctl_mode := CtlNormal;
+  ctl_replay_age := REPLAY_AGE;
   for s : subch_t do
     ctl_credits[s] := SLOTS;
     ctl_sent[s] := 0;
@@ -208,10 +270,15 @@ begin
     part_read_data[s].valid := false;
     undefine part_read_data[s].tag;
     credit_q[s] := false;
+    insert_q[s] := false;
     for k : stage_t do
       delay[k][s] := false;
     endfor;
   endfor;
+  for k : launch_stage_t do
+    clear_launch(launch_stage[k]);
+  endfor;
+  clear_launch(launch_q);
   queue_count := 0;
   undefine queue;
   head := 0;
@@ -235,8 +302,11 @@ begin
   undefine unretired;
   unretired_count := 0;
   walk_expect := 0;
-  launch_due := false;
-  undefine launch_line;
+  for k : 0..LAUNCH_DELAY do
+    launch_expect[k].valid := false;
+    undefine launch_expect[k].subch;
+    undefine launch_expect[k].tag;
+  endfor;
   offer_wait := 0;
   since_alert := 8;
   request_pending := false;
@@ -249,9 +319,9 @@ rule "cycle"
   (!alert | alerts_left > 0)
   & (!ready | ctl_mode = CtlWalking & offer_valid & !(shown_q & ready_q))
   & (!ack | ctl_mode = CtlDraining & !part_beat1[0].valid & !part_beat1[1].valid)
-  & (!send0 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack
+  & (!send0 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack & ctl_replay_age = REPLAY_AGE
               & ctl_credits[0] > 0 & ctl_sent[0] < LINES & !part_beat1[0].valid)
-  & (!send1 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack
+  & (!send1 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack & ctl_replay_age = REPLAY_AGE
               & ctl_credits[1] > 0 & ctl_sent[1] < LINES & !part_beat1[1].valid)
 ==>
 var send : array [subch_t] of boolean;
@@ -275,6 +345,7 @@ var req_out : boolean;
 var rp_hold : boolean;
 var rp_read : array [subch_t] of boolean;
 var rp_launch : array [subch_t] of boolean;
+var taken : boolean;
 var queue_write : boolean;
 var retire : array [subch_t] of boolean;
 var retired : 0..2;
@@ -330,18 +401,19 @@ begin
   walk_read := start_read | step_read;
 
   req_out := req_q & !walk_end & !empty_end;
-  rp_hold := hold_q | ack_now;
+  rp_hold := hold_q | ack_now | launch_waiting();
 
   for s : subch_t do
     rp_read[s] := false;
     rp_launch[s] := false;
   endfor;
-  if step then
-    rp_read[log_read_data.subch] := true;
+  if launch_stage[0].valid then
+    rp_read[launch_stage[0].subch] := true;
   endif;
-  if handshake then
-    rp_launch[offer.subch] := true;
+  if launch_q.valid then
+    rp_launch[launch_q.subch] := true;
   endif;
+  taken := valid_out & ready;
 
   queue_write := !queue_empty & state != SeqWalk;
 
@@ -360,14 +432,17 @@ begin
     endif;
   endfor;
 
-  if launch_due then
-    assert rp_launch[launch_line.subch] "handed-out line not launched in the cycle after its handshake";
-    assert part_read_data[launch_line.subch].valid
-         & part_read_data[launch_line.subch].tag = launch_line.tag "line launched with the data of another slot";
+  if launch_expect[0].valid then
+    assert rp_launch[launch_expect[0].subch] "handed-out line not launched five cycles before its burst";
+    assert part_read_data[launch_expect[0].subch].valid
+         & part_read_data[launch_expect[0].subch].tag = launch_expect[0].tag "line launched with the data of another slot";
   else
     for s : subch_t do
       assert !rp_launch[s] "launch without a handshake";
     endfor;
+  endif;
+  if launch_expected() then
+    assert rp_hold "ready rose before the newest replayed line entered the write path";
   endif;
 
   if offer_wait = 1 then
@@ -401,9 +476,16 @@ begin
   endfor;
 
   -- handshake of this cycle, seen by the controller
-  launch_due := false;
-  undefine launch_line;
-  if valid_out & ready then
+  for k : 0..LAUNCH_DELAY-1 do
+    launch_expect[k] := launch_expect[k + 1];
+  endfor;
+  launch_expect[LAUNCH_DELAY].valid := false;
+  undefine launch_expect[LAUNCH_DELAY].subch;
+  undefine launch_expect[LAUNCH_DELAY].tag;
+  if ctl_replay_age < REPLAY_AGE then
+    ctl_replay_age := ctl_replay_age + 1;
+  endif;
+  if taken then
     assert walk_expect < unretired_count "offer beyond the newest entry";
     assert unretired[walk_expect].subch = offer.subch & unretired[walk_expect].tag = offer.tag
       "offer out of DRAM order";
@@ -411,10 +493,12 @@ begin
       unretired[walk_expect].age := 0;
     endif;
     walk_expect := walk_expect + 1;
-    launch_due := true;
-    launch_line := offer;
+    launch_expect[LAUNCH_DELAY].valid := true;
+    launch_expect[LAUNCH_DELAY].subch := offer.subch;
+    launch_expect[LAUNCH_DELAY].tag := offer.tag;
+    ctl_replay_age := 1;
   endif;
-  if valid_out & ready & !offer_last & !alert then
+  if taken & !offer_last & !alert then
     offer_wait := 2;
   endif;
 
@@ -448,7 +532,7 @@ begin
 
   for s : subch_t do
     if rp_read[s] then
-      part_read_data[s] := part_hold[s][log_read_data.slot];
+      part_read_data[s] := part_hold[s][launch_stage[0].slot];
     elsif rp_launch[s] then
       part_read_data[s].valid := false;
       undefine part_read_data[s].tag;
@@ -471,7 +555,7 @@ begin
       if request_pending | alert then
         undefine unretired[unretired_count].age;
       else
-        unretired[unretired_count].age := 1;
+        unretired[unretired_count].age := AGE_LIMIT - WINDOW - 1;
       endif;
       unretired_count := unretired_count + 1;
     endif;
@@ -662,13 +746,9 @@ begin
     insert[s] := false;
   endfor;
   if !alert then
-    if state = SeqIdle then
-      for s : subch_t do
-        insert[s] := line_valid[s];
-      endfor;
-    elsif state = SeqWalk & handshake then
-      insert[offer.subch] := true;
-    endif;
+    for s : subch_t do
+      insert[s] := insert_q[s] | state = SeqIdle & line_valid[s];
+    endfor;
   endif;
 
   retired := 0;
@@ -693,6 +773,36 @@ begin
     endfor;
   endfor;
 
+  -- LAUNCH DELAY LINE
+  -- An alert clears every mark, also that of a line taken in its cycle. The
+  -- line is still read and launched.
+
+  for s : subch_t do
+    insert_q[s] := rp_launch[s] & launch_q.mark & !alert;
+  endfor;
+  if launch_stage[0].valid then
+    launch_q := launch_stage[0];
+    launch_q.mark := launch_stage[0].mark & !alert;
+  else
+    clear_launch(launch_q);
+  endif;
+  for k : launch_stage_t do
+    if k + 1 < LAUNCH_DELAY then
+      launch_stage[k] := launch_stage[k + 1];
+      if launch_stage[k].valid then
+        launch_stage[k].mark := launch_stage[k].mark & !alert;
+      endif;
+    endif;
+  endfor;
+  if taken then
+    launch_stage[LAUNCH_DELAY-1].valid := true;
+    launch_stage[LAUNCH_DELAY-1].subch := offer.subch;
+    launch_stage[LAUNCH_DELAY-1].slot := offer.slot;
+    launch_stage[LAUNCH_DELAY-1].mark := !alert;
+  else
+    clear_launch(launch_stage[LAUNCH_DELAY-1]);
+  endif;
+
   -- REGISTERS
 
   state := next_state;
@@ -700,8 +810,7 @@ begin
   hold_q := next_hold;
   offer_valid := next_offer_valid;
   offer_last := next_offer_last;
-  -- a withdrawn offer taken in this cycle still launches in the next
-  if next_offer_valid | valid_out & ready then
+  if next_offer_valid then
     offer := next_offer;
   else
     undefine offer;
@@ -746,8 +855,9 @@ liveness "the run can finish"
 
 cover "log full" entries(head, tail) = LOG_SIZE;
 cover "write queue holds two lines" queue_count = 2;
-cover "alert during a walk with a handed-out line" state = SeqRestart & launch_due;
+cover "alert during a walk with a line waiting for its read" state = SeqRestart & unmarked_waiting();
+cover "walk ended with a line waiting for its launch" state = SeqIdle & launch_waiting();
+cover "new request with a line waiting for its read" state = SeqRequest & unmarked_waiting();
 cover "restart" state = SeqRestart & restart_timer = 0;
 cover "fatal" stopped();
 cover "empty walk" state = SeqRequest & ack_q & tail = head & queue_count = 0;
-cover "launch and read on one partition" launch_due & log_data_valid & state = SeqWalk;
