@@ -41,6 +41,7 @@
       "rtl/mdp_retry_queue.sv",
       "rtl/mdp_retry_retire.sv",
       "rtl/mdp_retry_walk.sv",
+      "rtl/mdp_retry_launch.sv",
       "rtl/mdp_channel_retry.sv",
       "rtl/mdp_axi_regs.sv",
       "rtl/mdp_shadow_regs.sv",

@@ -269,6 +269,7 @@ module bracken_mdp
   logic [5:0]                                  reg_alert_window;
   logic [3:0]                                  reg_alert_filter;
   logic [3:0]                                  reg_retry_limit;
+  logic [4:0]                                  reg_replay_latency;
   logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]       reg_skew0;
   logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]       reg_skew1;
   logic                                        cfg_ecc_en;
@@ -276,6 +277,7 @@ module bracken_mdp
   logic [5:0]                                  cfg_window;
   logic [3:0]                                  cfg_filter;
   logic [3:0]                                  cfg_retry_limit;
+  logic [4:0]                                  cfg_replay_latency;
   logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]       cfg_skew0;
   logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]       cfg_skew1;
   logic                                        commit_req;
@@ -506,134 +508,137 @@ module bracken_mdp
 
   // REPLAY SEQUENCERS
   mdp_channel_retry u_retry0 (
-    .clk             (clk),
-    .rst             (replay_rst[0]),
-    .port_hold_next  (replay_hold_next[0]),
-    .scan_en         (scan_en),
+    .clk                (clk),
+    .rst                (replay_rst[0]),
+    .port_hold_next     (replay_hold_next[0]),
+    .scan_en            (scan_en),
 
-    .alert_n         (alert_n[0]),
+    .alert_n            (alert_n[0]),
 
-    .line0_valid     (line_valid[0]),
-    .line0_slot      (line_slot[0]),
-    .line0_tag       (line_tag[0]),
-    .line0_rank      (line_rank[0]),
-    .line1_valid     (line_valid[1]),
-    .line1_slot      (line_slot[1]),
-    .line1_tag       (line_tag[1]),
-    .line1_rank      (line_rank[1]),
+    .line0_valid        (line_valid[0]),
+    .line0_slot         (line_slot[0]),
+    .line0_tag          (line_tag[0]),
+    .line0_rank         (line_rank[0]),
+    .line1_valid        (line_valid[1]),
+    .line1_slot         (line_slot[1]),
+    .line1_tag          (line_tag[1]),
+    .line1_rank         (line_rank[1]),
 
-    .ctl_rp_req      (rp_req[0]),
-    .ctl_rp_ack      (ctl_rp_ack_0),
-    .ctl_rp_valid    (rp_valid[0]),
-    .ctl_rp_ready    (ctl_rp_ready_0),
-    .ctl_rp_tag      (ctl_rp_tag_0),
-    .ctl_rp_rank     (ctl_rp_rank_0),
-    .ctl_rp_subch    (ctl_rp_subch_0),
-    .ctl_rp_phase    (ctl_rp_phase_0),
+    .ctl_rp_req         (rp_req[0]),
+    .ctl_rp_ack         (ctl_rp_ack_0),
+    .ctl_rp_valid       (rp_valid[0]),
+    .ctl_rp_ready       (ctl_rp_ready_0),
+    .ctl_rp_tag         (ctl_rp_tag_0),
+    .ctl_rp_rank        (ctl_rp_rank_0),
+    .ctl_rp_subch       (ctl_rp_subch_0),
+    .ctl_rp_phase       (ctl_rp_phase_0),
 
-    .rp_read         (rp_read[1:0]),
-    .rp_slot         (rp_slot[0]),
-    .rp_launch       (rp_launch[1:0]),
-    .rp_phase        (rp_phase[0]),
-    .rp_rank         (rp_rank[0]),
-    .rp_hold         (rp_hold[0]),
-    .credit          (credit[1:0]),
+    .rp_read            (rp_read[1:0]),
+    .rp_slot            (rp_slot[0]),
+    .rp_launch          (rp_launch[1:0]),
+    .rp_phase           (rp_phase[0]),
+    .rp_rank            (rp_rank[0]),
+    .rp_hold            (rp_hold[0]),
+    .credit             (credit[1:0]),
 
-    .cfg_window      (cfg_window),
-    .cfg_filter      (cfg_filter),
-    .cfg_retry_limit (cfg_retry_limit),
+    .cfg_window         (cfg_window),
+    .cfg_filter         (cfg_filter),
+    .cfg_retry_limit    (cfg_retry_limit),
+    .cfg_replay_latency (cfg_replay_latency),
 
-    .alert_event     (alert_event[0]),
-    .walk_event      (walk_event[0]),
-    .fatal           (fatal[0]),
-    .walk_active     (walk_active[0]),
-    .idle            (retry_idle[0])
+    .alert_event        (alert_event[0]),
+    .walk_event         (walk_event[0]),
+    .fatal              (fatal[0]),
+    .walk_active        (walk_active[0]),
+    .idle               (retry_idle[0])
   );
 
   mdp_channel_retry u_retry1 (
-    .clk             (clk),
-    .rst             (replay_rst[1]),
-    .port_hold_next  (replay_hold_next[1]),
-    .scan_en         (scan_en),
+    .clk                (clk),
+    .rst                (replay_rst[1]),
+    .port_hold_next     (replay_hold_next[1]),
+    .scan_en            (scan_en),
 
-    .alert_n         (alert_n[1]),
+    .alert_n            (alert_n[1]),
 
-    .line0_valid     (line_valid[2]),
-    .line0_slot      (line_slot[2]),
-    .line0_tag       (line_tag[2]),
-    .line0_rank      (line_rank[2]),
-    .line1_valid     (line_valid[3]),
-    .line1_slot      (line_slot[3]),
-    .line1_tag       (line_tag[3]),
-    .line1_rank      (line_rank[3]),
+    .line0_valid        (line_valid[2]),
+    .line0_slot         (line_slot[2]),
+    .line0_tag          (line_tag[2]),
+    .line0_rank         (line_rank[2]),
+    .line1_valid        (line_valid[3]),
+    .line1_slot         (line_slot[3]),
+    .line1_tag          (line_tag[3]),
+    .line1_rank         (line_rank[3]),
 
-    .ctl_rp_req      (rp_req[1]),
-    .ctl_rp_ack      (ctl_rp_ack_1),
-    .ctl_rp_valid    (rp_valid[1]),
-    .ctl_rp_ready    (ctl_rp_ready_1),
-    .ctl_rp_tag      (ctl_rp_tag_1),
-    .ctl_rp_rank     (ctl_rp_rank_1),
-    .ctl_rp_subch    (ctl_rp_subch_1),
-    .ctl_rp_phase    (ctl_rp_phase_1),
+    .ctl_rp_req         (rp_req[1]),
+    .ctl_rp_ack         (ctl_rp_ack_1),
+    .ctl_rp_valid       (rp_valid[1]),
+    .ctl_rp_ready       (ctl_rp_ready_1),
+    .ctl_rp_tag         (ctl_rp_tag_1),
+    .ctl_rp_rank        (ctl_rp_rank_1),
+    .ctl_rp_subch       (ctl_rp_subch_1),
+    .ctl_rp_phase       (ctl_rp_phase_1),
 
-    .rp_read         (rp_read[3:2]),
-    .rp_slot         (rp_slot[1]),
-    .rp_launch       (rp_launch[3:2]),
-    .rp_phase        (rp_phase[1]),
-    .rp_rank         (rp_rank[1]),
-    .rp_hold         (rp_hold[1]),
-    .credit          (credit[3:2]),
+    .rp_read            (rp_read[3:2]),
+    .rp_slot            (rp_slot[1]),
+    .rp_launch          (rp_launch[3:2]),
+    .rp_phase           (rp_phase[1]),
+    .rp_rank            (rp_rank[1]),
+    .rp_hold            (rp_hold[1]),
+    .credit             (credit[3:2]),
 
-    .cfg_window      (cfg_window),
-    .cfg_filter      (cfg_filter),
-    .cfg_retry_limit (cfg_retry_limit),
+    .cfg_window         (cfg_window),
+    .cfg_filter         (cfg_filter),
+    .cfg_retry_limit    (cfg_retry_limit),
+    .cfg_replay_latency (cfg_replay_latency),
 
-    .alert_event     (alert_event[1]),
-    .walk_event      (walk_event[1]),
-    .fatal           (fatal[1]),
-    .walk_active     (walk_active[1]),
-    .idle            (retry_idle[1])
+    .alert_event        (alert_event[1]),
+    .walk_event         (walk_event[1]),
+    .fatal              (fatal[1]),
+    .walk_active        (walk_active[1]),
+    .idle               (retry_idle[1])
   );
 
   // REGISTERS
   mdp_axi_regs u_axi_regs (
-    .axi_clk          (axi_clk),
-    .rst              (axi_rst),
-    .port_hold        (axi_hold),
+    .axi_clk            (axi_clk),
+    .rst                (axi_rst),
+    .port_hold          (axi_hold),
 
-    .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (s_axi_awready),
-    .s_axi_awaddr     (s_axi_awaddr),
-    .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (s_axi_wready),
-    .s_axi_wdata      (s_axi_wdata),
-    .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_bvalid     (s_axi_bvalid),
-    .s_axi_bready     (s_axi_bready),
-    .s_axi_bresp      (s_axi_bresp),
-    .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (s_axi_arready),
-    .s_axi_araddr     (s_axi_araddr),
-    .s_axi_rvalid     (s_axi_rvalid),
-    .s_axi_rready     (s_axi_rready),
-    .s_axi_rdata      (s_axi_rdata),
-    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
 
-    .reg_ecc_en       (reg_ecc_en),
-    .reg_crc_en       (reg_crc_en),
-    .reg_alert_window (reg_alert_window),
-    .reg_alert_filter (reg_alert_filter),
-    .reg_retry_limit  (reg_retry_limit),
-    .reg_skew0        (reg_skew0),
-    .reg_skew1        (reg_skew1),
+    .reg_ecc_en         (reg_ecc_en),
+    .reg_crc_en         (reg_crc_en),
+    .reg_alert_window   (reg_alert_window),
+    .reg_alert_filter   (reg_alert_filter),
+    .reg_retry_limit    (reg_retry_limit),
+    .reg_replay_latency (reg_replay_latency),
+    .reg_skew0          (reg_skew0),
+    .reg_skew1          (reg_skew1),
 
-    .commit_req       (commit_req),
-    .commit_ack       (commit_ack),
-    .clear_req        (clear_req),
-    .clear_ack        (clear_ack),
+    .commit_req         (commit_req),
+    .commit_ack         (commit_ack),
+    .clear_req          (clear_req),
+    .clear_ack          (clear_ack),
 
-    .counts           (counts),
-    .status           (status)
+    .counts             (counts),
+    .status             (status)
   );
 
   // SHADOWS
@@ -641,28 +646,30 @@ module bracken_mdp
   assign path_idle = &subch_idle & &retry_idle & ~|walk_active;
 
   mdp_shadow_regs u_shadow_regs (
-    .clk              (clk),
-    .rst              (core_rst),
-    .path_idle        (path_idle),
+    .clk                (clk),
+    .rst                (core_rst),
+    .path_idle          (path_idle),
 
-    .commit_req       (commit_req),
-    .commit_ack       (commit_ack),
+    .commit_req         (commit_req),
+    .commit_ack         (commit_ack),
 
-    .reg_ecc_en       (reg_ecc_en),
-    .reg_crc_en       (reg_crc_en),
-    .reg_alert_window (reg_alert_window),
-    .reg_alert_filter (reg_alert_filter),
-    .reg_retry_limit  (reg_retry_limit),
-    .reg_skew0        (reg_skew0),
-    .reg_skew1        (reg_skew1),
+    .reg_ecc_en         (reg_ecc_en),
+    .reg_crc_en         (reg_crc_en),
+    .reg_alert_window   (reg_alert_window),
+    .reg_alert_filter   (reg_alert_filter),
+    .reg_retry_limit    (reg_retry_limit),
+    .reg_replay_latency (reg_replay_latency),
+    .reg_skew0          (reg_skew0),
+    .reg_skew1          (reg_skew1),
 
-    .cfg_ecc_en       (cfg_ecc_en),
-    .cfg_crc_en       (cfg_crc_en),
-    .cfg_window       (cfg_window),
-    .cfg_filter       (cfg_filter),
-    .cfg_retry_limit  (cfg_retry_limit),
-    .cfg_skew0        (cfg_skew0),
-    .cfg_skew1        (cfg_skew1)
+    .cfg_ecc_en         (cfg_ecc_en),
+    .cfg_crc_en         (cfg_crc_en),
+    .cfg_window         (cfg_window),
+    .cfg_filter         (cfg_filter),
+    .cfg_retry_limit    (cfg_retry_limit),
+    .cfg_replay_latency (cfg_replay_latency),
+    .cfg_skew0          (cfg_skew0),
+    .cfg_skew1          (cfg_skew1)
   );
 
   // COUNTERS AND STATUS

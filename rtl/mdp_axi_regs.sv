@@ -33,6 +33,7 @@ module mdp_axi_regs
   output logic [5:0]                               reg_alert_window,
   output logic [3:0]                               reg_alert_filter,
   output logic [3:0]                               reg_retry_limit,
+  output logic [4:0]                               reg_replay_latency,
   output logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]    reg_skew0,
   output logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]    reg_skew1,
 
@@ -90,6 +91,7 @@ module mdp_axi_regs
       reg_alert_window <= ALERT_WINDOW_RESET;
       reg_alert_filter <= ALERT_FILTER_RESET;
       reg_retry_limit <= RETRY_LIMIT_RESET;
+      reg_replay_latency <= REPLAY_LATENCY_RESET;
       reg_skew0 <= '0;
       reg_skew1 <= '0;
     end else if (write_low_byte) begin
@@ -102,6 +104,8 @@ module mdp_axi_regs
           reg_alert_filter <= (s_axi_wdata[3:0] == 4'd0) ? ALERT_FILTER_MIN : s_axi_wdata[3:0];
         ADDR_RETRY_LIMIT[11:2]:
           reg_retry_limit <= s_axi_wdata[3:0];
+        ADDR_REPLAY_LATENCY[11:2]:
+          reg_replay_latency <= (s_axi_wdata[4:0] < REPLAY_LATENCY_MIN) ? REPLAY_LATENCY_MIN : s_axi_wdata[4:0];
         default: ;
       endcase
 
@@ -191,6 +195,7 @@ module mdp_axi_regs
         ADDR_ALERT_WINDOW[7:2]: read_value[5:0] = reg_alert_window;
         ADDR_ALERT_FILTER[7:2]: read_value[3:0] = reg_alert_filter;
         ADDR_RETRY_LIMIT[7:2]:  read_value[3:0] = reg_retry_limit;
+        ADDR_REPLAY_LATENCY[7:2]: read_value[4:0] = reg_replay_latency;
         ADDR_COMMIT[7:2]:       read_value[0] = commit_pending;
         ADDR_STATUS[7:2]:       read_value[STATUS_WIDTH-1:0] = status;
         ADDR_ALIGN_DEPTH[7:2]:  read_value = 16'(mdp_pkg::ALIGN_DEPTH);

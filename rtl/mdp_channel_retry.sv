@@ -40,6 +40,7 @@ module mdp_channel_retry (
   input  logic [5:0] cfg_window,
   input  logic [3:0] cfg_filter,
   input  logic [3:0] cfg_retry_limit,
+  input  logic [4:0] cfg_replay_latency,
 
   // STATUS
   output logic       alert_event,
@@ -72,6 +73,11 @@ module mdp_channel_retry (
   logic [1:0]  replay_insert;
   logic [1:0]  insert;
   logic        quiet;
+
+  logic        offer_taken;
+  logic [5:0]  offer_slot;
+  logic        launch_waiting;
+  logic        launch_busy;
 
   // ALERT_N
   mdp_alert_filter u_alert (
@@ -116,9 +122,10 @@ module mdp_channel_retry (
   );
 
   // RETIREMENT
-  // Lines enter their window only outside a request or walk, and replayed
-  // lines at their handshake.
-  assign insert = lines_open ? {line1_valid, line0_valid} : replay_insert;
+  // New lines enter their window only outside a request or walk, and
+  // replayed lines after their launch. The two never meet, because ready
+  // rises only in the cycle after the last launch.
+  assign insert = ({line1_valid, line0_valid} & {2{lines_open}}) | replay_insert;
 
   mdp_retry_retire u_retire (
     .clk        (clk),
@@ -147,12 +154,9 @@ module mdp_channel_retry (
     .ctl_rp_tag       (ctl_rp_tag),
     .ctl_rp_rank      (ctl_rp_rank),
     .ctl_rp_subch     (ctl_rp_subch),
-    .ctl_rp_phase     (ctl_rp_phase),
-    .rp_read          (rp_read),
-    .rp_slot          (rp_slot),
-    .rp_launch        (rp_launch),
-    .rp_phase         (rp_phase),
-    .rp_rank          (rp_rank),
+    .offer_taken      (offer_taken),
+    .offer_slot       (offer_slot),
+    .launch_waiting   (launch_waiting),
     .rp_hold          (rp_hold),
     .walking          (walking),
     .log_read         (log_read),
@@ -165,14 +169,36 @@ module mdp_channel_retry (
     .queue_empty_next (queue_empty_next),
     .retire_any       (retire_any),
     .lines_open       (lines_open),
-    .replay_insert    (replay_insert),
     .walk_event       (walk_event),
     .fatal            (fatal),
     .quiet            (quiet)
   );
 
+  // LAUNCH DELAY LINE
+  mdp_retry_launch u_launch (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .cfg_latency   (cfg_replay_latency),
+    .alert_event   (alert_event),
+    .offer_shown   (ctl_rp_valid),
+    .offer_taken   (offer_taken),
+    .offer_subch   (ctl_rp_subch),
+    .offer_slot    (offer_slot),
+    .offer_rank    (ctl_rp_rank),
+    .offer_phase   (ctl_rp_phase),
+    .rp_read       (rp_read),
+    .rp_slot       (rp_slot),
+    .rp_launch     (rp_launch),
+    .rp_phase      (rp_phase),
+    .rp_rank       (rp_rank),
+    .replay_insert (replay_insert),
+    .waiting       (launch_waiting),
+    .busy          (launch_busy)
+  );
+
   // STATUS
   assign walk_active = ctl_rp_req;
-  assign idle        = delay_empty && queue_empty && !line0_valid && !line1_valid && quiet;
+  assign idle        = delay_empty && queue_empty && !line0_valid && !line1_valid && quiet && !launch_busy;
 
 endmodule

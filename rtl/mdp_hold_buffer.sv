@@ -27,11 +27,10 @@ module mdp_hold_buffer (
   logic [255:0] read_data1;
 
   // MACRO PINS
-  // rp_slot and rp_read come straight from the log read in the top and arrive
-  // late, so every macro pin is one gate after them and a replay read wins
-  // over a line write. The two never meet, because a beat is written in the
-  // cycle after it was taken and a walk reads from the second cycle after
-  // the last beat on.
+  // rp_slot and rp_read cross from the top with a late input budget, so
+  // every macro pin is one gate after them and a replay read wins over a line
+  // write. The two never meet, because no line is taken during a walk and the
+  // last replay read comes three cycles ahead of the first new line's write.
   assign address      = rp_read ? rp_slot : line_slot;
   assign write_enable = !rp_read;
   assign chip_enable0 = rp_read || beat0_held;

@@ -14,6 +14,7 @@ package mdp_regs_pkg;
   localparam logic [11:0] ADDR_RETRY_LIMIT = 12'h010;
   localparam logic [11:0] ADDR_COMMIT = 12'h014;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h018;
+  localparam logic [11:0] ADDR_REPLAY_LATENCY = 12'h01C;
   localparam logic [11:0] ADDR_SKEW = 12'h020;          // SKEW_N at ADDR_SKEW + 4N
   localparam logic [11:0] ADDR_STATUS = 12'h030;
   localparam logic [11:0] ADDR_ALIGN_DEPTH = 12'h034;
@@ -44,5 +45,7 @@ package mdp_regs_pkg;
   localparam logic [3:0] ALERT_FILTER_RESET = 4'd2;
   localparam logic [3:0] ALERT_FILTER_MIN = 4'd1;
   localparam logic [3:0] RETRY_LIMIT_RESET = 4'd3;
+  localparam logic [4:0] REPLAY_LATENCY_RESET = 5'd16;
+  localparam logic [4:0] REPLAY_LATENCY_MIN = 5'd7;
 
 endpackage

@@ -16,14 +16,12 @@ module mdp_retry_walk (
   output logic [7:0]  ctl_rp_tag,
   output logic        ctl_rp_rank,
   output logic        ctl_rp_subch,
-  input  logic [1:0]  ctl_rp_phase,
 
-  // PARTITION REPLAY PORTS
-  output logic [1:0]  rp_read,
-  output logic [5:0]  rp_slot,
-  output logic [1:0]  rp_launch,
-  output logic [1:0]  rp_phase,
-  output logic        rp_rank,
+  // HANDOUT
+  output logic        offer_taken,        // the controller takes the offer in this cycle
+  output logic [5:0]  offer_slot,
+  input  logic        launch_waiting,     // a line handed out waits for its launch
+
   output logic        rp_hold,
 
   // LOG
@@ -40,7 +38,6 @@ module mdp_retry_walk (
   // DELAY LINE
   input  logic        retire_any,
   output logic        lines_open,         // new lines enter their window
-  output logic [1:0]  replay_insert,
 
   // STATUS
   output logic        walk_event,
@@ -67,7 +64,6 @@ module mdp_retry_walk (
   logic       ack_q;
   logic       ready_q;
   logic       shown_q;
-  logic [1:0] phase_q;
   logic [7:0] read_next;
   logic       log_data_valid;
   logic       offer_valid;
@@ -92,6 +88,8 @@ module mdp_retry_walk (
   logic       request_next;
   logic       acked_next;
   logic       empty_next;
+  logic       hold_next;
+  logic       rp_hold_next;
 
   // REGISTERED CONTROLLER INPUTS
   always_ff @(posedge clk) begin
@@ -104,10 +102,6 @@ module mdp_retry_walk (
       ready_q <= ctl_rp_ready;
       shown_q <= ctl_rp_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    phase_q <= ctl_rp_phase;
   end
 
   // WALK START
@@ -138,7 +132,8 @@ module mdp_retry_walk (
   // while a request waits, so the tail stays as it is. A restart always finds
   // the entries that it handed out still in the log, so only a first walk
   // can be empty.
-  assign last_taken = (state == WALK) && ctl_rp_valid && ctl_rp_ready && offer_last && !alert_event;
+  assign offer_taken = ctl_rp_valid && ctl_rp_ready;
+  assign last_taken  = (state == WALK) && offer_taken && offer_last && !alert_event;
 
   assign request_next = ((state == IDLE) && alert_event) || ((state == REQUEST) && !ack_q)
                         || (walk_end && alert_event);
@@ -156,7 +151,6 @@ module mdp_retry_walk (
   // top's port hold one cycle ahead, so the ports are low from the first edge
   // that samples the reset.
   assign ctl_rp_req = req_q;
-  assign rp_hold    = hold_q || ack_now;
 
   always_comb begin
     offer_next = offer_valid;
@@ -173,23 +167,28 @@ module mdp_retry_walk (
     if (rst || port_hold_next) begin
       ctl_rp_valid <= 1'b0;
     end else begin
-      ctl_rp_valid <= offer_next && !(ctl_rp_valid && ctl_rp_ready);
+      ctl_rp_valid <= offer_next && !offer_taken;
     end
   end
 
-  // PARTITION OUTPUTS
-  // rp_read and rp_slot come from the log's read data in the same cycle,
-  // with no register, to keep one replayed line every two cycles.
-  assign rp_read   = step ? (log_read_data[6] ? 2'b10 : 2'b01) : 2'b00;
-  assign rp_slot   = log_read_data[5:0];
-  assign rp_launch = handshake ? (ctl_rp_subch ? 2'b10 : 2'b01) : 2'b00;
-  assign rp_phase  = phase_q;
-  assign rp_rank   = ctl_rp_rank;
+  // PARTITION HOLD
+  // rp_hold crosses the partition to ctl_wr_ready in the same cycle, so it
+  // leaves straight from a register. The register is loaded with the hold of
+  // the next cycle, from the next state and the acknowledge at the pin. Lines
+  // handed out keep ctl_wr_ready low up to the cycle of the last launch.
+  assign hold_next    = start_ready ? !empty_end : (ack_now || (hold_q && !walk_end));
+  assign rp_hold_next = hold_next || (request_next && ctl_rp_ack) || launch_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_hold <= 1'b0;
+    end else begin
+      rp_hold <= rp_hold_next;
+    end
+  end
 
   // DELAY LINE
-  assign lines_open    = (state == IDLE) && !alert_event;
-  assign replay_insert = ((state == WALK) && handshake && !alert_event)
-                         ? (ctl_rp_subch ? 2'b10 : 2'b01) : 2'b00;
+  assign lines_open = (state == IDLE) && !alert_event;
 
   // STATUS
   assign fatal = (state == STOPPED);
@@ -212,6 +211,7 @@ module mdp_retry_walk (
       walk_event <= start;
 
       offer_valid <= offer_next;
+      hold_q      <= hold_next;
 
       case (state)
         IDLE: begin
@@ -223,15 +223,13 @@ module mdp_retry_walk (
 
         REQUEST: begin
           if (ack_q && !start_ready) begin
-            state  <= ACKED;
-            hold_q <= 1'b1;
+            state <= ACKED;
           end
         end
 
         WALK: begin
           if (walk_end) begin
             offer_last <= 1'b0;
-            hold_q     <= 1'b0;
             // An alert in the cycle after the last handshake is a new request.
             state      <= alert_event ? REQUEST : IDLE;
             req_q      <= alert_event;
@@ -269,16 +267,13 @@ module mdp_retry_walk (
       // walk start, empty walk or fatal status
       if (start_ready) begin
         if (fatal_start) begin
-          state  <= STOPPED;
-          req_q  <= 1'b0;
-          hold_q <= 1'b1;
+          state <= STOPPED;
+          req_q <= 1'b0;
         end else if (empty_end) begin
-          state  <= IDLE;
-          req_q  <= 1'b0;
-          hold_q <= 1'b0;
+          state <= IDLE;
+          req_q <= 1'b0;
         end else begin
           state          <= WALK;
-          hold_q         <= 1'b1;
           log_data_valid <= 1'b1;
           read_next      <= tail + 8'd1;
         end
@@ -307,6 +302,7 @@ module mdp_retry_walk (
     ctl_rp_tag   <= log_read_data[15:8];
     ctl_rp_rank  <= log_read_data[7];
     ctl_rp_subch <= log_read_data[6];
+    offer_slot   <= log_read_data[5:0];
   end
 
 endmodule

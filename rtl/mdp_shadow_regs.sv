@@ -4,7 +4,7 @@ module mdp_shadow_regs
 (
   input  logic                                   clk,
   input  logic                                   rst,
-  input  logic                                   path_idle,   // partitions and sequencers idle, no walk
+  input  logic                                   path_idle,   // partitions and sequencers idle, no walk or launch
 
   input  logic                                   commit_req,
   output logic                                   commit_ack,
@@ -14,6 +14,7 @@ module mdp_shadow_regs
   input  logic [5:0]                             reg_alert_window,
   input  logic [3:0]                             reg_alert_filter,
   input  logic [3:0]                             reg_retry_limit,
+  input  logic [4:0]                             reg_replay_latency,
   input  logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]  reg_skew0,
   input  logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]  reg_skew1,
 
@@ -22,6 +23,7 @@ module mdp_shadow_regs
   output logic [5:0]                             cfg_window,
   output logic [3:0]                             cfg_filter,
   output logic [3:0]                             cfg_retry_limit,
+  output logic [4:0]                             cfg_replay_latency,
   output logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]  cfg_skew0,
   output logic [SUBCHANNELS-1:0][SKEW_BITS-1:0]  cfg_skew1
 );
@@ -51,6 +53,7 @@ module mdp_shadow_regs
       cfg_window <= reg_alert_window;
       cfg_filter <= reg_alert_filter;
       cfg_retry_limit <= reg_retry_limit;
+      cfg_replay_latency <= reg_replay_latency;
       cfg_skew0 <= reg_skew0;
       cfg_skew1 <= reg_skew1;
     end
