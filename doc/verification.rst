@@ -23,18 +23,23 @@ The partition is tested where it stands, as ``dut.u_subch0`` to ``u_subch3``.
 run                 covers
 ==================  ==================================================================
 workload            full rate on all four subchannels, the throughput figures, replays on both channels
-write_cadence       DR-1: back-to-back writes on one, two and four subchannels, ECC and CRC off
+write_cadence       DR-1 and DR-18: back-to-back writes on one, two and four subchannels, ECC and CRC off, replays at the nine-phase cadence checked by a DRAM-side model at latencies 7 to 31
 alert_sweep         DR-2 and DR-7: an alert at every offset of a full-rate stream, filter settings
-credits_window      DR-3: lockstep writes at the largest window, credits run out, full 128-line walks, every window value
+credits_window      DR-3, DR-19 and DR-21: lockstep writes at the largest window, credits run out, 128-line walks with credits returning during them, every window value, four window commits under traffic and a commit during a walk
 ranks               DR-6: mixed ranks in writes, replays and reads
-reset_core          DR-8 and DR-13: core resets in traffic with a commit pending, accesses in the first cycle after
+reset_core          DR-8, DR-13 and DR-22: core resets in traffic with a commit pending, a reset between the two beats of a line, accesses in the first cycle after, 64 credits used and returned
 reset_axi           DR-13: AXI resets in traffic with a commit pending and a transfer in progress
 skew_clamp          DR-9: every skew, the largest legal one and one above
 read_phases         DR-10: every start phase, rank switches with short gaps, 32 bursts in flight
-walk_alert          DR-11 and the ten cases of the replay models, on both channels
+walk_alert          DR-11, DR-19 and the replay models' cases 1 to 10, 13 and 14, on both channels, latencies 7, 16 and 31
 read_backpressure   DR-14: ready low on each beat, drops, counters past 128 and their clear
 registers           the register map, strobes, clamps, commit, every protocol error on every subchannel
 ==================  ==================================================================
+
+The replay models' cases 11 and 12 (latency and the ready rise after a
+walk) run in ``write_cadence`` and ``registers``. Case 15, a stale read, is
+the controller's rule and has no counterpart at the block's ports, because
+the block sees no addresses and the bench never reads a written line back.
 
 The workload prints ``FIGURE read_gbps_per_channel 67.20`` and
 ``FIGURE write_gbps_per_channel 59.73`` over a 2,016-cycle window that
