@@ -141,8 +141,7 @@ Each handshake on the replay link is the controller's write command, so
 the block times the replayed burst from the committed ``REPLAY_LATENCY``
 (Q, 7 to 31 cycles), the DRAM's write latency in controller cycles. A walk
 offers a line every two cycles at best, which lets the controller keep the
-nine-phase command cadence, and up to 13 lines of a channel can wait between
-their handshake and their burst. A launch delay line in flops in each
+nine-phase command cadence, and up to 13 lines of a channel can wait in the launch delay line. A launch delay line in flops in each
 sequencer carries each handed-out line's subchannel, slot, phase and rank
 for Q-6 cycles. At its end the top reads the hold buffer at the line's slot
 and launches the line in the next cycle, five cycles ahead of its burst. A
@@ -190,16 +189,17 @@ Floorplan
 The die is a rectangle about 2.4 times as wide as tall, first drawn at
 380 x 159 um and resized from the trial synthesis.
 
-=============  ====================  =====================================================
-region         first cut             contents
-=============  ====================  =====================================================
-north band     full width, 3 um      buffers of the controller ports
-partitions     4 x (85 x 132 um)     ``u_subch0`` to ``u_subch3``, 10 um channels
-south strip    full width, 24 um     DFI port buffers, both sequencers with their logs, ALERT samplers, and at the west end the AXI slave, registers, reset and scan logic
-=============  ====================  =====================================================
+=============  ====================  =========================  =====================================================
+region         first cut             as built                   contents
+=============  ====================  =========================  =====================================================
+north band     full width, 3 um      3.24 um (12 rows)          buffers of the controller ports
+partitions     4 x (85 x 132 um)     4 x (86.4 x 130.68 um)     ``u_subch0`` to ``u_subch3``, channels of 10 um first and 10.368 um as built
+south strip    full width, 24 um     24.3 um (90 rows)          DFI port buffers, both sequencers with their logs, ALERT samplers, and at the west end the AXI slave, registers, reset and scan logic
+=============  ====================  =========================  =====================================================
 
-The width is 4 x 85 + 3 x 10 plus two 5 um margins, 380 um. The height is
-132 + 3 + 24 um, 159 um. The top routes vertically over the partitions on M7
+The first cut's width is 4 x 85 + 3 x 10 plus two 5 um margins, 380 um, and
+its height 132 + 3 + 24 um, 159 um. As built the die is 387.072 x 158.22 um
+(3.24 + 130.68 + 24.3 um), a ratio of 2.45. The top routes vertically over the partitions on M7
 only, so everything horizontal at the top runs in the strip or the band. A
 buffer at each top port puts about 4,800 port buffers among the top's own
 cells.

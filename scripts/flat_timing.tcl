@@ -230,11 +230,12 @@ proc ps {value} {
 
 # BOUNDARY PATHS
 # Paths through the partition pins, by interface. The replay path runs from
-# the log through the slot pins into the hold-buffer address, and rp_hold
-# crosses the partition to ctl_wr_ready in the same cycle.
+# the sequencer's slot register through the slot pins into the hold-buffer
+# address, and rp_hold crosses the partition to ctl_wr_ready in the same
+# cycle.
 set partition_pins [get_pins -quiet u_subch*/* -filter "name != clk"]
 set groups [list \
-  replay [list -from [get_cells {u_retry*.u_log.u_macro}] -through [get_pins {u_subch*/rp_slot[*]}] \
+  replay [list -through [get_pins {u_subch*/rp_slot[*]}] \
     -to [get_pins {u_subch*/u_hold_buffer.*/addr_in[*]}]] \
   rp_hold [list -through [get_pins -quiet u_subch*/rp_hold]] \
   rp_other [list -through [get_pins -quiet u_subch*/rp_* -filter "name != rp_hold"]] \
@@ -287,6 +288,59 @@ foreach {name selection} $groups {
   report_checks {*}$selection -path_delay min -digits 1 >> $report_file
 }
 
+# CLOCK ARRIVALS
+# Insertion delay of core_clk at the register clock pins of each partition
+# and of the top, at the partition clock pins and at the SRAM clock pins, and
+# the skew within each group. The figures are reported, not judged.
+proc arrival_figures {pins} {
+  set values {}
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[lsearch -exact [get_full_name $clocks] core_clk] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+set register_pins [all_registers -edge_triggered -clock_pins]
+set clock_groups {}
+foreach name $partitions {
+  lappend clock_groups "$name registers" [lsearch -all -inline -glob [get_full_name $register_pins] $name/*]
+}
+lappend clock_groups "top registers" [lsearch -all -inline -not -glob [get_full_name $register_pins] u_subch*/*]
+lappend clock_groups "partition clock pins" [get_full_name [get_pins u_subch*/clk]]
+lappend clock_groups "hold-buffer SRAMs" [get_full_name [get_pins -quiet {u_subch*/u_hold_buffer.*/clk}]]
+lappend clock_groups "log SRAMs" [get_full_name [get_pins -quiet {u_retry*.u_log.u_macro/clk}]]
+set clock_lines {}
+foreach {name pins} $clock_groups {
+  set figures [arrival_figures [get_pins -quiet $pins]]
+  if {$figures eq ""} {
+    fault "no core_clk arrival at the $name"
+    continue
+  }
+  lassign $figures count low mean high
+  lappend clock_lines [format "%-22s %6d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f ps" \
+    $name $count $low $mean $high [expr {$high - $low}]]
+}
+set file [open $report_file a]
+puts $file "\n== core_clk arrival (insertion delay) by group"
+foreach line $clock_lines {
+  puts $file $line
+}
+close $file
+
 # SUMMARY
 # The worst path across the partition pins for setup and for hold, named by
 # its interface, and the replay path on its own
@@ -309,6 +363,9 @@ proc worst_interface {index} {
 lassign [dict get $group_slacks replay] replay_setup replay_hold
 set summary [open $summary_file a]
 puts $summary "flat $corner $mode: setup WNS [ps $setup_wns] TNS [ps $setup_tns], hold WNS [ps $hold_wns] TNS [ps $hold_tns] (ps)"
+foreach line $clock_lines {
+  puts $summary "flat $corner $mode clock: $line"
+}
 puts $summary "flat $corner $mode: across partition pins setup [worst_interface 0] hold [worst_interface 1],\
  replay path setup [ps $replay_setup] hold [ps $replay_hold]"
 close $summary
