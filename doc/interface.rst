@@ -209,8 +209,8 @@ data is zero.
 * after a protocol error on the subchannel, until the next core reset,
 * after a fatal replay status on the channel, until the next core reset.
 
-Ready falls only at a line boundary, so it is never low for beat 1 when beat
-0 was taken. Commands at least nine phases apart (eight without CRC) keep
+Outside a core reset, ready falls only at a line boundary, so it is never
+low for beat 1 when beat 0 was taken. Commands at least nine phases apart (eight without CRC) keep
 bursts apart. The following are protocol errors, which set
 ``STATUS.PROTOCOL_N``:
 
@@ -322,7 +322,10 @@ unretired entry still gives a request and needs the acknowledge. The walk
 then has no step, the request falls in cycle R, and ``ctl_wr_ready`` is low
 from K+1 to R. Every walk, an empty one and a restart included, counts in
 ``REPLAYS_C``. A walk is in progress from the acknowledge until
-``ctl_wr_ready`` rises again.
+``ctl_wr_ready`` rises again. The controller issues no write command on
+either subchannel of the channel from the request until the cycle after the
+request falls (H+2 after the newest handshake). A command in H+2 has its
+beat 0 in H+Q-4, the first cycle in which ready is high again.
 
 Alerts during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
 same partition does not change the launched line. An alert detected from the request up to and including
@@ -412,8 +415,12 @@ write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
 ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT, REPLAY_LATENCY and SKEW_N are then loaded together
 in the first cycle in which every alignment FIFO and write gearbox is empty,
 no line is inside an alert window, and no replay is requested, walking or
-waiting for a launch, and the pending bit clears. After a fatal status the
-channel counts as idle. Under continuous traffic a commit therefore waits, and software
+waiting for a launch, and the pending bit clears. A line is inside its
+window up to and including cycle A + ``ALERT_WINDOW`` + 1, so a line that
+holds a commit lets it load in its credit cycle at the earliest. After a fatal status the
+channel counts as idle once every line handed out before it has launched.
+A line whose beat 0 is taken in the cycle of the load is written under the
+new configuration. Under continuous traffic a commit therefore waits, and software
 must pause traffic to apply it. Registers written after the request and
 before the load are loaded with it. Read bursts that have been issued but
 have not yet returned are aligned with the skews in force when they arrive,
@@ -455,6 +462,15 @@ full and every unretired line, set its credits back to 64 and send its first
 line after the reset from beat 0. The block returns no credit for a line
 taken before the reset, replays none of them, and the DRAM's data at their
 addresses is undefined until they are written again.
+
+Read bursts that are in flight at a core reset must return while the block
+is still in reset, where they are dropped with no flag and no count. A
+burst whose valid phases all lie in cycles up to k+2 is dropped so. A burst
+with a valid phase in cycle k+3 or later finds no read enable in flight and
+is a protocol error (see Reads), which stops the subchannel's writes until
+the next core reset. The chip therefore holds a core reset alone for longer than the PHY's
+read round trip, from ``dfi_rddata_en`` to the last ``dfi_rddata_valid``
+of a burst, and at least 64 cycles.
 
 A reset of the AXI domain alone returns every AXI register to its reset
 value, cancels a pending commit and ends any transfer in progress. Counters

@@ -41,9 +41,16 @@ walk) run in ``write_cadence`` and ``registers``. Case 15, a stale read, is
 the controller's rule and has no counterpart at the block's ports, because
 the block sees no addresses and the bench never reads a written line back.
 
+The bench's PHY forgets the read bursts that it owes when a core reset
+starts, so the short core resets of ``reset_core`` (1, 2, 3 and 20 cycles)
+run with reads in flight that a real PHY would still return. Under the
+interface's reset rule the chip never gives such a reset, and the two long
+resets of that run (64 and 71 cycles) have the PHY return every burst while
+the block is in reset.
+
 The workload prints ``FIGURE read_gbps_per_channel 67.20`` and
 ``FIGURE write_gbps_per_channel 59.73`` over a 2,016-cycle window that
-starts at a line's first beat. All twelve runs take about 7 s.
+starts at a line's first beat. All twelve runs take about 6 s.
 
 Coverage and mutants
 --------------------
