@@ -24,8 +24,8 @@ function_group() {
     step lock signoff lock
     step model make model-test
     step vectors make vectors CHECK=1
-    step function-top signoff run signoff/bracken_mdp.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_top
-    step function-subch signoff run signoff/mdp_subch.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_subch
+    step function-top signoff run signoff/bracken_mdp.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_top
+    step function-subch signoff run signoff/mdp_subch.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_function_subch
 }
 
 # LAYOUT: placement of both levels, equivalence and early sign-off
