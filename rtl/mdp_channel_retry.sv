@@ -33,7 +33,7 @@ module mdp_channel_retry (
   output logic [1:0] rp_launch,
   output logic [1:0] rp_phase,
   output logic       rp_rank,
-  output logic       rp_hold,
+  output logic [1:0] rp_hold,
   output logic [1:0] credit,
 
   // COMMITTED CONFIGURATION

@@ -22,7 +22,7 @@ module mdp_retry_walk (
   output logic [5:0]  offer_slot,
   input  logic        launch_waiting,     // a line handed out waits for its launch
 
-  output logic        rp_hold,
+  output logic [1:0]  rp_hold,            // one copy a subchannel
 
   // LOG
   output logic        walking,            // the log port belongs to the walk
@@ -173,17 +173,18 @@ module mdp_retry_walk (
 
   // PARTITION HOLD
   // rp_hold crosses the partition to ctl_wr_ready in the same cycle, so it
-  // leaves straight from a register. The register is loaded with the hold of
-  // the next cycle, from the next state and the acknowledge at the pin. Lines
-  // handed out keep ctl_wr_ready low up to the cycle of the last launch.
+  // leaves straight from a register, one copy next to each partition's pin.
+  // The register is loaded with the hold of the next cycle, from the next
+  // state and the acknowledge at the pin. Lines handed out keep ctl_wr_ready
+  // low up to the cycle of the last launch.
   assign hold_next    = start_ready ? !empty_end : (ack_now || (hold_q && !walk_end));
   assign rp_hold_next = hold_next || (request_next && ctl_rp_ack) || launch_waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rp_hold <= 1'b0;
+      rp_hold <= 2'b00;
     end else begin
-      rp_hold <= rp_hold_next;
+      rp_hold <= {2{rp_hold_next}};
     end
   end
 

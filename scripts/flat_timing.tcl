@@ -290,49 +290,63 @@ foreach {name selection} $groups {
 
 # CLOCK ARRIVALS
 # Insertion delay of core_clk at the register clock pins of each partition
-# and of the top, at the partition clock pins and at the SRAM clock pins, and
-# the skew within each group. The figures are reported, not judged.
-proc arrival_figures {pins} {
-  set values {}
-  foreach pin $pins {
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [get_full_name $clocks] core_clk] < 0} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      lappend values $arrival
+# and of the top and at the SRAM clock pins, and the skew within each group. The figures are reported, not judged.
+proc core_clk_arrival {pin} {
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] eq "core_clk"} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        return $arrival
+      }
     }
   }
-  if {[llength $values] == 0} {
-    return ""
+  return ""
+}
+proc group_of {name} {
+  if {[regexp {^(u_subch[0-9])/(.*)$} $name -> partition rest]} {
+    if {[string match u_hold_buffer* $rest]} {
+      return "hold-buffer SRAMs"
+    }
+    return "$partition registers"
   }
+  if {[string match {u_retry*u_log*} $name]} {
+    return "log SRAMs"
+  }
+  return "top registers"
+}
+set arrivals [dict create]
+set seen [dict create]
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach pattern {u_subch*/u_hold_buffer*/clk u_retry*u_log*/clk} {
+  lappend clock_pins {*}[get_pins -quiet $pattern]
+}
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  set arrival [core_clk_arrival $pin]
+  if {$arrival ne ""} {
+    dict lappend arrivals [group_of $name] $arrival
+  }
+}
+set clock_lines {}
+foreach group [concat [lmap name $partitions {string cat $name " registers"}] \
+    {{top registers} {hold-buffer SRAMs} {log SRAMs}}] {
+  if {![dict exists $arrivals $group]} {
+    fault "no core_clk arrival at the $group"
+    continue
+  }
+  set values [dict get $arrivals $group]
   set sum 0.0
   foreach value $values {
     set sum [expr {$sum + $value}]
   }
-  return [list [llength $values] [tcl::mathfunc::min {*}$values] \
-    [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-set register_pins [all_registers -edge_triggered -clock_pins]
-set clock_groups {}
-foreach name $partitions {
-  lappend clock_groups "$name registers" [lsearch -all -inline -glob [get_full_name $register_pins] $name/*]
-}
-lappend clock_groups "top registers" [lsearch -all -inline -not -glob [get_full_name $register_pins] u_subch*/*]
-lappend clock_groups "partition clock pins" [get_full_name [get_pins u_subch*/clk]]
-lappend clock_groups "hold-buffer SRAMs" [get_full_name [get_pins -quiet {u_subch*/u_hold_buffer.*/clk}]]
-lappend clock_groups "log SRAMs" [get_full_name [get_pins -quiet {u_retry*.u_log.u_macro/clk}]]
-set clock_lines {}
-foreach {name pins} $clock_groups {
-  set figures [arrival_figures [get_pins -quiet $pins]]
-  if {$figures eq ""} {
-    fault "no core_clk arrival at the $name"
-    continue
-  }
-  lassign $figures count low mean high
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
   lappend clock_lines [format "%-22s %6d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f ps" \
-    $name $count $low $mean $high [expr {$high - $low}]]
+    $group [llength $values] $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
 }
 set file [open $report_file a]
 puts $file "\n== core_clk arrival (insertion delay) by group"
