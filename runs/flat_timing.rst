@@ -172,3 +172,65 @@ Not checked
 - The fakeram models have a typical view only, so every figure on a path
   through a log or a hold-buffer macro is an estimate.
 - The failing path is not fixed.
+
+Registered rp_hold
+------------------
+
+The replay latency change (Replay latency run record) moved the walk's
+``rp_hold`` onto a register of its own, loaded a cycle ahead from the raw
+acknowledge, so the sequencer's state logic left the path. The whole
+sign-off runs of that layout (commit ``6b39962``) passed at the partition and
+failed at the top only on the run record, which the new figures moved. The
+flat run on the same layout still missed::
+
+    flat slow func: setup WNS -13.0 TNS -13.0, hold WNS 6.8 TNS 0.0 (ps)
+    Startpoint: u_retry0.u_walk.rp_hold$_SDFF_PP0_
+     485.1  485.1   clock network delay (propagated)
+     675.4 v rebuffer10026/Y (BUFx3_ASAP7_75t_SL)
+     703.2 v u_subch0/input6736/Y (BUFx6f_ASAP7_75t_SL)
+     896.2 ^ ctl_wr_ready_0 (out)
+     -13.0   slack (VIOLATED)
+
+One register served both partitions of a channel. It sat beside
+``u_subch1``, whose ``ctl_wr_ready_1`` met by 28.3 ps, and reached the pin of
+``u_subch0`` 86 um further west through three buffers and 150 ps. Commit
+``7f7a86d`` gives every partition its own copy of the register, so the placer
+puts each next to its partition's pin. The top was rebuilt from synthesis
+(7,111 cells) and its parasitics extracted by sign-off on their own
+(``signoff run --only parasitics``), and the flat run then passed in every
+corner and mode:
+
+==========  ======  =========  =========  ========  ========
+corner      mode    setup WNS  setup TNS  hold WNS  hold TNS
+==========  ======  =========  =========  ========  ========
+slow (SS)   func    24.5 ps    0.0        0.8 ps    0.0
+slow (SS)   shift   4,548.5    0.0        0.8 ps    0.0
+fast (FF)   func    236.1 ps   0.0        4.7 ps    0.0
+fast (FF)   shift   4,760.1    0.0        4.7 ps    0.0
+==========  ======  =========  =========  ========  ========
+
+The worst setup path across the partition pins is now the reset and scan
+group (24.5 ps), and ``rp_hold`` no longer leads. The replay path, which now
+starts at the launch delay line's slot register, has 206.9 ps of setup.
+The worst hold, 0.8 ps at the slow corner, has little room, and the
+project's flat hold lies 4 to 6 ps under each level's own on other designs,
+so a B0 database must be timed flat again.
+
+The run also reports the clock arrival at each group of clock pins, from the
+same sessions (``build/flat3/summary.txt``, func mode):
+
+========================  ======  ==============  ==============  =============
+group                     pins    slow mean (ps)  fast mean (ps)  slow skew (ps)
+========================  ======  ==============  ==============  =============
+``u_subch0`` registers    6,499   453.4           281.7           10.8
+``u_subch3`` registers    6,499   447.0           278.8           10.8
+top registers             2,050   477.4           280.0           22.9
+hold-buffer SRAMs         8       408.2           252.9           7.1
+log SRAMs                 2       419.9           257.2           0.8
+========================  ======  ==============  ==============  =============
+
+The top's own registers arrive about 28 ps after the partitions' at the slow
+corner and match them at the fast one, so the top tree's balance favours hold
+at the fast corner. The hold-buffer macros are clocked about 42 ps ahead of
+their partition's registers at the slow corner and 27 ps at the fast one,
+against the plan's 40 and 22 ps.

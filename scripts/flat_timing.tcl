@@ -304,7 +304,7 @@ proc core_clk_arrival {pin} {
 }
 proc group_of {name} {
   if {[regexp {^(u_subch[0-9])/(.*)$} $name -> partition rest]} {
-    if {[string match u_hold_buffer* $rest]} {
+    if {[string match {u_hold_buffer*u_macro/*} $rest]} {
       return "hold-buffer SRAMs"
     }
     return "$partition registers"
@@ -317,7 +317,7 @@ proc group_of {name} {
 set arrivals [dict create]
 set seen [dict create]
 set clock_pins [all_registers -edge_triggered -clock_pins]
-foreach pattern {u_subch*/u_hold_buffer*/clk u_retry*u_log*/clk} {
+foreach pattern {u_subch*/u_hold_buffer*u_macro/clk u_retry*u_log*u_macro/clk} {
   lappend clock_pins {*}[get_pins -quiet $pattern]
 }
 foreach pin $clock_pins {
