@@ -10,6 +10,7 @@ LAYOUT ?= laypnr
 EQUIV_DEF ?= $(BUILD)/ci/place.def
 EQUIV_STAGES ?= $(BUILD)/synth_stages
 EQUIV_DIR = $(realpath build)/equiv/$(LEVEL)
+EQUIV_BLOCK_LEFS = $(BLOCK_LEFS)
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 1800
 EQUIV_CLOCKS_mdp_subch = clk
@@ -29,7 +30,7 @@ EQUIV_X_FINDINGS = ^(x|undriven|full_case|parallel_case)[[:space:]]
 
 .PHONY: equiv
 
-equiv: $(EQUIV_DEF) $(BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist.tcl
+define equiv_proof
 	@test -n "$(realpath build)" || { echo "equiv: no build folder"; exit 1; }
 	@test -n "$(EQUIV_LIBS)" || { echo "equiv: flow/kit.tcl gave no Liberty files"; exit 1; }
 	@test -d $(EQUIV_STAGES) || { echo "equiv: $(EQUIV_STAGES) is missing, synthesis must write its stages"; exit 1; }
@@ -42,7 +43,7 @@ equiv: $(EQUIV_DEF) $(BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 	@echo "equiv: netlist of $(EQUIV_DEF), without the scan outputs"
-	@DEF=$(EQUIV_DEF) NETLIST=$(EQUIV_DIR)/in/netlist.v DROP_PORTS='scan_out*' BLOCK_LEFS=$(call commas,$(BLOCK_LEFS)) \
+	@DEF=$(EQUIV_DEF) NETLIST=$(EQUIV_DIR)/in/netlist.v DROP_PORTS='scan_out*' BLOCK_LEFS=$(call commas,$(EQUIV_BLOCK_LEFS)) \
 	  $(LAYOUT) -exit scripts/export_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 
@@ -64,3 +65,23 @@ equiv: $(EQUIV_DEF) $(BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist
 	  tail -n 30 run.log; echo "equiv: $(LEVEL) failed with exit $$status, and only 0 passes"; exit 1; \
 	fi
 	@echo "equiv: $(LEVEL) is equivalent to its RTL"
+endef
+
+equiv: $(EQUIV_DEF) $(BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist.tcl
+	$(equiv_proof)
+
+# B0
+# The routed B0 netlist of a level against the RTL, with the stages of its A0
+# synthesis as hints. The ECO's folder comes from tools/eco.mk. At the top the
+# scan chains pass through the partitions' scan inputs, which the RTL feeds
+# from the chain of partitions and which eqcheck compares as pins of the
+# black boxes, so a level with blocks is refused here and left to the
+# sign-off check, which holds those inputs.
+.PHONY: equiv-b0
+equiv-b0: EQUIV_DEF = $(ECO_OUT)/final.def
+equiv-b0: EQUIV_STAGES = $(ECO_A0)/synth_stages
+equiv-b0: EQUIV_DIR = $(realpath build)/equiv/$(LEVEL)_b0
+equiv-b0: EQUIV_BLOCK_LEFS = $(ECO_BLOCK_LEFS)
+equiv-b0: $(ECO_OUT)/final.def tools/equiv_job.yaml scripts/export_netlist.tcl
+	@test -z "$(BLOCKS)" || { echo "equiv-b0: $(LEVEL) holds blocks, whose scan inputs this proof cannot hold"; exit 1; }
+	$(equiv_proof)

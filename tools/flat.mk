@@ -7,6 +7,8 @@ FLAT_TOP = build/signoff/bracken_mdp
 FLAT_BLOCK = build/signoff/mdp_subch
 FLAT_OUT = build/flat
 FLAT_THREADS = 4
+# Read after each mode's constraints, such as the B0 figures
+FLAT_EXTRA_SDC ?=
 FLAT_SESSIONS = slow/func slow/shift fast/func fast/shift
 FLAT_CASES = $(sort $(wildcard tests/cases/flat_*))
 
@@ -24,7 +26,7 @@ flat-timing: scripts/flat_timing.tcl
 	for session in $(FLAT_SESSIONS); do \
 	  corner=$${session%/*}; mode=$${session#*/}; stem=$(FLAT_OUT)/$${corner}_$$mode; \
 	  echo "flat timing: $$corner $$mode"; \
-	  $(call flat_session,$$corner,$$mode,$(FLAT_TOP),$(FLAT_BLOCK),$$stem,) || failed=1; \
+	  $(call flat_session,$$corner,$$mode,$(FLAT_TOP),$(FLAT_BLOCK),$$stem,$(FLAT_EXTRA_SDC)) || failed=1; \
 	  if ! grep -q "^flat $$corner $$mode \(PASS\|FAIL\)" $$stem.summary 2>/dev/null; then \
 	    tail -n 20 $$stem.log; echo "flat $$corner $$mode FAIL: the session ended early" >> $$stem.summary; failed=1; \
 	  fi; \
