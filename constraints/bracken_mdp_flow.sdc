@@ -43,6 +43,14 @@ set_load 4 $dfi_out
 set_load 10 $axi_out
 set_load 10 $scan_out
 
+# B0 MARGIN AT THE PORTS
+# In shift mode every output carries 10 fF, and B0 allows 80 ps on data
+# nets. The port drivers are sized for both here, because the B0 ECO would
+# otherwise resize one driver for each of about 1,300 output ports, over its
+# 4% of the top's instances.
+set_load 10 $dfi_out
+set_max_transition 80 [all_outputs]
+
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

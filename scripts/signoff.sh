@@ -1,6 +1,7 @@
 #!/bin/bash
 # Rebuilds every level from its sources to GDS, runs one whole sign-off a
-# level and then the project's own checks, and ends with a count.
+# level and the project's own checks, then the same for the B0 ECO, and ends
+# with a count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -68,6 +69,27 @@ step b0-count-top make --no-print-directory b0-count LEVEL=bracken_mdp \
     B0_DEF=build/bracken_mdp/final.def B0_SPEF=build/bracken_mdp/final.spef
 step hold-buffer-area make --no-print-directory hold-buffer-area
 step flat-timing make --no-print-directory flat-timing
+
+# B0
+# The ECO runs on the routed A0 databases, the partition first, whose B0
+# views the top's ECO reads.
+if passed layout-top; then
+    step eco-b0 make --no-print-directory eco-b0 LEVEL=bracken_mdp
+else
+    not_run eco-b0 "the A0 layout failed"
+fi
+if passed eco-b0; then
+    step equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
+    step b0-figures make --no-print-directory b0-figures
+    step signoff-subch-b0 signoff run signoff/mdp_subch_b0.toml -j "$jobs"
+    step signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs"
+    step flat-timing-b0 make --no-print-directory flat-timing FLAT_TOP=build/signoff/bracken_mdp_b0 \
+        FLAT_BLOCK=build/signoff/mdp_subch_b0 FLAT_OUT=build/flat_b0 FLAT_EXTRA_SDC=constraints/b0.sdc
+else
+    for name in equiv-b0-subch b0-figures signoff-subch-b0 signoff-top-b0 flat-timing-b0; do
+        not_run $name "the B0 ECO failed"
+    done
+fi
 
 count_passed=0
 count_failed=0
