@@ -1,18 +1,18 @@
 name,figure,value
 bracken_mdp,bench_read_gbps_per_channel,67.2
 bracken_mdp,bench_write_gbps_per_channel,59.73
-bracken_mdp,cell_area_um2,1953.3
+bracken_mdp,cell_area_um2,2187.28
 bracken_mdp,core_area_um2,60654.8
 bracken_mdp,die_area_um2,61242.5
 bracken_mdp,excepted_endpoints,0
 bracken_mdp,exceptions,2
-bracken_mdp,hold_slack_ns,0.007388
+bracken_mdp,hold_slack_ns,0.003395
 bracken_mdp,period_ns,0.952
-bracken_mdp,power_mw,150.051
-bracken_mdp,setup_slack_ns,0.023263
-bracken_mdp,synth_cells,7105
+bracken_mdp,power_mw,151.111
+bracken_mdp,setup_slack_ns,0.037904
+bracken_mdp,synth_cells,7310
 bracken_mdp,timed_endpoints,18836
-bracken_mdp,wire_length_um,172574
+bracken_mdp,wire_length_um,177838
 mdp_subch,bench_read_gbps_per_channel,67.2
 mdp_subch,bench_write_gbps_per_channel,59.73
 mdp_subch,cell_area_um2,4185.42
