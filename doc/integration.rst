@@ -10,18 +10,24 @@ document.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels into ``build/handoff/``:
+``make handoff`` builds both levels, A0 and B0, and copies their views into
+``build/handoff/a0/LEVEL/`` and ``build/handoff/b0/LEVEL/``:
 
 =================  ==============================================================
 view               contents
 =================  ==============================================================
 GDS                merged layout of the level, partitions and SRAM abstracts included
+DEF                the routed database as DEF
 LEF                abstract with pins, obstructions and the M6/M7 supply straps
 Liberty            one timing view per corner (slow, typical, fast), each written in a session of its own
 netlist            final Verilog netlist with scan stitched
-SPEF               extracted parasitics per corner
-SDC                the functional and shift constraints of the level
+SPEF               the flow's extraction of the routed level
+SDC                the ``func`` and ``shift`` constraints of the level, at B0 with the B0 figures appended
 =================  ==============================================================
+
+B0 keeps the top's pins and outline, so the B0 top carries the A0 abstract,
+and no B0 Liberty view of the top is written. The B0 partition has views of
+its own, which the B0 top's ECO and sign-off read.
 
 The SRAM macros (``fakeram7_64x256`` and ``fakeram7_128x64``) have only a
 typical timing view and an abstract layout. Figures that rest on them are

@@ -55,32 +55,31 @@ starts at a line's first beat. All twelve runs take about 6 s.
 Coverage and mutants
 --------------------
 
-Coverage from all runs is 99.8% of lines and 98.1% of branches at the top
-(``signoff run --only coverage``). In the partition's own whole sign-off run
-it is 100% of both. Not reached are four branches of the log's write queue
-(``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80), which only an
-acknowledge earlier than the interface allows can reach, and the saturation
-branch of the counters (``rtl/mdp_counters.sv`` line 27), which needs a run
-of about 131,000 cycles.
+Coverage from all runs is 99.85% of lines and 98.13% of branches at the
+top, and 100% of both in the partition's own run (whole sign-off runs on the
+frozen RTL, commit ``7f7a86d`` and later). Not reached are four branches of
+the log's write queue (``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80),
+which only an acknowledge earlier than the interface allows can reach, and
+the saturation branch of the counters (``rtl/mdp_counters.sv`` line 27),
+which needs a run of about 131,000 cycles.
 
-The mutant draw with the default seed catches 29 of 30 mutants and 19 of 20
-in control logic, and a second draw (``--seed 2``) 27 of 30 and 18 of 20.
-The survivors and why no port-level test reaches them:
+The mutant draw with the default seed on the frozen RTL (CI in a fresh clone
+of ``f225037``) catches 29 of 30 mutants and 19 of 20 in control logic. Two
+survive:
 
-=======  ============================================  ==================================================
-draw     mutant                                        reason
-=======  ============================================  ==================================================
-1, 19    reset term of two gearbox clock-gate enables  the registers clean themselves from any start the bench can give
-1, 101   reset value of the walk's log-data flag       one extra hold-buffer read while a line launches, which does not change the launched line
-2, 2     commit acknowledge stuck at 0                 the shadows load again for one or two cycles with the same values
-2, 21    a clock gate's test pin inverted              the gated stage loads every cycle but is read only when it holds a line
-2, 109   ``+2`` to ``+3`` in the FIFO clash check      the two halves of a burst always sit in adjacent FIFO entries
-2, 4     saturating value of a counter                 shows only at 0xFFFF, which needs about 131,000 cycles
-2, 108   saturating value of a counter                 as above
-=======  ============================================  ==================================================
+=======  ==================================================  ==================================================
+number   mutant                                              reason
+=======  ==================================================  ==================================================
+20       reset of ``u_subch1``'s alignment FIFO stuck at 0   not found yet; the FIFO's read ring and due bits then start from the simulator's initial values, and no run shows a wrong read
+102      reset value of the walk's log-data flag             the flag is read only during a walk, and every walk start sets it, so the reset value never shows
+=======  ==================================================  ==================================================
 
-The saturation run was measured at 5.3 s of RTL simulation. It is left out
-because the sign-off repeats every run from four starts on two netlists.
+The first survivor is an open weakness of the bench. The second draw
+(``--seed 2``) was last run on the RTL before the replay latency change
+(commit ``764c93b``), where 27 of 30 and 18 of 20 were caught, and has not
+been run on the frozen RTL. Its survivors then were the commit acknowledge
+stuck at 0, a clock gate's test pin inverted, ``+2`` to ``+3`` in the FIFO
+clash check and two counter saturation values.
 
 Own checks
 ----------
@@ -111,4 +110,22 @@ Own checks
      - an SDC line naming a missing port
    * - ``make model-test``
      - unit tests of the reference model against independent computations
-     - 
+     - a wrong expected cycle in each replay-latency test
+   * - ``make model``
+     - the two Murphi models of the write retry, and the message model without the read rule
+     - the read rule switched off, which must give a stale read
+   * - ``make hold-buffer-area``
+     - hold-buffer area over standard-cell area of each level
+     - hold buffers swapped for stronger cells
+   * - ``make flat-timing``
+     - both levels timed flat at both corners and in both modes, with the clock arrival of each group of clock pins
+     - a tight clock, a cell that no library has, a net missing from a SPEF
+   * - ``make b0-figures``
+     - cells the B0 ECO touched against 4% of the A0 instances, B0 setup, hold and transitions, hold-buffer share
+     - a DEF with every cell moved, a summary with a setup miss
+
+Each ``-fails`` target runs the failing cases of its check. The scan shift,
+the four-state simulation and the B0 figures read the netlists and
+databases that the flow left. ``make signoff`` runs every check of this
+list but the constraint check and the model checks, which run in CI
+(``make model`` by hand).
