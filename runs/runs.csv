@@ -31,3 +31,23 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-20,9bac435+work tree,mdp_subch,sign-off by make signoff (pass),51.9,0.0,6.0,-,0,4185.4,25384
 2026-12-20,9bac435+work tree,bracken_mdp,sign-off by make signoff (stopped: stale pending rows),-,-,-,-,-,1620.3,13379
 2026-12-20,9bac435+work tree,bracken_mdp,sign-off (pass),33.0,0.0,7.1,-,0,1620.3,13379
+2026-12-20,27f5e43+work tree (copy of an earlier A0 build),mdp_subch,B0 ECO,37.0,0.0,5.1,-,0,4188.6,25427
+2026-12-20,27f5e43+work tree (copy of an earlier A0 build),bracken_mdp,B0 ECO,32.3,0.0,5.1,-,0,1623.8,13408
+2026-12-20,27f5e43+work tree (copy of an earlier A0 build),mdp_subch,B0 sign-off groups (pass),51.9,0.0,4.3,-,-,4188.6,25427
+2026-12-20,27f5e43+work tree (copy of an earlier A0 build),bracken_mdp,B0 sign-off groups (goals fail: 11.1% touched),32.3,0.0,4.2,-,-,1623.8,13408
+2026-12-20,ee9b3b8,bracken_mdp,final (launch delay line),33.2,0.0,9.2,-,0,1985.7,15273
+2026-12-20,6b39962,mdp_subch,sign-off (pass),51.9,0.0,6.0,-,0,4185.4,25384
+2026-12-20,6b39962,bracken_mdp,sign-off (fail: record only),35.2,0.0,9.0,-,0,1985.7,-
+2026-12-20,6b39962,bracken_mdp,flat timing func slow (fail),-13.0,-13.0,6.8,-,-,-,-
+2026-12-20,7f7a86d,bracken_mdp,flat timing func slow (pass; parasitics by sign-off --only),24.5,0.0,0.8,-,-,-,-
+2026-12-20,7f7a86d,bracken_mdp,sign-off (fail: levels only),23.3,0.0,7.4,-,0,1953.3,15049
+2026-12-20,f225037+work tree,bracken_mdp,final (port drivers for B0),35.1,0.0,4.1,-,0,2187.3,16722
+2026-12-20,f225037,bracken_mdp,B0 ECO (48 added 25 resized),26.0,0.0,5.0,-,0,2190.9,16770
+2026-12-20,f225037,mdp_subch,B0 ECO (43 added 344 resized),37.0,0.0,5.1,-,0,4188.6,25427
+2026-12-20,e812876,mdp_subch,sign-off by make signoff (pass),51.9,0.0,6.0,-,0,4185.4,25384
+2026-12-20,e812876,bracken_mdp,sign-off by make signoff (pass),37.9,0.0,3.4,-,0,2187.3,16722
+2026-12-20,e812876,bracken_mdp,flat timing by make signoff (pass),18.0,0.0,3.4,-,-,-,-
+2026-12-20,e812876,mdp_subch,B0 sign-off by make signoff (fail: no record row),51.9,0.0,4.3,-,0,4188.6,25427
+2026-12-20,d33fa6f,mdp_subch,B0 sign-off with --record (pass),51.9,0.0,4.3,-,0,4188.6,25427
+2026-12-20,d33fa6f,bracken_mdp,B0 sign-off with --record (pass),39.4,0.0,4.7,-,0,2190.9,16770
+2026-12-20,d33fa6f,bracken_mdp,B0 flat timing func slow (fail),-7.6,-7.6,-1.2,-,-,-,-
