@@ -95,8 +95,8 @@ It runs the bench, coverage and mutants at the top and the bench and
 coverage at the partition (`signoff run --only ...`), the model's unit
 tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
-netlist, and `signoff run --early` on both levels. It took 8.4 minutes in a
-fresh clone of `f225037`. Other targets:
+netlist, and `signoff run --early` on both levels. It took 7.0 minutes in a
+fresh clone of `a1eea2f`. Other targets:
 
 | target | does |
 |---|---|
