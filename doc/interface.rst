@@ -492,7 +492,7 @@ port                   dir  width  meaning
 ``rp_launch``          in   1      the line from the last ``rp_read`` enters the write path
 ``rp_phase``           in   2      burst phase, with ``rp_launch``
 ``rp_rank``            in   1      rank, with ``rp_launch``
-``rp_hold``            in   1      hold ``ctl_wr_ready`` low (walk or fatal), combinationally
+``rp_hold_next``       in   1      hold ``ctl_wr_ready`` low in the next cycle (walk or fatal)
 ``cfg_ecc_en``         in   1      committed ECC_EN
 ``cfg_crc_en``         in   1      committed CRC_EN
 ``cfg_skew0``          in   3      committed skew of rank 0
@@ -513,5 +513,10 @@ A line launched by ``rp_launch`` in cycle L starts its burst in cycle L+5.
 The top reads a replayed line's slot in cycle H+Q-6 and launches it in cycle
 H+Q-5, so that its burst starts in cycle H+Q. The hold-buffer macros keep
 their read data until the next read, and no line is written to the hold
-buffer during a walk. ``rp_hold`` comes straight from a register in the top. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
-same partition does not change the launched line.
+buffer during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of
+the same partition does not change the launched line.
+
+The partition registers ``rp_hold_next``, and ``ctl_wr_ready`` is formed from
+that register and the partition's own line state, so a hold given in cycle
+K takes ``ctl_wr_ready`` low from cycle K+1 at a line boundary. No output of
+the partition depends on one of its inputs in the same cycle.

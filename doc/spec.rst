@@ -169,7 +169,7 @@ path                               split
 =================================  ==========================================
 controller ports                   430 ps outside and about 40 ps across the north band, so the partition's ``ctl_*`` budget is 470 ps
 DFI ports                          340 ps outside and about 50 ps across the strip, so the partition's ``dfi_*`` budget is 390 ps
-replay ``rp_*``                    480 ps input delay at the partition (above), ``rp_hold`` 200 ps because it reaches ``ctl_wr_ready`` in the same cycle
+replay ``rp_*``                    480 ps input delay at the partition (above), ``rp_hold_next`` 650 ps because it only loads the hold register beside ``ctl_wr_ready``
 ``cfg_*``, ``sts_*``               single cycle, 50% of the period on each side of the partition pin
 ``scan_en`` (layout only)          about 400 ps for the top's buffer tree, the rest of the period for the partition's
 ALERT_n                            380 ps input
@@ -182,6 +182,16 @@ loaded with 4 fF on DFI ports, where the PHY abuts, and 10 fF elsewhere. In
 ``shift`` every port has 3.0 ns. Setup uncertainty is 30 ps and hold
 uncertainty 5 ps (10 ps at B0). Data nets keep 120 ps of transition (80 ps
 at B0) and clock nets 60 ps.
+
+No output of the partition depends on one of its inputs in the same cycle,
+so no path crosses a partition from pin to pin and each budget above is
+met by one level alone. Until the RTL freeze moved, ``rp_hold`` from the
+top reached ``ctl_wr_ready`` combinationally, and that path's flat slack
+depended on which register the output budget counts from, which no
+partition view can carry. The hold is now registered in the partition (see
+the Bracken-MDP interface, section Partition ports). The partition's timing
+views have setup, hold and clock-to-output arcs only, which ``make
+view-arcs`` checks on every view that the flow writes.
 
 Floorplan
 ---------

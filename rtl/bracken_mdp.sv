@@ -254,7 +254,7 @@ module bracken_mdp
   logic [CHANNELS-1:0][5:0]                    rp_slot;
   logic [CHANNELS-1:0][1:0]                    rp_phase;
   logic [CHANNELS-1:0]                         rp_rank;
-  logic [SUBCHANNELS-1:0]                      rp_hold;
+  logic [SUBCHANNELS-1:0]                      rp_hold_next;
   logic [CHANNELS-1:0]                         rp_req;
   logic [CHANNELS-1:0]                         rp_valid;
   logic [CHANNELS-1:0]                         alert_event;
@@ -325,7 +325,7 @@ module bracken_mdp
     .rp_launch        (rp_launch[0]),
     .rp_phase         (rp_phase[0]),
     .rp_rank          (rp_rank[0]),
-    .rp_hold          (rp_hold[0]),
+    .rp_hold_next     (rp_hold_next[0]),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -379,7 +379,7 @@ module bracken_mdp
     .rp_launch        (rp_launch[1]),
     .rp_phase         (rp_phase[0]),
     .rp_rank          (rp_rank[0]),
-    .rp_hold          (rp_hold[1]),
+    .rp_hold_next     (rp_hold_next[1]),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -433,7 +433,7 @@ module bracken_mdp
     .rp_launch        (rp_launch[2]),
     .rp_phase         (rp_phase[1]),
     .rp_rank          (rp_rank[1]),
-    .rp_hold          (rp_hold[2]),
+    .rp_hold_next     (rp_hold_next[2]),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -487,7 +487,7 @@ module bracken_mdp
     .rp_launch        (rp_launch[3]),
     .rp_phase         (rp_phase[1]),
     .rp_rank          (rp_rank[1]),
-    .rp_hold          (rp_hold[3]),
+    .rp_hold_next     (rp_hold_next[3]),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -538,7 +538,7 @@ module bracken_mdp
     .rp_launch          (rp_launch[1:0]),
     .rp_phase           (rp_phase[0]),
     .rp_rank            (rp_rank[0]),
-    .rp_hold            (rp_hold[1:0]),
+    .rp_hold_next       (rp_hold_next[1:0]),
     .credit             (credit[1:0]),
 
     .cfg_window         (cfg_window),
@@ -584,7 +584,7 @@ module bracken_mdp
     .rp_launch          (rp_launch[3:2]),
     .rp_phase           (rp_phase[1]),
     .rp_rank            (rp_rank[1]),
-    .rp_hold            (rp_hold[3:2]),
+    .rp_hold_next       (rp_hold_next[3:2]),
     .credit             (credit[3:2]),
 
     .cfg_window         (cfg_window),

@@ -33,7 +33,7 @@ module mdp_channel_retry (
   output logic [1:0] rp_launch,
   output logic [1:0] rp_phase,
   output logic       rp_rank,
-  output logic [1:0] rp_hold,
+  output logic [1:0] rp_hold_next,
   output logic [1:0] credit,
 
   // COMMITTED CONFIGURATION
@@ -157,7 +157,7 @@ module mdp_channel_retry (
     .offer_taken      (offer_taken),
     .offer_slot       (offer_slot),
     .launch_waiting   (launch_waiting),
-    .rp_hold          (rp_hold),
+    .rp_hold_next     (rp_hold_next),
     .walking          (walking),
     .log_read         (log_read),
     .log_read_address (log_read_address),

@@ -22,7 +22,7 @@ module mdp_retry_walk (
   output logic [5:0]  offer_slot,
   input  logic        launch_waiting,     // a line handed out waits for its launch
 
-  output logic [1:0]  rp_hold,            // one copy a subchannel
+  output logic [1:0]  rp_hold_next,       // one copy a subchannel
 
   // LOG
   output logic        walking,            // the log port belongs to the walk
@@ -89,7 +89,6 @@ module mdp_retry_walk (
   logic       acked_next;
   logic       empty_next;
   logic       hold_next;
-  logic       rp_hold_next;
 
   // REGISTERED CONTROLLER INPUTS
   always_ff @(posedge clk) begin
@@ -172,21 +171,12 @@ module mdp_retry_walk (
   end
 
   // PARTITION HOLD
-  // rp_hold crosses the partition to ctl_wr_ready in the same cycle, so it
-  // leaves straight from a register, one copy next to each partition's pin.
-  // The register is loaded with the hold of the next cycle, from the next
-  // state and the acknowledge at the pin. Lines handed out keep ctl_wr_ready
-  // low up to the cycle of the last launch.
+  // Each partition registers the hold next to its ctl_wr_ready, so the pin
+  // gets the hold of the next cycle, from the next state and the acknowledge
+  // at the port. Lines handed out keep ctl_wr_ready low up to the cycle of the
+  // last launch.
   assign hold_next    = start_ready ? !empty_end : (ack_now || (hold_q && !walk_end));
-  assign rp_hold_next = hold_next || (request_next && ctl_rp_ack) || launch_waiting;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rp_hold <= 2'b00;
-    end else begin
-      rp_hold <= {2{rp_hold_next}};
-    end
-  end
+  assign rp_hold_next = {2{hold_next || (request_next && ctl_rp_ack) || launch_waiting}};
 
   // DELAY LINE
   assign lines_open = (state == IDLE) && !alert_event;

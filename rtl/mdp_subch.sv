@@ -42,7 +42,7 @@ module mdp_subch (
   input  logic         rp_launch,
   input  logic [1:0]   rp_phase,
   input  logic         rp_rank,
-  input  logic         rp_hold,
+  input  logic         rp_hold_next,
 
   // CONFIGURATION
   input  logic         cfg_ecc_en,
@@ -115,7 +115,7 @@ module mdp_subch (
     .rp_launch      (rp_launch),
     .rp_phase       (rp_phase),
     .rp_rank        (rp_rank),
-    .rp_hold        (rp_hold),
+    .rp_hold_next   (rp_hold_next),
     .beat           (beat),
     .beat0_held     (beat0_held),
     .beat1_held     (beat1_held),

@@ -17,7 +17,7 @@ module mdp_wr_ingress (
   input  logic         rp_launch,
   input  logic [1:0]   rp_phase,
   input  logic         rp_rank,
-  input  logic         rp_hold,
+  input  logic         rp_hold_next,
 
   // BEAT REGISTER
   output logic [255:0] beat,
@@ -42,6 +42,7 @@ module mdp_wr_ingress (
 );
 
   logic       stopped;
+  logic       rp_hold;
   logic       beat_taken;
   logic       beat0_taken;
   logic       beat1_taken;
@@ -52,7 +53,9 @@ module mdp_wr_ingress (
   // HANDSHAKE
   // A line boundary is any cycle without a beat 0 pending, and only there
   // may a hold or a protocol error take ready away. Every protocol error of
-  // the subchannel stops writes, the read-side ones included.
+  // the subchannel stops writes, the read-side ones included. Ready comes
+  // from registers of this partition alone, so the top's sequencer sends the
+  // replay hold a cycle ahead and it is registered here.
   assign ctl_wr_ready = !port_hold && (beat0_held || !(rp_hold || stopped));
   assign beat_taken   = ctl_wr_valid && ctl_wr_ready;
   assign beat0_taken  = beat_taken && !beat0_held;
@@ -67,6 +70,7 @@ module mdp_wr_ingress (
       replay_held  <= 1'b0;
       beat_missing <= 1'b0;
       stopped      <= 1'b0;
+      rp_hold      <= 1'b0;
       next_slot    <= '0;
       line_slot    <= '0;
       line_tag     <= '0;
@@ -78,6 +82,7 @@ module mdp_wr_ingress (
       replay_held  <= rp_launch;
       beat_missing <= line_cut;
       stopped      <= stopped || line_cut || protocol_error;
+      rp_hold      <= rp_hold_next;
 
       if (beat1_taken) begin
         next_slot <= next_slot + 6'd1;

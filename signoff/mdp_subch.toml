@@ -33,9 +33,9 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["rp_hold"]
+name = ["rp_hold_next"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
