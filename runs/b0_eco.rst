@@ -182,9 +182,10 @@ hold-buffer area (limit 8%)    6.12%           6.17%           4.54%           4
 
 The A0 figures in the first two rows are the stage's own reading of A0 under
 the B0 constraints. ``make b0-count``, the estimate made before any B0 run,
-reads only 6 and 10 cells for the two levels, because it times func mode at
-the flow's loads and misses the shift mode's 10 fF on every output. It
-understates B0's work and is kept only as a first estimate.
+read only 6 and 10 cells for the two levels, because it timed func mode at
+the flow's loads and missed the shift mode's 10 fF on every output. Since
+the ECO itself now runs in ``make signoff`` and B0's sign-off counts the
+cells it touched, the estimate was removed rather than kept wrong.
 
 In that ``make signoff`` run both B0 sign-off runs failed on the run record
 alone, since ``runs/signoff.csv`` had no row for the B0 configurations yet.

@@ -3,18 +3,7 @@
 VT_NETLISTS ?= build/mdp_subch/place.v build/bracken_mdp/place.v
 VT_CASE = tests/cases/vt_share_slvt.sed
 
-# B0 CELL COUNT
-# Any stage's DEF of a level with the level's constraints. A routed stage
-# gives its SPEF, and its clocks are then propagated.
-B0_DEF ?= $(BUILD)/place.def
-B0_SPEF ?=
-B0_CLOCKS ?=
-B0_SDC = constraints/$(LEVEL)_flow.sdc
-B0_CASE = tests/cases/b0_hold_uncertainty.sdc
-B0_ENV = LEVEL=$(LEVEL) DEF=$(B0_DEF) SDC=$(B0_SDC) SPEF=$(B0_SPEF) CLOCKS=$(B0_CLOCKS) \
-  BLOCK_LEFS=$(call commas,$(BLOCK_LEFS)) BLOCK_LIBS=$(call commas,$(BLOCK_LIBS))
-
-.PHONY: vt-share vt-share-fails b0-count b0-count-fails
+.PHONY: vt-share vt-share-fails
 
 vt-share: scripts/vt_share.tcl
 	@tclsh scripts/vt_share.tcl $(VT_NETLISTS)
@@ -35,26 +24,28 @@ vt-share-fails: scripts/vt_share.tcl $(VT_CASE)
 	  cat build/checks/vt_case.log; echo "vt-share-fails: the check failed for another reason"; exit 1; \
 	fi
 
-# The check reads what the flow left and builds nothing itself.
-b0-count: $(B0_SDC) scripts/b0_count.tcl
-	@test -f $(B0_DEF) || { echo "b0-count: $(B0_DEF) is missing"; exit 1; }
-	@$(B0_ENV) $(VIEWER) -no_splash -exit scripts/b0_count.tcl > $(BUILD)/b0_count.log 2>&1; status=$$?; \
-	grep -h '^b0' $(BUILD)/b0_count.log || tail -n 20 $(BUILD)/b0_count.log; exit $$status
+# PARTITION VIEW ARCS
+# Every arc of the partition's views starts at the clock or checks against it.
+VIEW_LIBS ?= $(foreach corner,slow typical fast,build/mdp_subch/views/mdp_subch_$(corner).lib)
+VIEW_CASE = tests/cases/view_arcs_combinational.sed
 
-# The case raises the hold uncertainty on the partition, and the count must
-# go over the limit.
-b0-count-fails: constraints/mdp_subch_flow.sdc scripts/b0_count.tcl $(B0_CASE)
-	@test -f build/mdp_subch/place.def || { echo "b0-count-fails: build/mdp_subch/place.def is missing"; exit 1; }
+.PHONY: view-arcs view-arcs-fails
+
+view-arcs: scripts/view_arcs.py
+	@python3 scripts/view_arcs.py $(VIEW_LIBS)
+
+view-arcs-fails: scripts/view_arcs.py $(VIEW_CASE)
 	@mkdir -p build/checks
-	@fault=$$(sed -n 's/^# fault: //p' $(B0_CASE)); \
-	if LEVEL=mdp_subch DEF=build/mdp_subch/place.def SDC=constraints/mdp_subch_flow.sdc EXTRA_SDC=$(B0_CASE) \
-	    $(VIEWER) -no_splash -exit scripts/b0_count.tcl > build/checks/b0_case.log 2>&1; then \
-	  grep -h '^b0' build/checks/b0_case.log; echo "b0-count-fails: $(B0_CASE) passed the check"; exit 1; \
+	@fault=$$(sed -n 's/^# fault: //p' $(VIEW_CASE)); \
+	copy=build/checks/view_case_$(notdir $(firstword $(VIEW_LIBS))); \
+	sed -f $(VIEW_CASE) $(firstword $(VIEW_LIBS)) > $$copy || exit 1; \
+	if python3 scripts/view_arcs.py $$copy > build/checks/view_case.log 2>&1; then \
+	  cat build/checks/view_case.log; echo "view-arcs-fails: $(VIEW_CASE) passed the check"; exit 1; \
 	fi; \
-	if grep -q "^b0 FAIL: $$fault " build/checks/b0_case.log; then \
-	  grep -h '^b0' build/checks/b0_case.log; echo "b0-count-fails: $(B0_CASE) fails as it must ($$fault)"; \
+	if grep -q "FAIL: .*($$fault)" build/checks/view_case.log; then \
+	  grep -h "FAIL" build/checks/view_case.log; echo "view-arcs-fails: $(VIEW_CASE) fails as it must ($$fault)"; \
 	else \
-	  tail -n 20 build/checks/b0_case.log; echo "b0-count-fails: the check failed for another reason"; exit 1; \
+	  cat build/checks/view_case.log; echo "view-arcs-fails: the check failed for another reason"; exit 1; \
 	fi
 
 # HOLD-BUFFER AREA

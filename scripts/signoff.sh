@@ -63,10 +63,7 @@ step scanshift-top make --no-print-directory scanshift LEVEL=bracken_mdp
 step vt-share make --no-print-directory vt-share
 step floorplan-subch make --no-print-directory check-floorplan LEVEL=mdp_subch
 step floorplan-top make --no-print-directory check-floorplan LEVEL=bracken_mdp
-step b0-count-subch make --no-print-directory b0-count LEVEL=mdp_subch \
-    B0_DEF=build/mdp_subch/final.def B0_SPEF=build/mdp_subch/final.spef
-step b0-count-top make --no-print-directory b0-count LEVEL=bracken_mdp \
-    B0_DEF=build/bracken_mdp/final.def B0_SPEF=build/bracken_mdp/final.spef
+step view-arcs make --no-print-directory view-arcs
 step hold-buffer-area make --no-print-directory hold-buffer-area
 step flat-timing make --no-print-directory flat-timing
 
@@ -80,13 +77,15 @@ else
 fi
 if passed eco-b0; then
     step equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
+    step view-arcs-b0 make --no-print-directory view-arcs \
+        VIEW_LIBS="$(echo build/mdp_subch/b0/views/mdp_subch_{slow,typical,fast}.lib)"
     step b0-figures make --no-print-directory b0-figures
     step signoff-subch-b0 signoff run signoff/mdp_subch_b0.toml -j "$jobs"
     step signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs"
     step flat-timing-b0 make --no-print-directory flat-timing FLAT_TOP=build/signoff/bracken_mdp_b0 \
         FLAT_BLOCK=build/signoff/mdp_subch_b0 FLAT_OUT=build/flat_b0 FLAT_EXTRA_SDC=constraints/b0.sdc
 else
-    for name in equiv-b0-subch b0-figures signoff-subch-b0 signoff-top-b0 flat-timing-b0; do
+    for name in equiv-b0-subch view-arcs-b0 b0-figures signoff-subch-b0 signoff-top-b0 flat-timing-b0; do
         not_run $name "the B0 ECO failed"
     done
 fi
