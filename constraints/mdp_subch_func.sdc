@@ -27,8 +27,7 @@ set controller_in [get_ports -filter "direction == input" ctl_*]
 set controller_out [get_ports -filter "direction == output" ctl_*]
 set dfi_in [get_ports -filter "direction == input" dfi_*]
 set dfi_out [get_ports -filter "direction == output" dfi_*]
-set replay_in [get_ports {rp_read rp_slot* rp_launch rp_phase* rp_rank}]
-set replay_hold [get_ports rp_hold_next]
+set replay_in [get_ports rp_*]
 set config_in [get_ports cfg_*]
 set status_out [get_ports sts_*]
 set reset_scan_in [get_ports {rst_n scan_en scan_in*}]
@@ -60,11 +59,6 @@ set_output_delay {*}$core -min 0 $dfi_out
 # REPLAY
 set_input_delay {*}$core -max 480 $replay_in
 set_input_delay {*}$core -min 0 $replay_in
-# rp_hold_next is formed at the top from the controller's acknowledge, which
-# arrives 430 ps after the clock, and only loads the hold register next to
-# ctl_wr_ready, so the top gets most of the period for it.
-set_input_delay {*}$core -max 650 $replay_hold
-set_input_delay {*}$core -min 0 $replay_hold
 
 # CONFIGURATION AND STATUS
 set half_period [expr {$period / 2.0}]

@@ -231,3 +231,64 @@ the last column names the run that shows the outcome.
      - Already handled in the layout: the logs stand upright with pins
        facing east. Every SRAM is placed R0, MX, MY or R180 only.
      - Floorplan check in CI (case ``floorplan_sram_turned``).
+
+Registered replay hold
+----------------------
+
+The replay hold was moved into the partition after the RTL freeze, because
+the flat path from the top's hold register through the write ingress to
+``ctl_wr_ready`` missed at B0 (Flat timing and hold-buffer area record). A
+reading of the changed specification against the requirements and the plan
+alone, by a reader who had no part in the change, gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - The acknowledge must now reach a register inside the partition in
+       one cycle. Formed into one hold signal in the strip, it crossed the
+       north band, the partition's height and the strip, and back to the
+       partition's pin: the top's layout missed it by 73 ps at the tree
+       stage, with 428 um of wire for 66 um of distance.
+     - serious
+     - The sequencer sends its part of the hold (``rp_hold_next``,
+       ``rp_ack_open``) from the strip, and the acknowledge enters each
+       partition on the north edge as ``ctl_rp_ack``, near its port, with
+       the controller budget of 470 ps.
+     - Floorplan check of pin sides. ``make flat-timing``, group
+       ``rp_ack``, at both revisions.
+   * - DR-25
+     - If the hold register sat behind the write path's clock gate, an
+       acknowledge with no write traffic would not take ready low, and ready
+       could stay low after a core reset.
+     - moderate
+     - The register is clocked in every cycle and cleared by the
+       partition's reset, as the interface now states.
+     - Every run checks ready in every cycle of a walk, including walks
+       with no write traffic (``alert_sweep``) and a reset after the retry
+       limit (``walk_alert``).
+   * - DR-26
+     - An acknowledge outside a request now reaches the ports through the
+       hold, and the interface gave it no outcome.
+     - minor
+     - The interface makes one acknowledge a request, while
+       ``ctl_rp_req_C`` is high, the controller's rule, and leaves any other
+       acknowledge undefined.
+     - Interface, section Write retry. The bench's controller follows the
+       rule.
+   * - DR-27
+     - The claim that no partition output depends on an input in the same
+       cycle could fail for status pulses or for ``cfg_*`` masking at an
+       output, and the partition port table left out the clock, reset and
+       scan ports.
+     - minor
+     - The table lists every port. The claim is checked on the views
+       themselves, which have no arc from an input to an output.
+     - ``make view-arcs`` on the A0 and B0 views, and ``make
+       view-arcs-fails``.

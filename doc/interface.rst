@@ -291,7 +291,9 @@ cycle D+1. Lines taken after the alert are logged but do not retire until a
 walk has handed them out. The controller stops issuing write commands, sends
 the data of every write that it has issued (the block takes these lines as
 usual and logs them) and then pulses ``ctl_rp_ack_C``, no earlier than the
-cycle after the beat 1 handshake of its last line. Let K be the cycle of the
+cycle after the beat 1 handshake of its last line. The acknowledge is given
+once a request, while ``ctl_rp_req_C`` is high. An acknowledge at any other
+time breaks the protocol, and its outcome is not defined. Let K be the cycle of the
 acknowledge. From cycle K+1 ``ctl_wr_ready`` is low on both subchannels of
 the channel.
 
@@ -487,12 +489,19 @@ partition is the core reset after the top's first two stages.
 =====================  ===  =====  ==========================================
 port                   dir  width  meaning
 =====================  ===  =====  ==========================================
+``clk``                in   1      ``core_clk``
+``rst_n``              in   1      core reset, low active
+``scan_en``            in   1      scan shift enable
+``scan_in``            in   8      scan chain inputs, stitched in layout
+``scan_out``           out  8      scan chain outputs, low in the RTL and stitched in layout
 ``rp_read``            in   1      read both hold-buffer macros at ``rp_slot`` in this cycle
 ``rp_slot``            in   6      slot, with ``rp_read``
 ``rp_launch``          in   1      the line from the last ``rp_read`` enters the write path
 ``rp_phase``           in   2      burst phase, with ``rp_launch``
 ``rp_rank``            in   1      rank, with ``rp_launch``
 ``rp_hold_next``       in   1      hold ``ctl_wr_ready`` low in the next cycle (walk or fatal)
+``rp_ack_open``        in   1      an acknowledge in this cycle holds ``ctl_wr_ready`` low in the next
+``ctl_rp_ack``         in   1      the channel's ``ctl_rp_ack_C``, from the top's port
 ``cfg_ecc_en``         in   1      committed ECC_EN
 ``cfg_crc_en``         in   1      committed CRC_EN
 ``cfg_skew0``          in   3      committed skew of rank 0
@@ -516,7 +525,9 @@ their read data until the next read, and no line is written to the hold
 buffer during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of
 the same partition does not change the launched line.
 
-The partition registers ``rp_hold_next``, and ``ctl_wr_ready`` is formed from
-that register and the partition's own line state, so a hold given in cycle
-K takes ``ctl_wr_ready`` low from cycle K+1 at a line boundary. No output of
-the partition depends on one of its inputs in the same cycle.
+The partition registers the replay hold, ``rp_hold_next`` or ``rp_ack_open``
+with ``ctl_rp_ack``, in every cycle, with no clock gate, and the register is
+cleared by the partition's reset. ``ctl_wr_ready`` is formed from that
+register and the partition's own line state, so an acknowledge in cycle K
+takes ``ctl_wr_ready`` low in cycle K+1. No output of the partition depends
+on one of its inputs in the same cycle.

@@ -169,7 +169,7 @@ path                               split
 =================================  ==========================================
 controller ports                   430 ps outside and about 40 ps across the north band, so the partition's ``ctl_*`` budget is 470 ps
 DFI ports                          340 ps outside and about 50 ps across the strip, so the partition's ``dfi_*`` budget is 390 ps
-replay ``rp_*``                    480 ps input delay at the partition (above), ``rp_hold_next`` 650 ps because it only loads the hold register beside ``ctl_wr_ready``
+replay ``rp_*``                    480 ps input delay at the partition (above)
 ``cfg_*``, ``sts_*``               single cycle, 50% of the period on each side of the partition pin
 ``scan_en`` (layout only)          about 400 ps for the top's buffer tree, the rest of the period for the partition's
 ALERT_n                            380 ps input
@@ -184,14 +184,15 @@ uncertainty 5 ps (10 ps at B0). Data nets keep 120 ps of transition (80 ps
 at B0) and clock nets 60 ps.
 
 No output of the partition depends on one of its inputs in the same cycle,
-so no path crosses a partition from pin to pin and each budget above is
-met by one level alone. Until the RTL freeze moved, ``rp_hold`` from the
-top reached ``ctl_wr_ready`` combinationally, and that path's flat slack
-depended on which register the output budget counts from, which no
-partition view can carry. The hold is now registered in the partition (see
-the Bracken-MDP interface, section Partition ports). The partition's timing
-views have setup, hold and clock-to-output arcs only, which ``make
-view-arcs`` checks on every view that the flow writes.
+so no path crosses a partition from pin to pin, and every output budget of
+the partition counts from a register of the partition. The replay hold is
+therefore registered in the partition (see the Bracken-MDP interface,
+section Partition ports). The controller's acknowledge, which decides it,
+enters the partition on the north edge as ``ctl_rp_ack`` with the
+controller budget of 470 ps, and the sequencer's part comes from the strip
+within the 480 ps of the other ``rp_*`` pins. The partition's timing views have setup, hold and
+clock-to-output arcs only, which ``make view-arcs`` checks on every view
+that the flow writes.
 
 Floorplan
 ---------
@@ -220,9 +221,11 @@ and the upper one R180, so that both address and control pin groups sit
 within 8 um of the middle of the stack. The write path runs down the centre
 and the read path up the east side. ``ctl_wr_*`` pins lie over the write path
 and ``ctl_rd_*`` over the read path on the north edge, the DFI pins along the
-south edge below their path, and ``rp_*``, ``cfg_*``, ``sts_*``, scan, clock
-and reset pins at the west end of the south edge, closest to the sequencers.
-The north edge carries 546 pins and the south edge about 730 on 85 um, a pin
+south edge below their path, and the other ``rp_*``, ``cfg_*``, ``sts_*``,
+scan, clock and reset pins at the west end of the south edge, closest to the
+sequencers. ``ctl_rp_ack`` ends the ``ctl_wr_*`` group near the middle of the
+north edge, close to the acknowledge's port in the channel between the two
+partitions of a channel. The north edge carries 547 pins and the south edge about 730 on 85 um, a pin
 every 0.116 um, so pins alternate between M3 (0.036 um pitch) and M5
 (0.048 um pitch). About 6 um in front of each macro's pin edge is kept free of
 cells (a soft blockage) for the 512 data pins that leave it. The plan turned the logs in the

@@ -21,7 +21,7 @@ set pin_edge_keepout 6.0               ;# um of soft blockage in front of each p
 # starts at packed follows the last such group on its edge.
 set pin_layers {M3 M5}
 set pin_groups {
-  north {ctl_wr_*}                         west   split
+  north {ctl_wr_* ctl_rp_ack}              west   split
   north {ctl_rd_*}                         split  east
   south {scan_in* scan_en rst_n clk rp_* cfg_* sts_* scan_out*} west packed
   south {dfi_wrdata*}                      packed split

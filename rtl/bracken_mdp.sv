@@ -255,6 +255,7 @@ module bracken_mdp
   logic [CHANNELS-1:0][1:0]                    rp_phase;
   logic [CHANNELS-1:0]                         rp_rank;
   logic [SUBCHANNELS-1:0]                      rp_hold_next;
+  logic [SUBCHANNELS-1:0]                      rp_ack_open;
   logic [CHANNELS-1:0]                         rp_req;
   logic [CHANNELS-1:0]                         rp_valid;
   logic [CHANNELS-1:0]                         alert_event;
@@ -326,6 +327,8 @@ module bracken_mdp
     .rp_phase         (rp_phase[0]),
     .rp_rank          (rp_rank[0]),
     .rp_hold_next     (rp_hold_next[0]),
+    .rp_ack_open      (rp_ack_open[0]),
+    .ctl_rp_ack       (ctl_rp_ack_0),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -380,6 +383,8 @@ module bracken_mdp
     .rp_phase         (rp_phase[0]),
     .rp_rank          (rp_rank[0]),
     .rp_hold_next     (rp_hold_next[1]),
+    .rp_ack_open      (rp_ack_open[1]),
+    .ctl_rp_ack       (ctl_rp_ack_0),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -434,6 +439,8 @@ module bracken_mdp
     .rp_phase         (rp_phase[1]),
     .rp_rank          (rp_rank[1]),
     .rp_hold_next     (rp_hold_next[2]),
+    .rp_ack_open      (rp_ack_open[2]),
+    .ctl_rp_ack       (ctl_rp_ack_1),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -488,6 +495,8 @@ module bracken_mdp
     .rp_phase         (rp_phase[1]),
     .rp_rank          (rp_rank[1]),
     .rp_hold_next     (rp_hold_next[3]),
+    .rp_ack_open      (rp_ack_open[3]),
+    .ctl_rp_ack       (ctl_rp_ack_1),
 
     .cfg_ecc_en       (cfg_ecc_en),
     .cfg_crc_en       (cfg_crc_en),
@@ -539,6 +548,7 @@ module bracken_mdp
     .rp_phase           (rp_phase[0]),
     .rp_rank            (rp_rank[0]),
     .rp_hold_next       (rp_hold_next[1:0]),
+    .rp_ack_open        (rp_ack_open[1:0]),
     .credit             (credit[1:0]),
 
     .cfg_window         (cfg_window),
@@ -585,6 +595,7 @@ module bracken_mdp
     .rp_phase           (rp_phase[1]),
     .rp_rank            (rp_rank[1]),
     .rp_hold_next       (rp_hold_next[3:2]),
+    .rp_ack_open        (rp_ack_open[3:2]),
     .credit             (credit[3:2]),
 
     .cfg_window         (cfg_window),

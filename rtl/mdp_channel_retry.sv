@@ -34,6 +34,7 @@ module mdp_channel_retry (
   output logic [1:0] rp_phase,
   output logic       rp_rank,
   output logic [1:0] rp_hold_next,
+  output logic [1:0] rp_ack_open,
   output logic [1:0] credit,
 
   // COMMITTED CONFIGURATION
@@ -158,6 +159,7 @@ module mdp_channel_retry (
     .offer_slot       (offer_slot),
     .launch_waiting   (launch_waiting),
     .rp_hold_next     (rp_hold_next),
+    .rp_ack_open      (rp_ack_open),
     .walking          (walking),
     .log_read         (log_read),
     .log_read_address (log_read_address),

@@ -23,6 +23,7 @@ module mdp_retry_walk (
   input  logic        launch_waiting,     // a line handed out waits for its launch
 
   output logic [1:0]  rp_hold_next,       // one copy a subchannel
+  output logic [1:0]  rp_ack_open,
 
   // LOG
   output logic        walking,            // the log port belongs to the walk
@@ -171,12 +172,14 @@ module mdp_retry_walk (
   end
 
   // PARTITION HOLD
-  // Each partition registers the hold next to its ctl_wr_ready, so the pin
-  // gets the hold of the next cycle, from the next state and the acknowledge
-  // at the port. Lines handed out keep ctl_wr_ready low up to the cycle of the
-  // last launch.
+  // Each partition registers the hold next to its ctl_wr_ready. The
+  // acknowledge is late and enters each partition on its north edge, so the
+  // hold leaves here in two parts: the hold of the next cycle without the
+  // acknowledge, and whether an acknowledge in this cycle starts one. Lines
+  // handed out keep ctl_wr_ready low up to the cycle of the last launch.
   assign hold_next    = start_ready ? !empty_end : (ack_now || (hold_q && !walk_end));
-  assign rp_hold_next = {2{hold_next || (request_next && ctl_rp_ack) || launch_waiting}};
+  assign rp_hold_next = {2{hold_next || launch_waiting}};
+  assign rp_ack_open  = {2{request_next}};
 
   // DELAY LINE
   assign lines_open = (state == IDLE) && !alert_event;

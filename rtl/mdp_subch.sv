@@ -43,6 +43,8 @@ module mdp_subch (
   input  logic [1:0]   rp_phase,
   input  logic         rp_rank,
   input  logic         rp_hold_next,
+  input  logic         rp_ack_open,
+  input  logic         ctl_rp_ack,          // the channel's replay acknowledge
 
   // CONFIGURATION
   input  logic         cfg_ecc_en,
@@ -116,6 +118,8 @@ module mdp_subch (
     .rp_phase       (rp_phase),
     .rp_rank        (rp_rank),
     .rp_hold_next   (rp_hold_next),
+    .rp_ack_open    (rp_ack_open),
+    .ctl_rp_ack     (ctl_rp_ack),
     .beat           (beat),
     .beat0_held     (beat0_held),
     .beat1_held     (beat1_held),

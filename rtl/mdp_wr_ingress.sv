@@ -18,6 +18,8 @@ module mdp_wr_ingress (
   input  logic [1:0]   rp_phase,
   input  logic         rp_rank,
   input  logic         rp_hold_next,
+  input  logic         rp_ack_open,
+  input  logic         ctl_rp_ack,
 
   // BEAT REGISTER
   output logic [255:0] beat,
@@ -54,8 +56,9 @@ module mdp_wr_ingress (
   // A line boundary is any cycle without a beat 0 pending, and only there
   // may a hold or a protocol error take ready away. Every protocol error of
   // the subchannel stops writes, the read-side ones included. Ready comes
-  // from registers of this partition alone, so the top's sequencer sends the
-  // replay hold a cycle ahead and it is registered here.
+  // from registers of this partition alone, so the replay hold of the next
+  // cycle is formed and registered here, with the controller's acknowledge
+  // taken straight from the north edge.
   assign ctl_wr_ready = !port_hold && (beat0_held || !(rp_hold || stopped));
   assign beat_taken   = ctl_wr_valid && ctl_wr_ready;
   assign beat0_taken  = beat_taken && !beat0_held;
@@ -82,7 +85,7 @@ module mdp_wr_ingress (
       replay_held  <= rp_launch;
       beat_missing <= line_cut;
       stopped      <= stopped || line_cut || protocol_error;
-      rp_hold      <= rp_hold_next;
+      rp_hold      <= rp_hold_next || (rp_ack_open && ctl_rp_ack);
 
       if (beat1_taken) begin
         next_slot <= next_slot + 6'd1;

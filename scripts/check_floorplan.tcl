@@ -336,7 +336,7 @@ if {$level eq "mdp_subch"} {
   foreach pattern {rp_* cfg_* sts_* scan_* clk rst_n} {
     lappend west_group {*}[ports_like $pattern]
   }
-  foreach {pattern side} {ctl_wr_* north ctl_rd_* north dfi_* south} {
+  foreach {pattern side} {ctl_wr_* north ctl_rd_* north ctl_rp_ack north dfi_* south} {
     foreach bterm [ports_like $pattern] {
       if {[port_side $bterm] ne $side} {
         fault "pin [$bterm getName] is on the [port_side $bterm] edge"

@@ -231,14 +231,14 @@ proc ps {value} {
 # BOUNDARY PATHS
 # Paths through the partition pins, by interface. The replay path runs from
 # the sequencer's slot register through the slot pins into the hold-buffer
-# address, and rp_hold_next runs from the controller's acknowledge into the
-# partition's hold register.
+# address, and the controller's acknowledge enters each partition on its
+# north edge to load the hold register.
 set partition_pins [get_pins -quiet u_subch*/* -filter "name != clk"]
 set groups [list \
   replay [list -through [get_pins {u_subch*/rp_slot[*]}] \
     -to [get_pins {u_subch*/u_hold_buffer.*/addr_in[*]}]] \
-  rp_hold_next [list -through [get_pins -quiet u_subch*/rp_hold_next]] \
-  rp_other [list -through [get_pins -quiet u_subch*/rp_* -filter "name != rp_hold_next"]] \
+  rp_ack [list -through [get_pins -quiet u_subch*/ctl_rp_ack]] \
+  rp_other [list -through [get_pins -quiet u_subch*/rp_*]] \
   ctl_in [list -through [get_pins -quiet u_subch*/ctl_* -filter "direction == input"]] \
   ctl_out [list -through [get_pins -quiet u_subch*/ctl_* -filter "direction == output"]] \
   dfi_in [list -through [get_pins -quiet u_subch*/dfi_* -filter "direction == input"]] \

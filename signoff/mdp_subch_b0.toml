@@ -40,13 +40,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["rp_hold_next"]
-modes = ["func"]
-input_ns = [0.0, 0.650]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
 name = ["rp_*"]
 modes = ["func"]
 input_ns = [0.0, 0.480]
