@@ -5,9 +5,9 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 read_db $build/final.odb
-foreach lib [concat [set kit_${corner}_libs] $kit_macro_libs] {
-  read_liberty $lib
-}
+
+# Kit, macros and partitions at this corner
+read_timing_views $corner
 
 # The timing view is written from the constraints without their driving
 # cells, which would otherwise count into every arc of the model.
