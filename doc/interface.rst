@@ -360,8 +360,11 @@ count exceed ``RETRY_LIMIT`` is not started. Instead, in the cycle after its
 first log read (R+1, or D+7 for a restart), ``STATUS.FATAL_C`` is set,
 ``ctl_rp_req_C`` falls and ``ctl_rp_valid_C`` stays low, and
 ``ctl_wr_ready`` stays low on both subchannels of the channel until the next
-core reset. Lines handed out before the alert still launch. With
-``RETRY_LIMIT`` = 0 every non-empty walk is fatal.
+core reset. Lines handed out before the alert still launch. A request that
+falls with no handshake in its walk is fatal when ``STATUS.FATAL_C`` is set,
+and the controller then issues no write command on the channel until the
+next core reset, because no line would be taken. With ``RETRY_LIMIT`` = 0
+every non-empty walk is fatal.
 
 Reads during a replay. The block has no addresses and returns what the
 DRAM sends. A write stays at the DRAM unconfirmed until its credit returns,

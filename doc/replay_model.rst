@@ -8,10 +8,12 @@ between them, the DRAM's data at each address and the controller's reads.
 The pipeline model (``model/murphi/replay_pipeline.m``) holds the sequencer
 cycle by cycle, with the registers and tables that the RTL has, the launch
 delay line included. ``make model`` generates each verifier, compiles it with
-``-O2 -mcx16`` and runs it, and then runs the message model once more with
-the controller's read rule switched off, which must fail (Reads, below). It
-runs outside CI and takes about a minute. A failed property, a deadlock or a
-cover point that is never reached makes it fail.
+``-O2 -mcx16`` and runs it. It then runs three copies that must fail: the
+message model with the controller's read rule switched off (Reads, below),
+and each model with the controller's command rule switched off (Command
+rule, below). It runs outside CI and takes about a minute. A failed
+property, a deadlock or a cover point that is never reached makes it fail,
+and so does a copy that passes or fails on another property.
 
 Both models are kept at the smallest size at which requests collide: two
 subchannels, two slots and two credits each, a log that is exactly full when
@@ -33,9 +35,7 @@ command (``WRITE_LATENCY``, 2 ticks) and compares it with the command. For a
 new line the controller sends the data in that tick, whatever the state of
 the data path. For a replayed line the handshake is the command, and the data
 path launches the held line Q ticks later, as the block times the burst from
-``REPLAY_LATENCY``. The controller issues no new write command in the tick of
-a replay handshake. This stands for the nine-phase spacing of commands, which
-puts the first new burst after the last replayed one.
+``REPLAY_LATENCY``. New write commands follow the command rule below.
 
 The data path takes a new line into its slot and its log and opens the
 line's window of two ticks. A replayed line is marked at its handshake and
@@ -138,10 +138,9 @@ is addressed from stage 0. ``rp_hold`` is also high while a line waits in
 the launch delay line or the launch register, so ``ctl_wr_ready`` rises in
 H+Q-4 after the newest handshake H.
 
-The controller model spends a credit with each line, sends lines after a
-request until it chooses to acknowledge, and then answers offers at random.
-After a replay handshake in H it sends no beat 0 before H+Q-4, which is the
-earliest data of a write command issued after the last replay command. A
+The controller model spends a credit with each line, sends the lines of
+the commands that it issued before a request, acknowledges when it chooses,
+and then answers offers at random. It keeps the command rule below. A
 checker beside it keeps the unretired lines in DRAM order with the cycle in
 which each one's credit is due. The model checks:
 
@@ -161,6 +160,59 @@ which each one's credit is due. The model checks:
   an alert during a walk,
 * the queue never overflows, and a walk never ends before its newest entry,
 * from every state the run can finish, or stop in the fatal state.
+
+Command rule
+------------
+
+The controller issues no write command on either subchannel of the channel
+from the cycle in which ``ctl_rp_req`` rises until the cycle after it falls
+(Bracken-MDP interface, Write retry). The replay handshakes are the walk's
+own write commands and are not limited by it. Both models hold the
+controller to the rule in the conditions of its rules, so a trace that
+breaks it is never explored:
+
+* Message model. The controller sees the request in the tick in which the
+  data path raises or drops it. It issues a new command only while the
+  request is low, after it has taken the walk's end, and not in a tick with
+  a replay handshake. A walk's request falls in the tick of its last
+  handshake, so that tick stands for the cycle of the fall.
+* Pipeline model. A new line's beat 0 in cycle T carries the data of a
+  command in cycle T-Q+6. The controller keeps ``ctl_rp_req`` of the last
+  Q-5 cycles and sends the beat only if the request was low in T-Q+5 and
+  T-Q+6 and has not fallen since. Without the last condition a command
+  issued just before a request could send its data after the walk, which
+  the pipeline model reported as a refused line with Q = 15. The controller
+  sends that data before its acknowledge instead. After a walk the first
+  beat 0 comes in H+Q-4, and after an empty walk in R+Q-5.
+
+``IGNORE_COMMAND_RULE`` lets the controller issue commands in every state
+but the fatal one. It is false in both models. ``make model`` builds a copy
+of each model with it set to true. The message model must then report
+``write data while ready is low`` and the pipeline model ``line refused
+while its command is at the DRAM``. In the shortest traces the command comes
+after the acknowledge and its line arrives during the walk.
+
+The properties that the models check need the rule from the acknowledge on.
+In a walk that hands out lines, a command from the acknowledge up to the
+cycle in which the request falls has its beat 0 while ``ctl_wr_ready`` is
+low. For a command in the cycle of the fall that is H+Q-5, the cycle of the
+newest launch, and the pipeline model reports it (table below). Commands
+between the request and the acknowledge fail nothing. We ran the message
+model once with the controller free to issue them (688,297 states), and the
+pipeline model as it was before the rule (239,910 states), which sent beat 0
+at any time before the acknowledge and from R+1 after an empty walk. Both
+passed, for three reasons:
+
+* ``ctl_wr_ready`` stays high up to the acknowledge, so such a line is
+  taken like any other drained line.
+* The controller acknowledges only after it has sent the data of every
+  command that it has issued.
+* After an empty walk ready is high again from R+1, which is no later than
+  the beat 0 (R+Q-6) of a command in R.
+
+Such commands only delay the acknowledge and with it the replay. Each model
+gives the controller a fixed number of lines, so neither can show a
+controller that delays it for ever.
 
 What the models leave out
 -------------------------
@@ -193,23 +245,33 @@ What the models leave out
   no later than ``ALERT_WINDOW`` + 1 cycles after that cycle. This is a rule
   for choosing ``ALERT_WINDOW``, not something the models check.
 * Larger sizes. Three slots a subchannel were run once with the constants
-  edited (results below). The message model then takes about eight minutes on
-  one thread, more than the five minutes allowed for a model, so ``make
+  edited (results below). The message model then takes about six minutes on
+  two threads, more than the five minutes allowed for a model, so ``make
   model`` keeps two slots.
+* How the controller learns of a fatal status. Both model controllers learn
+  of it at once and then issue nothing. At the ports the request falls in
+  R+1 and ready stays low. A command that the rule allows after that fall is
+  never taken, so its address is undefined until the core reset, as for
+  every unretired line.
 
 Results
 -------
 
-The committed sizes, with two verifier threads (``make model``, about 55 s
+The committed sizes, with two verifier threads (``make model``, about 65 s
 in all):
 
-=====================  =====  =====  ======  =======  ======  =======  =========  =====
-model                  slots  lines  window  Q        alerts  states   rules      time
-=====================  =====  =====  ======  =======  ======  =======  =========  =====
-message                2      3      2       2 ticks  3       684,345  1,607,121  21 s
-pipeline               2      4      3       8        3       239,910  592,549    17 s
-message, no read rule  2      3      2       2 ticks  3       136      189        0 s
-=====================  =====  =====  ======  =======  ======  =======  =========  =====
+=========================  =====  =====  ======  =======  ======  =======  =========  =====
+model                      slots  lines  window  Q        alerts  states   rules      time
+=========================  =====  =====  ======  =======  ======  =======  =========  =====
+message                    2      3      2       2 ticks  3       684,345  1,577,945  21 s
+pipeline                   2      4      3       8        3       282,592  696,448    20 s
+message, no read rule      2      3      2       2 ticks  3       96       121        0 s
+message, no command rule   2      3      2       2 ticks  3       6,246    13,609     1 s
+pipeline, no command rule  2      4      3       8        3       282      315        0 s
+=========================  =====  =====  ======  =======  ======  =======  =========  =====
+
+The three runs that must fail stop at their first error, so their counts
+change from run to run with the order in which the two threads work.
 
 Both models use a retry limit of 2 and report no error, and every cover
 point is reached. The cover points include an alert while a handed-out line
@@ -217,21 +279,24 @@ waits for its launch, a restart with such a line still waiting, an alert
 after the end of a walk while a line waits for its hold-buffer read, a DRAM
 read during a walk, an older line replayed while a newer line to its address
 is unretired, an alert while a write command waits for its data, an empty
-walk, the fatal status, a full log and a queue with two lines. The run
-without the read rule fails as it must.
+walk, the fatal status, a full log and a queue with two lines. The runs
+without the read rule and without the command rule fail as they must.
 
-Other sizes run once, all without error except for the cover noted:
+Other sizes were run once with the command rule, on two threads, all
+without error except for the cover noted. For them the message model was
+run with longer lists. Three slots used 8 messages, 6 commands and 4
+handed-out lines, and a Q of 3 ticks used 5 commands and 4 handed-out lines.
 
-===============  =================================  =========  ======  =======
-model            change                             states     time    threads
-===============  =================================  =========  ======  =======
-message          3 slots, 4 lines, log of 6         7,106,614  452 s   1
-message          Q of 3 ticks                       1,327,738  64 s    1
-pipeline         Q = 7 (one stage)                  201,388    4 s     2
-pipeline         Q = 9 (three stages)               295,202    29 s    1
-pipeline         Q = 15 (nine stages)               1,405,860  162 s   1
-pipeline         3 slots, log of 6                  602,289    64 s    1
-===============  =================================  =========  ======  =======
+===============  =================================  =========  ======
+model            change                             states     time
+===============  =================================  =========  ======
+message          3 slots, 4 lines, log of 6         7,106,614  359 s
+message          Q of 3 ticks                       1,327,738  40 s
+pipeline         Q = 7 (one stage)                  214,321    4 s
+pipeline         Q = 9 (three stages)               375,822    30 s
+pipeline         Q = 15 (nine stages)               2,288,524  249 s
+pipeline         3 slots, log of 6                  673,359    58 s
+===============  =================================  =========  ======
 
 With Q = 7 the cover point of an alert after the end of a walk while a line
 waits for its read is never reached, because the line's read is in H+1 and
@@ -253,6 +318,8 @@ message    the DRAM loses an alert                           read property
 message    an alert keeps the marks of handed-out lines      line retired before the walk handed it out
 message    replayed line marked at its handshake             read property
 message    read rule off (``make model``)                    read property
+message    command rule off (``make model``)                 write data while ready is low
+message    new command in the tick of the last handshake     write data while ready is low
 pipeline   pointers without the wrap bit                     walk ended before its newest entry
 pipeline   restart timer loaded with 4                       offer earlier than eight cycles
 pipeline   walk starts with lines in the queue               log port used twice
@@ -261,14 +328,19 @@ pipeline   an alert keeps the mark of a line in a stage,     credit while the li
 pipeline   replayed line marked in H+1                       credit at the wrong cycle
 pipeline   ``rp_hold`` without the launch delay line         ready rose before the newest line launched
 pipeline   ``rp_hold`` one cycle longer                      line refused while its command is at the DRAM
+pipeline   command rule off (``make model``)                 line refused while its command is at the DRAM
+pipeline   beat 0 at any time outside a walk                 line refused while its command is at the DRAM
+pipeline   new command in the cycle in which the request     line refused while its command is at the DRAM
+           falls
 =========  ================================================  ==============================================
 
-Two changes passed. With ready low only in a walk, a restart or the fatal
+Three changes passed. With ready low only in a walk, a restart or the fatal
 status, and not while a handed-out line waits, the message model still
-passes, because a controller that keeps the command spacing has no data to
+passes, because a controller that keeps the command rule has no data to
 send before the last launch. With the restart waiting until every
 handed-out line has launched, as in the first version of the model, it also
-passes (607,129 states).
+passes (607,129 states). Commands between a request and its acknowledge
+pass in both models (Command rule, above).
 
 What the models found
 ---------------------
@@ -321,12 +393,12 @@ What the models found
    model finds junk returned by a read under the rule.
 
 7. ``ctl_wr_ready`` rises in H+Q-4 after the newest handshake H, which is
-   the first cycle in which a controller that keeps the nine-phase command
-   spacing can send a new line. One cycle later it would refuse that line
-   while its command is at the DRAM (pipeline model). Held low up to the
-   newest launch, ready also keeps the mark of any new line behind that of the
+   the first cycle in which a controller that keeps the command rule can
+   send a new line. One cycle later it would refuse that line while its
+   command is at the DRAM (pipeline model). Held low up to the newest
+   launch, ready also keeps the mark of any new line behind that of the
    newest replayed line, which the tail count needs. A controller that keeps
-   the spacing never needs this, and the message model passes without it.
+   the rule never needs this, and the message model passes without it.
 
 8. An alert after a walk has ended also removes the lines that have already
    entered the window's delay line. We ran the message model once with those

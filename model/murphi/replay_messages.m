@@ -7,6 +7,7 @@ const
   WRITE_LATENCY : 2;      -- write command to burst, ticks, for new and replayed lines
   RESTART_WAIT : 1;       -- alert during a walk to the restart, ticks
   IGNORE_READ_RULE : false;  -- true lets the controller read any address from the DRAM
+  IGNORE_COMMAND_RULE : false;  -- true lets the controller issue write commands during a request
   ALERTS : 3;             -- corrupted bursts plus spurious alerts
   RETRY_LIMIT : 2;
   LOG_SIZE : 4;           -- SUBCHANNELS * SLOTS
@@ -369,6 +370,12 @@ begin
   return dp_state = SeqWalk & !dp_offer_valid & dp_walk_next = dp_log_count;
 end;
 
+-- ctl_rp_req, which the controller sees at once
+function request_high() : boolean;
+begin
+  return dp_state = SeqRequest | dp_state = SeqWalk | dp_state = SeqRestart;
+end;
+
 -- CONTROLLER VIEW OF ITS WRITES
 -- Credits of a subchannel return in the order of its lines.
 
@@ -483,11 +490,20 @@ end;
 
 -- CONTROLLER
 
+-- No new write command from the request until the cycle after it falls. A
+-- walk's request falls in the tick of its last handshake, so that tick is
+-- closed to new commands as well.
+function command_allowed() : boolean;
+begin
+  if IGNORE_COMMAND_RULE then
+    return ctl_mode != CtlFatal;
+  endif;
+  return ctl_mode = CtlNormal & !request_high() & !ctl_took_offer;
+end;
+
 ruleset s : subch_t do
-  -- A write command after a replay command keeps the nine-phase spacing,
-  -- so it never shares a tick with one.
   rule "controller issues a write command"
-    ctl_mode = CtlNormal & ctl_credits[s] > 0 & ctl_issued[s] < LINES & !ctl_took_offer
+    command_allowed() & ctl_credits[s] > 0 & ctl_issued[s] < LINES
   ==>
   var n : 0..SLOTS;
   begin

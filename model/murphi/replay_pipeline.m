@@ -9,8 +9,8 @@ const
   RESTART_DELAY : 5;         -- timer load on an alert during a walk
   ALERTS : 3;
   RETRY_LIMIT : 2;
+  IGNORE_COMMAND_RULE : false;   -- true lets the controller issue write commands during a request
   AGE_LIMIT : WINDOW + LAUNCH_DELAY + 3;    -- handshake to credit
-  REPLAY_AGE : LAUNCH_DELAY + 2;            -- handshake to the next line's beat 0
 
 type
   subch_t : 0..SUBCHANNELS-1;
@@ -68,7 +68,7 @@ var
   ctl_mode : ctl_mode_t;
   ctl_credits : array [subch_t] of credit_t;
   ctl_sent : array [subch_t] of line_count_t;
-  ctl_replay_age : 1..REPLAY_AGE;                    -- cycles since the last handshake
+  ctl_request_seen : array [1..LAUNCH_DELAY+1] of boolean;   -- ctl_rp_req, index k is k cycles ago
 
   -- PARTITIONS
   part_beat1 : array [subch_t] of pending_line_t;    -- beat 1 in this cycle
@@ -252,7 +252,9 @@ end;
 startstate "reset"
 begin
   ctl_mode := CtlNormal;
-  ctl_replay_age := REPLAY_AGE;
+  for k : 1..LAUNCH_DELAY+1 do
+    ctl_request_seen[k] := false;
+  endfor;
   for s : subch_t do
     ctl_credits[s] := SLOTS;
     ctl_sent[s] := 0;
@@ -312,6 +314,33 @@ begin
   request_pending := false;
 end;
 
+-- CONTROLLER RULE
+-- A beat 0 in this cycle carries the line of a write command issued Q-6
+-- cycles earlier, which is LAUNCH_DELAY. The request must have been low in
+-- that cycle and the one before, so the command was neither during a
+-- request nor in the cycle of its fall. The request must not have fallen
+-- since then either, because the data of a command issued before a request
+-- is sent before its acknowledge.
+
+function command_allowed() : boolean;
+begin
+  if IGNORE_COMMAND_RULE then
+    return ctl_mode != CtlFatal;
+  endif;
+  if ctl_mode != CtlNormal & ctl_mode != CtlDraining then
+    return false;
+  endif;
+  if ctl_request_seen[LAUNCH_DELAY] | ctl_request_seen[LAUNCH_DELAY+1] then
+    return false;
+  endif;
+  for k : 1..LAUNCH_DELAY do
+    if k < LAUNCH_DELAY & ctl_request_seen[k+1] & !ctl_request_seen[k] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 -- ONE CLOCK CYCLE
 
 ruleset alert : boolean; ready : boolean; ack : boolean; send0 : boolean; send1 : boolean do
@@ -319,10 +348,8 @@ rule "cycle"
   (!alert | alerts_left > 0)
   & (!ready | ctl_mode = CtlWalking & offer_valid & !(shown_q & ready_q))
   & (!ack | ctl_mode = CtlDraining & !part_beat1[0].valid & !part_beat1[1].valid)
-  & (!send0 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack & ctl_replay_age = REPLAY_AGE
-              & ctl_credits[0] > 0 & ctl_sent[0] < LINES & !part_beat1[0].valid)
-  & (!send1 | (ctl_mode = CtlNormal | ctl_mode = CtlDraining) & !ack & ctl_replay_age = REPLAY_AGE
-              & ctl_credits[1] > 0 & ctl_sent[1] < LINES & !part_beat1[1].valid)
+  & (!send0 | command_allowed() & !ack & ctl_credits[0] > 0 & ctl_sent[0] < LINES & !part_beat1[0].valid)
+  & (!send1 | command_allowed() & !ack & ctl_credits[1] > 0 & ctl_sent[1] < LINES & !part_beat1[1].valid)
 ==>
 var send : array [subch_t] of boolean;
 var line_valid : array [subch_t] of boolean;
@@ -482,9 +509,6 @@ begin
   launch_expect[LAUNCH_DELAY].valid := false;
   undefine launch_expect[LAUNCH_DELAY].subch;
   undefine launch_expect[LAUNCH_DELAY].tag;
-  if ctl_replay_age < REPLAY_AGE then
-    ctl_replay_age := ctl_replay_age + 1;
-  endif;
   if taken then
     assert walk_expect < unretired_count "offer beyond the newest entry";
     assert unretired[walk_expect].subch = offer.subch & unretired[walk_expect].tag = offer.tag
@@ -496,7 +520,6 @@ begin
     launch_expect[LAUNCH_DELAY].valid := true;
     launch_expect[LAUNCH_DELAY].subch := offer.subch;
     launch_expect[LAUNCH_DELAY].tag := offer.tag;
-    ctl_replay_age := 1;
   endif;
   if taken & !offer_last & !alert then
     offer_wait := 2;
@@ -831,6 +854,11 @@ begin
   ack_q := ack;
   ready_q := ready;
   shown_q := valid_out;
+
+  for k : 1..LAUNCH_DELAY do
+    ctl_request_seen[LAUNCH_DELAY + 2 - k] := ctl_request_seen[LAUNCH_DELAY + 1 - k];
+  endfor;
+  ctl_request_seen[1] := req_out;
 
   if req_out | next_req then
     request_pending := true;
