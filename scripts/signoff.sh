@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
+# A rebuild that moves the figures passes only with --record, which writes
+# them to runs/signoff.csv for the commit that follows.
+record=${SIGNOFF_RECORD:+--record}
 results=build/signoff_all/results
 rm -rf build/signoff_all
 mkdir -p "$results"
@@ -46,12 +49,12 @@ fi
 # A whole run takes up to 36 GB at the top, so the runs never overlap. The
 # top's run reads the partition's verdict.
 if passed layout-subch; then
-    step signoff-subch signoff run signoff/mdp_subch.toml -j "$jobs"
+    step signoff-subch signoff run signoff/mdp_subch.toml -j "$jobs" $record
 else
     not_run signoff-subch "the partition's layout failed"
 fi
 if passed layout-top; then
-    step signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs"
+    step signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record
 else
     not_run signoff-top "the top's layout failed"
 fi
@@ -80,8 +83,8 @@ if passed eco-b0; then
     step view-arcs-b0 make --no-print-directory view-arcs \
         VIEW_LIBS="$(echo build/mdp_subch/b0/views/mdp_subch_{slow,typical,fast}.lib)"
     step b0-figures make --no-print-directory b0-figures
-    step signoff-subch-b0 signoff run signoff/mdp_subch_b0.toml -j "$jobs"
-    step signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs"
+    step signoff-subch-b0 signoff run signoff/mdp_subch_b0.toml -j "$jobs" $record
+    step signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record
     step flat-timing-b0 make --no-print-directory flat-timing FLAT_TOP=build/signoff/bracken_mdp_b0 \
         FLAT_BLOCK=build/signoff/mdp_subch_b0 FLAT_OUT=build/flat_b0 FLAT_EXTRA_SDC=constraints/b0.sdc
 else
