@@ -4,8 +4,8 @@ Integration notes
 Bracken-MDP is delivered as one hardened top level, ``bracken_mdp``, which
 contains four copies of the hardened partition ``mdp_subch``. The chip places
 it with the controller on its north edge and the two PHYs abutting its south
-edge. These notes cover what chip integration needs beyond the interface
-document.
+edge. These notes cover what chip integration needs beyond the Bracken-MDP
+interface, which gives the ports, registers and cycle timing.
 
 Hand-off views
 --------------
@@ -66,7 +66,9 @@ The views leave out the following:
 
 The margin left for integration comes from the flat runs of the whole
 hierarchy (run record "Flat timing and hold-buffer area"), not from these
-views. FLAT MARGIN TO BE FILLED.
+views. The flat timing run of commit 2af8b15 gives A0 a setup WNS of
+18.4 ps at the slow corner and a hold WNS of 8.0 ps at the fast corner, with
+5 ps of hold uncertainty, and B0 18.5 ps and 4.4 ps, with 10 ps.
 
 Parasitics
 ~~~~~~~~~~
@@ -83,32 +85,317 @@ parasitics check of that configuration is run alone into
 ``build/handoff/parasitics/CONFIG/``. The flow's own ``final.spef`` is not
 handed off.
 
-Clocks and resets
+Outline and pins
+----------------
+
+The die is 387.072 x 158.220 um and uses the routing layers up to M7. From
+north to south it holds a 3.24 um band with the buffers of the controller
+ports, the four partitions (86.4 x 130.68 um, ``u_subch0`` at the west end,
+10.368 um channels between them), and a 24.3 um strip. The strip holds the
+DFI port buffers below each partition, the two replay sequencers with their
+logs and ALERT_n samplers, and at its west end the AXI4-Lite slave, the reset
+stages and the scan logic. Subchannels 0 and 1 face the PHY of channel 0,
+subchannels 2 and 3 that of channel 1.
+
+Every port of a subchannel lies straight above or below the partition pin of
+the same name and on the same layer, so the pins of each subchannel repeat
+at the partition pitch of 96.768 um. The east edge has no pins.
+
+======  =====  ======  =========================================================
+edge    pins   layers  contents
+======  =====  ======  =========================================================
+north   2,220  M3, M5  controller write and read links of each subchannel, replay links and credit returns of each channel
+south   2,674  M3, M5  DFI of each subchannel, ``alert_n``
+west    127    M4, M6  clocks, core reset, AXI4-Lite, scan
+======  =====  ======  =========================================================
+
+Pins alternate between the two layers of their edge. Positions are pin
+centres in um from the south-west corner of the die, read from the routed
+top that the flat timing run of commit 2af8b15 timed. The ``ctl_wr_*``
+group holds valid, ready, data, tag, rank and phase, ``dfi_wrdata*`` holds
+the write data with its enables and chip selects, and ``dfi_rddata*`` the
+read data, valids, enables and chip selects.
+
+==========  ========  ==================  ==================  ==================  ==================
+subchannel  origin x  ``ctl_wr_*`` north  ``ctl_rd_*`` north  ``dfi_wrdata*``     ``dfi_rddata*``
+                                                              south               south
+==========  ========  ==================  ==================  ==================  ==================
+0           5.184     6.27 to 58.47       58.80 to 90.51      15.60 to 58.67      58.80 to 90.54
+1           101.952   103.04 to 155.24    155.57 to 187.28    112.37 to 155.44    155.57 to 187.31
+2           198.720   199.81 to 252.01    252.33 to 284.05    209.13 to 252.20    252.33 to 284.08
+3           295.488   296.58 to 348.78    349.10 to 380.82    305.90 to 348.97    349.10 to 380.84
+==========  ========  ==================  ==================  ==================  ==================
+
+The ports of each channel lie at the ends of the channel between its two
+partitions, above and below the sequencer that serves them:
+
+=======  =====  ========================================================  ================
+channel  edge   ports                                                     x (um)
+=======  =====  ========================================================  ================
+0        north  ``ctl_rp_*_0``, ``ctl_wr_credit_0``, ``ctl_wr_credit_1``  92.53 to 101.00
+1        north  ``ctl_rp_*_1``, ``ctl_wr_credit_2``, ``ctl_wr_credit_3``  286.07 to 294.54
+0        south  ``alert_n[0]``, on M3                                     96.78
+1        south  ``alert_n[1]``, on M3                                     290.31
+=======  =====  ========================================================  ================
+
+The west pins lie along the edge of the strip, so the clock root and the
+register interface sit at the south-west corner:
+
+===================================  ==============
+ports                                y (um)
+===================================  ==============
+``clk``, ``axi_clk``, ``rst_n``      1.07 to 1.45
+``s_axi_*``, ``s_axi_aresetn``       1.62 to 19.98
+``scan_en``, ``scan_in[7:0]``        20.12 to 21.52
+``scan_out[7:0]``                    21.71 to 22.91
+===================================  ==============
+
+Clocks
+------
+
+=============  ===========  ===================  =======  ==================================================
+SDC clock      pin          func                 shift    the chip gives
+=============  ===========  ===================  =======  ==================================================
+``core_clk``   ``clk``      0.952 ns (1.05 GHz)  10 ns    the core clock
+``axi_clk``    ``axi_clk``  1.904 ns             10 ns    ``clk`` divided by two, rising on every other rising edge of ``clk``
+=============  ===========  ===================  =======  ==================================================
+
+There are no asynchronous domains. ``axi_clk`` is declared as a clock
+generated from ``clk`` with no latency between the two pins, so every path
+between the domains is timed as a synchronous path of one core period. The
+chip's clock controller must give both pins coincident rising edges, because
+any skew between the pins comes out of the margin of those paths and is not
+covered by the block's timing. In shift mode the tester's 100 MHz clock
+drives both pins one to one.
+
+The constraints drive each clock pin from a ``BUFx2_ASAP7_75t_L`` and hold
+clock nets to 60 ps of transition. The block was timed with 30 ps of setup
+uncertainty and 5 ps of hold uncertainty (10 ps at B0), which the jitter of
+the chip's clock must not exceed.
+
+Inside the block the core clock runs along a trunk in the strip, with one
+tap per partition clock pin, and then through each partition's own tree. The
+top's registers have a tree of their own. The table gives the arrival at
+each group of clock pins, counted from the ``clk`` pin, as the flat timing
+run of commit 2af8b15 reports it in func mode. Each cell is the mean
+arrival and the skew (latest less earliest pin of the group) in ps.
+
+=========================  =====  ============  ============  ============  ============
+group                      pins   A0 SS         A0 FF         B0 SS         B0 FF
+=========================  =====  ============  ============  ============  ============
+``u_subch0`` registers     6,500  493.5 / 10.4  309.5 / 9.1   492.7 / 10.3  309.1 / 9.0
+``u_subch1`` registers     6,500  487.6 / 10.4  306.0 / 9.1   486.8 / 10.3  305.6 / 9.0
+``u_subch2`` registers     6,500  486.5 / 10.4  304.6 / 9.1   485.7 / 10.3  304.3 / 9.0
+``u_subch3`` registers     6,500  489.9 / 10.4  306.9 / 9.1   489.2 / 10.3  306.6 / 9.0
+top registers              2,046  514.1 / 17.2  301.0 / 16.0  513.5 / 17.2  300.8 / 16.0
+hold-buffer SRAMs          8      448.7 / 7.3   276.7 / 5.3   447.9 / 7.3   276.4 / 5.3
+log SRAMs                  2      460.4 / 10.2  280.9 / 7.5   459.6 / 10.2  280.5 / 7.5
+=========================  =====  ============  ============  ============  ============
+
+Over all core registers of A0 the arrivals span 479.2 to 521.7 ps at SS and
+293.9 to 312.7 ps at FF. B0 lies within 1 ps of A0, because its ECO kept the
+clock trees. The SRAMs are clocked early on purpose, so that their 50 ps
+input hold is met with few hold cells (Bracken-MDP specification, section
+Clock tree). The hold-buffer macros are about 40 ps ahead of their
+partition's registers at SS and 30 ps at FF, and the logs about 54 ps and
+20 ps ahead of the top's registers.
+
+The port budgets count from the mean arrival over all core registers, which
+the register counts above put at about 491 ps after the ``clk`` pin at SS
+and 306 ps at FF. The chip keeps the budgets when it balances its own
+registers on the controller, DFI and ALERT_n interfaces to that arrival, in
+other words when its clock tree takes the ``clk`` pin as a sink with that
+insertion delay. The ``axi_clk`` tree is balanced to the core tree at the
+west end (Bracken-MDP specification, section Clock tree), so the AXI4-Lite
+master is balanced in the same way. The flat run does not report the
+``axi_clk`` registers on their own.
+
+Resets
+------
+
+Both resets are synchronous, active low and timed. ``rst_n`` has a 430 ps
+input budget on ``core_clk`` and ``s_axi_aresetn`` 950 ps on ``axi_clk``,
+so the chip must drive each from a register on its own clock, release
+included. The first register stage in the block is timed as an ordinary
+register, not as a synchronizer. ``rst_n`` reaches every core register,
+in the top and in the partitions, after four stages, and ``s_axi_aresetn``
+reaches the AXI domain after two.
+
+=====================  =====================================================  ===================================================
+reset alone            clears                                                 keeps
+=====================  =====================================================  ===================================================
+``rst_n``              data path, logs, sequencers, STATUS and every          AXI registers, and a pending commit, which lands
+                       counter, then loads the shadows from the AXI           when its conditions hold
+                       registers
+``s_axi_aresetn``      every AXI register, a pending commit and an AXI        counters, STATUS and the shadows, so traffic goes on
+                       transfer in progress                                   with the committed configuration
+=====================  =====================================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. With k
+the first edge that samples ``rst_n`` high, every core-domain ready and
+valid output is low from the first edge that samples it low up to edge
+k+3. The AXI ready and valid outputs stay low up to one ``axi_clk`` edge
+after the first that samples ``s_axi_aresetn`` high (Bracken-MDP interface,
+section Resets).
+
+At power-on both resets are asserted together for at least four core
+cycles, because a core reset loads the shadows from the AXI registers. A
+core reset alone must last longer than the PHY's read round trip, from
+``dfi_rddata_en`` to the last ``dfi_rddata_valid`` of a burst, and at least
+64 core cycles, so that every read in flight returns while the block is
+still in reset and is dropped there. A reset controller can apply this
+longer rule at power-on too.
+
+``rst_n`` also resets the controller's side of the links, and for the
+controller a core reset restarts every link. The controller drops a line of
+which it has sent only beat 0, forgets every write command whose line it has
+not sent in full and every unretired line, sets its credits back to 64 per
+subchannel and starts again from beat 0. The block returns no credit for a
+line taken before the reset and replays none of them, so the DRAM's data at
+those addresses is undefined until they are written again. A read burst with
+a valid phase in cycle k+3 or later finds no read in flight and is a
+protocol error, which stops the subchannel's writes until the next core
+reset (Bracken-MDP interface, section Resets).
+
+Port budgets and loads
+----------------------
+
+Each budget is the external delay that the chip may use, counted from the
+mean clock arrival at the block's registers (see Clocks). Every minimum is
+0, so the chip's data must not change before that arrival. Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` in the constraints.
+
+================  ===========================================  ============  =======  =======  =====
+interface         ports                                        clock         input    output   load
+================  ===========================================  ============  =======  =======  =====
+controller links  ``ctl_*``                                    ``core_clk``  430 ps   430 ps   10 fF
+DFI               ``dfi_*``                                    ``core_clk``  340 ps   340 ps   4 fF
+ALERT_n           ``alert_n[1:0]``                             ``core_clk``  380 ps
+AXI4-Lite         ``s_axi_*``, with ``s_axi_aresetn``          ``axi_clk``   950 ps   950 ps   10 fF
+reset and scan    ``rst_n``, ``scan_en``, ``scan_in[7:0]``     ``core_clk``  430 ps
+scan out          ``scan_out[7:0]``                            ``core_clk``           430 ps   10 fF
+================  ===========================================  ============  =======  =======  =====
+
+Because the PHY abuts the south edge, the DFI ports have the shortest
+budget and a 4 fF load, which the PHY's pins and the wire to them must not
+exceed. ``alert_n`` is timed like any other input, so it must reach its pin
+from a register on ``core_clk``. The AXI4-Lite figure is about half of its
+1.904 ns period. In func mode ``scan_en`` is held at 0 by case analysis, so
+the chip keeps it low in operation. In shift mode every port has 3.0 ns and
+every output, the DFI ones included, carries 10 fF. The Bracken-MDP
+specification (section Timing budgets) splits these budgets between the top
+and the partitions.
+
+Controller duties
 -----------------
 
-``clk`` and ``axi_clk`` enter on the west edge. ``axi_clk`` must be ``clk``
-divided by two in the chip's clock controller, with its rising edges on every
-other rising edge of ``clk`` and balanced to it at the block's pins, because
-the two domains are timed as one. Both resets are synchronous and active low
-and are registered inside the block. Hold both low together for at least four
-core cycles at power-on.
+The controller must keep the following rules, which the Bracken-MDP
+interface states in full (sections Writes, Reads, Write retry and
+Registers). The block does not detect a break of the credit rule or of the
+rule on reads after unretired writes.
 
-Test
-----
-
-The block has eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) with
-``scan_en`` as the shift enable, at 100 MHz in the ``shift`` mode. Every flop
-is a scan flop, and the clock gates are transparent while ``scan_en`` is
-high. The chains are stitched after placement, so their order follows the
-layout.
+* Credits. The controller issues a write command only while it holds a
+  credit, and it holds the full count after every core reset. A credit comes
+  back on ``ctl_wr_credit_N`` when a line's alert window closes with no
+  alert, in line order. With more than 64 unretired lines it would
+  overwrite held lines. Write commands of one subchannel are at least nine
+  DFI phases apart (eight with CRC off).
+* Read data. ``ctl_rd_ready_N`` is high whenever ``ctl_rd_valid_N`` is high,
+  or lines are dropped whole and counted as overruns. Reads are scheduled so
+  that no two bursts of a subchannel are offered in one cycle after their
+  rank skews.
+* Reads after unretired writes. A write is unconfirmed at the DRAM until its
+  credit returns, and a replay writes the held lines again, oldest first. A
+  read of an address that has an unretired write must wait for that credit
+  or be answered from the controller's own copy of the line.
+* Replay. When ``ctl_rp_req_C`` rises the controller stops issuing write
+  commands on both subchannels of the channel, sends the data of the
+  commands already issued and pulses ``ctl_rp_ack_C`` once. Each handshake
+  of ``ctl_rp_valid_C`` and ``ctl_rp_ready_C`` is then the write command of
+  the offered line, made in the cycle in which the command is issued, with
+  the burst's phase on ``ctl_rp_phase_C``. New write commands wait until the
+  cycle after the request falls. Once ``STATUS.FATAL_C`` is set the channel
+  takes no write until the next core reset.
+* REPLAY_LATENCY. The block starts each replayed burst ``REPLAY_LATENCY``
+  cycles after its handshake. Software sets it to the DRAM's write latency
+  in controller cycles (7 to 31, 16 after reset) and commits it with traffic
+  paused, since a commit waits for idle data paths. ``ALERT_WINDOW`` must
+  cover the DRAM's alert latency and the ALERT_n filter.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The top's M7 straps are its supply
-pins. The sign-off feeds them where the chip's M8 straps would cross them,
-every 10.8 um from y = 5.4 um, and the static drop of 1.02% rests on that
-pitch. At 21.6 um the drop was 1.38%, over the top's 1.2% share, so the
-chip's grid must land on the M7 straps at least every 10.8 um.
-The static drop budget inside the block is 2% of the supply per rail, 0.8%
-inside a partition and 1.2% at the top.
+The supplies are ``VDD`` and ``VSS``. The top's supply pins are its M7
+straps, which run north to south over the whole die and land on the M6
+strap pins of the partitions. Each net has a 0.544 um strap every 10.8 um,
+0.096 um from the strap of the other net, with VSS centred at
+x = 2.54 + 10.8k um and VDD at x = 3.18 + 10.8k um, 36 full-height straps
+each.
+
+Sign-off feeds the top where the chip's M8 straps would cross the M7 straps,
+on each of those straps at y = 5.4 + 10.8j um, which is 15 rows and 540
+points per net. The top's IR figure rests on that array, so the chip's grid
+must land on every M7 strap at least every 10.8 um along it. On an earlier
+layout, feed points every 21.6 um gave 1.38% at the top, over its share (Top
+clock tree, routing and sign-off, section Whole sign-off).
+
+The static drop is at most 2% of the supply per rail. The drops of the two
+levels add, so the limit is shared between them. The figures assume 4 mW
+per ``fakeram7_64x256`` and 1.5 mW per ``fakeram7_128x64``.
+
+=========  =====  =======================================
+level      share  measured (sign-off of commit e812876)
+=========  =====  =======================================
+partition  0.8%   0.58%
+top        1.2%   1.02%
+=========  =====  =======================================
+
+With the activity of the workload run of the top testbench the block draws
+151.1 mW in the same sign-off run.
+
+Test
+----
+
+Every flop is a scan flop, and the clock gates are open while ``scan_en``
+is high. The block has eight chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chain k passes first through the top's own flops, then
+through chain k of ``u_subch0`` to ``u_subch3`` from west to east, and
+returns from the east end of ``u_subch3`` to the west pins. Chain 7 starts
+with the ``axi_clk`` flops.
+
+In the layouts that the flat timing run of commit 2af8b15 timed, the top's
+part of a chain has 264 or 265 flops and each partition's 812 or 813, so a
+chain holds 3,512 to 3,517 flops. A lockup latch (``DLLx1_ASAP7_75t_L``)
+stands wherever a chain enters a partition or passes from the ``axi_clk``
+segment to the core one, 33 in all. Each latch is clocked by the clock of
+the segment before it and is open while that clock is low, so it holds the
+bit for half a cycle and the next segment's hold does not depend on the skew
+between the trees. The shift clock is timed with a 50% duty cycle.
+
+Shift runs at 100 MHz, the 10 ns shift period of the sign-off limits, with
+``scan_en`` high. Loading the longest chain takes 3,517 cycles, 35.2 us. The
+chains are stitched after placement, so their order is given by the
+hand-off netlist, not by the RTL.
+
+B0 revision
+-----------
+
+B0 changes two figures of the constraints. The hold uncertainty rises from
+5 ps to 10 ps and the transition limit of data nets falls from 120 ps to
+80 ps. Clock nets keep 60 ps, and the clocks, budgets, drivers and loads are
+those of A0. The RTL, macros, outline, pins and clock trees are frozen by
+the B0 sign-off, so the pin positions above hold for both revisions and the
+insertion delays differ by less than 1 ps.
+
+The top's flow already sizes the output drivers of A0 for 10 fF, the
+shift-mode load, and 80 ps, so that the ECO has few port drivers to change
+(Replay latency and the registered replay path, section Port drivers for
+B0). Func timing still assumes the loads in the table of port budgets.
+
+B0 is an ECO on the routed A0 databases. It adds hold cells and resizes or
+buffers the drivers of nets over 80 ps, once on the partition master, on at
+most 4% of the instances of each level. Each B0 level is signed off under
+its own configuration, which includes equivalence with the RTL and a check
+that the frozen items are unchanged. The cells touched and the hold-buffer
+area are in the run record B0 hold and transition ECO. The flat margins of
+both revisions are given under Liberty views.
