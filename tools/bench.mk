@@ -1,6 +1,7 @@
 BENCH_DIR := build/bench
 BENCH_TOP := bracken_mdp_tb
 BENCH_PERIOD_NS := 0.952
+BENCH_JOBS ?= 4
 BENCH_TESTS := workload write_cadence alert_sweep credits_window ranks reset_core reset_axi \
                skew_clamp read_phases walk_alert read_backpressure registers
 
@@ -9,7 +10,7 @@ BENCH_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wi
 BENCH_SOURCES := $(shell cat tb/bench.f)
 
 $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.f
-	poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	poppy verilate --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR) $(BENCH_RTL) $(BENCH_SOURCES)
 
 # Every run is attempted, and the target fails if any of them failed
