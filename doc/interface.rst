@@ -418,7 +418,8 @@ an event wins. ``WALK_C`` is high from the request to its fall.
 Configuration is used by the core domain only through shadow registers. A
 write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
 ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT, REPLAY_LATENCY and SKEW_N are then loaded together
-in the first cycle in which every alignment FIFO and write gearbox is empty,
+in the first cycle in which every read path (alignment FIFO, decoder and
+return stage) and every write gearbox is empty,
 no line is inside an alert window, and no replay is requested, walking or
 waiting for a launch, and the pending bit clears. A line is inside its
 window up to and including cycle A + ``ALERT_WINDOW`` + 1, so a line that

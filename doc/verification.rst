@@ -22,18 +22,18 @@ The partition is tested where it stands, as ``dut.u_subch0`` to ``u_subch3``.
 ==================  ==================================================================
 run                 covers
 ==================  ==================================================================
-workload            full rate on all four subchannels, the throughput figures, replays on both channels
+workload            full rate on all four subchannels, the throughput and latency figures, replays on both channels
 write_cadence       DR-1 and DR-18: back-to-back writes on one, two and four subchannels, ECC and CRC off, replays at the nine-phase cadence checked by a DRAM-side model at latencies 7 to 31
 alert_sweep         DR-2 and DR-7: an alert at every offset of a full-rate stream, filter settings
-credits_window      DR-3, DR-19 and DR-21: lockstep writes at the largest window, credits run out, 128-line walks with credits returning during them, every window value, four window commits under traffic and a commit during a walk
+credits_window      DR-3, DR-19 and DR-21: lockstep writes at the largest window, credits run out, 128-line walks with credits returning during them, every window value with an alert in the cycle in which a replayed line enters the delay line, four window commits under traffic and a commit during a walk
 ranks               DR-6: mixed ranks in writes, replays and reads
-reset_core          DR-8, DR-13 and DR-22: core resets in traffic with a commit pending, a reset between the two beats of a line, accesses in the first cycle after, 64 credits used and returned
+reset_core          DR-8, DR-13 and DR-22: core resets in traffic with a commit pending, a reset between the two beats of a line, resets that meet a replayed line's launch on each subchannel, accesses in the first cycle after, 64 credits used and returned
 reset_axi           DR-13: AXI resets in traffic with a commit pending and a transfer in progress
 skew_clamp          DR-9: every skew, the largest legal one and one above
 read_phases         DR-10: every start phase, rank switches with short gaps, 32 bursts in flight
-walk_alert          DR-11, DR-19 and the replay models' cases 1 to 10, 13 and 14, on both channels, latencies 7, 16 and 31
-read_backpressure   DR-14: ready low on each beat, drops, counters past 128 and their clear
-registers           the register map, strobes, clamps, commit, every protocol error on every subchannel
+walk_alert          DR-11, DR-19 and the replay models' cases 1 to 10, 13 and 14, on both channels, latencies 7, 16 and 31, a commit held by the bursts of a fatal walk
+read_backpressure   DR-14: ready low on each beat, drops, counters past 128, one corrected-line counter of each subchannel past 0xFFFF, and their clear
+registers           the register map, strobes, clamps, commit, a register written on the edge of a load, every protocol error on every subchannel
 ==================  ==================================================================
 
 The replay models' cases 11 and 12 (latency and the ready rise after a
@@ -50,36 +50,144 @@ the block is in reset.
 
 The workload prints ``FIGURE read_gbps_per_channel 67.20`` and
 ``FIGURE write_gbps_per_channel 59.73`` over a 2,016-cycle window that
-starts at a line's first beat. All twelve runs take about 6 s.
+starts at a line's first beat. All twelve runs take about 11 s with the
+simulator's build, 5.5 s of them in the counter saturation of
+``read_backpressure`` (131,000 cycles).
+
+Latency figures
+---------------
+
+The workload also measures both latencies of the interface at the ports and
+prints the largest value seen:
+
+.. code-block:: text
+
+   FIGURE write_latency_cycles 6
+   FIGURE read_latency_cycles 7
+
+The write latency is counted from the cycle of beat 0's handshake to the
+cycle of the burst's first enabled phase on ``dfi_wrdata_en``. The read
+latency is counted from the cycle of a burst's first valid phase on
+``dfi_rddata_valid`` to the cycle in which its beat 0 is first offered on
+``ctl_rd_valid``. Bursts are framed by counting enabled or valid phases and
+are paired in order with the lines of the controller link, so the
+measurement is armed only for the first part of the workload, before its
+alerts, with every skew at zero. About 4,300 write bursts and 4,800 read
+lines are measured. A latency above 6 or 7 cycles fails the run, and so
+does a run in which nothing was measured. We saw each check fail on a copy
+of the bench with the limits lowered to 5 and 6, where every line failed,
+and on a copy in which the measurement was never armed.
 
 Coverage and mutants
 --------------------
 
-Coverage from all runs is 99.85% of lines and 98.13% of branches at the
-top, and 100% of both in the partition's own run (whole sign-off runs on the
-frozen RTL, commit ``7f7a86d`` and later). Not reached are four branches of
+Coverage from all runs is 99.85% of lines (670 of 671) and 98.49% of
+branches (261 of 265) at the top, and 100% of both in the partition's own
+run (``signoff run signoff/NAME.toml --only coverage`` on commit
+``2af8b15`` with the bench described here). Not reached are four branches of
 the log's write queue (``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80),
-which only an acknowledge earlier than the interface allows can reach, and
-the saturation branch of the counters (``rtl/mdp_counters.sv`` line 27),
-which needs a run of about 131,000 cycles.
+which only an acknowledge earlier than the interface allows can reach.
 
-The mutant draw with the default seed on the frozen RTL (CI in a fresh clone
-of ``f225037``) catches 29 of 30 mutants and 19 of 20 in control logic. Two
-survive:
+We ran every draw below with ``signoff run signoff/NAME.toml --only mutants
+--out DIR -j 3``, adding ``--seed 2`` for the second draw, on the RTL of
+commit ``2af8b15``. The first column is the bench of that commit, the second
+the bench described here. Each cell gives the mutants caught over all
+modules, then those in control logic.
 
-=======  ==================================================  ==================================================
-number   mutant                                              reason
-=======  ==================================================  ==================================================
-20       reset of ``u_subch1``'s alignment FIFO stuck at 0   not found yet; the FIFO's read ring and due bits then start from the simulator's initial values, and no run shows a wrong read
-102      reset value of the walk's log-data flag             the flag is read only during a walk, and every walk start sets it, so the reset value never shows
-=======  ==================================================  ==================================================
+==========  ========  ====================  ====================
+level       draw      before                now
+==========  ========  ====================  ====================
+top         default   29 of 30, 19 of 20    30 of 30, 19 of 20
+top         seed 2    27 of 30, 19 of 20    29 of 30, 20 of 20
+partition   seed 2    29 of 30, 17 of 20    30 of 30, 18 of 20
+partition   default   not run               29 of 30, 16 of 20
+==========  ========  ====================  ====================
 
-The first survivor is an open weakness of the bench. The second draw
-(``--seed 2``) was last run on the RTL before the replay latency change
-(commit ``764c93b``), where 27 of 30 and 18 of 20 were caught, and has not
-been run on the frozen RTL. Its survivors then were the commit acknowledge
-stuck at 0, a clock gate's test pin inverted, ``+2`` to ``+3`` in the FIFO
-clash check and two counter saturation values.
+Mutants that survived the bench of ``2af8b15``, and what each got:
+
+==================  ====  ======================================================  ==============================================
+draw                no.   mutant                                                  answer
+==================  ====  ======================================================  ==============================================
+top, default        20    ``u_subch1.u_rd_path.u_align_fifo.rst`` stuck at 0      caught by ``reset_core``, resets at a launch
+top, default        103   reset value of the walk's log-data flag                 equivalent
+top, seed 2         2     commit acknowledge stuck at 0 in the load term          caught by ``registers``, a write on the edge
+                                                                                  of a load
+top, seed 2         4     saturated value of CORR_3_5, bit 12 inverted            caught by ``read_backpressure``, saturation
+top, seed 2         22    test pin of ``u_subch1``'s gearbox stage gate inverted  equivalent
+top, seed 2         105   alert clear of delay-line stage 46 at window 47         caught by ``credits_window``, alert at a
+                                                                                  replayed line's entry
+partition, seed 2   1     lost reset of ``replay_held`` in the ingress            caught by ``reset_core``, resets at a launch
+partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker            equivalent at the block's ports
+partition, seed 2   100   write gearbox busy without its timeline                 caught by ``walk_alert``, a commit after a
+                                                                                  fatal walk
+partition, seed 2   107   read ECC busy stuck at 0                                open
+==================  ====  ======================================================  ==============================================
+
+Resets at a launch. The name of mutant 20 is only one alias of the
+partition's inverted fourth reset stage. The FIFO's own reset reads the
+stage directly and is not touched. The mutant removes the reset where it is
+ORed in: the enables of ``u_subch1``'s CRC and DFI output clock gates in the
+write gearbox, and two ``rst || port_hold`` terms that ``port_hold`` already
+covers. The sign-off command starts the mutant runs with every flop at one,
+so the power-on reset still opens both gates. After that the CRC register keeps a value through a reset only if the
+reset reaches the partition while the gearbox stage holds a first half whose
+second half never comes, which only a replayed line launched in the last
+cycle before the reset does. That value then corrupts the CRC of the first
+line after the reset. ``reset_core`` now times a reset so on each
+subchannel, and a second one with the launch in the first cycle of a
+one-cycle reset, which leaves a lost-reset ``replay_held`` set (mutant 1).
+
+Saturation. After elaboration each of the 40 corrected-line counters has
+its own hold at 0xFFFF, so only the counters that the run saturates are
+covered. ``read_backpressure`` takes CORR_0_2, CORR_1_8, CORR_2_9 and
+CORR_3_5 four lines past 0xFFFF in 131,000 cycles. The rest, and the
+UNCORR, OVERRUN, ALERTS and REPLAYS counters, are not saturated, which would
+take about 1.3 million cycles for the corrected-line counters alone. Device
+5 of subchannel 3 is in the set because it is the second draw's survivor.
+
+Alert at a replayed line's entry. New lines never enter the delay line in
+the cycle of an alert, but a replayed line can, in the cycle after its
+launch. For every window value ``credits_window`` now detects a second
+alert in the cycle in which the first replayed line of a walk enters.
+
+Equivalent mutants:
+
+* 103. The flag is read only in the walk state, every entry to that state
+  sets it, and a reset leaves the sequencer idle.
+* 22. The inverted test pin keeps the stage gate open whenever the original
+  follows ``half_valid``, and the reverse with ``scan_en`` high, which in the
+  RTL only reaches clock gates. The stage registers then differ only in
+  cycles after one with ``half_valid`` low. They are read only through
+  ``stage_valid`` (the placement enables and the CRC mask) or go into the
+  rank of timeline phases that are not enabled, which ``dfi_wrdata_cs``
+  masks. So no output differs.
+* 99. The mutant changes the read enable register only in the first cycle
+  of a reset, when stage 3 is low and stage 4 still high. In the next cycle
+  stage 4 resets the rank queue's pointers and phase count, and the top holds
+  ``dfi_rddata_en`` low from its own first stage, so no output of
+  ``bracken_mdp`` differs. The partition's own ``dfi_rddata_en`` pin does
+  differ in that one cycle if ``ctl_rd_en`` was high before it.
+
+A commit after a fatal walk. After a fatal status a channel counts as idle
+once its handed-out lines have launched, so the write gearbox alone holds a
+commit while their bursts go out. ``walk_alert`` sends a line on the other
+channel with beat 0 two cycles before the last of those bursts ends, and
+expects it under the old configuration.
+
+Open survivor 107. The interface document (Registers) loads a commit in the
+first cycle in which every alignment FIFO and write gearbox is empty, among
+other conditions, while ``sts_idle`` (Partition ports) and the RTL also wait
+for the rest of the read path. The mutant drops the syndrome and decode
+stages from that wait, so a commit can land up to two cycles earlier while
+a read line's last half is in them. Read literally, the Registers section
+does not hold a commit for the read path at all, so no test written from the
+interface can catch the mutant until the document says which is meant.
+
+The default draw of the partition was not worked. Its survivors are 30 (a
+reset value bit of ``line_slot``), 94 (``rp_launch`` dropped from the
+``line_tag`` condition), 99 (as 107 above), 106 (the second hold-buffer
+macro always enabled) and 108 (``port_hold`` dropped from the return
+gearbox's clear).
 
 Own checks
 ----------
@@ -99,9 +207,9 @@ Own checks
    * - ``make vt-share``
      - SLVT share of each level and of the whole design
      - an SLVT-heavy netlist
-   * - ``make b0-count``
-     - cells that B0's 10 ps hold uncertainty and 80 ps data transition would touch, per level
-     - a case with extra uncertainty
+   * - ``make view-arcs``
+     - every timing view of the partition has only arcs from or checked against its clock
+     - a view with one arc turned combinational
    * - ``make check-floorplan``
      - utilization, channels, keep-outs, pin sides, macro orientation, chains and routing layers
      - five broken layouts and settings
