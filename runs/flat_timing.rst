@@ -234,3 +234,59 @@ corner and match them at the fast one, so the top tree's balance favours hold
 at the fast corner. The hold-buffer macros are clocked about 42 ps ahead of
 their partition's registers at the slow corner and 27 ps at the fast one,
 against the plan's 40 and 22 ps.
+
+Replay hold formed in the partition
+-----------------------------------
+
+With the hold register in the top, the worst flat path ran from it through
+the write ingress to ``ctl_wr_ready`` (-7.6 ps at B0). Commit ``2af8b15``
+registers the hold in the partition instead. The sequencer sends its part
+of the hold from the strip (``rp_hold_next`` and ``rp_ack_open``) and the
+controller's acknowledge enters each partition on its north edge
+(``ctl_rp_ack``). A first version that formed the whole hold in the strip
+and sent it to the partition's south-west pins missed by 73 ps at the top's
+tree stage, because the acknowledge ran from its north port to the strip and
+back, 428 um of wire for 66 um of distance.
+
+The flat runs below time the layouts of ``2af8b15`` with the sign-off
+extraction of each level (``signoff run --only parasitics``). The ``make
+signoff`` run of the same design rebuilt the partition's and the top's DEF
+byte for byte.
+
+=============================  ==================  ==================
+figure                         A0                  B0
+=============================  ==================  ==================
+setup WNS, slow, func          18.4 ps             18.5 ps
+hold WNS, slow, func           15.2 ps             10.3 ps
+setup WNS, fast, func          235.6 ps            231.1 ps
+hold WNS, fast, func           8.0 ps              4.4 ps
+hold uncertainty               5 ps                10 ps
+=============================  ==================  ==================
+
+The flat hold at A0 went from 3.4 ps (``e812876``) to 8.0 ps. The worst
+hold ends are scan-in pins of registers inside a level (the top's replay
+queue and the partitions' gearbox), and the worst setup end is
+``ctl_rd_valid_3`` with 18.4 ps, on the top's path from its reset stage of
+``u_subch3`` to the port::
+
+    Startpoint: subch_stage1[3]$_DFF_P_
+    Endpoint: ctl_rd_valid_3 (output port clocked by core_clk)
+     512.5  512.5   clock network delay (propagated)
+     858.9 ^ remap11647/Y (AND2x2_ASAP7_75t_SL)
+     895.5 ^ ctl_rd_valid_3 (out)
+     421.9 1373.9   clock network delay (propagated)    at u_subch3/u_rd_path.u_align_fifo...
+    -430.0  913.9   output external delay
+      18.4   slack (MET)
+
+Across the partition pins the worst setup is the reset and scan group
+(35.5 ps) and the worst hold the DFI inputs at the fast corner (12.3 ps at
+A0, 7.1 ps at B0). No path runs from a partition input to a partition
+output any more.
+
+The top's registers still arrive 24.7 ps after the partitions' at the slow
+corner (514.1 against a mean of 489.4 ps) and 5.8 ps before them at the
+fast one (301.0 against 306.8 ps). The tree's balance step only adds delay
+at the roots of the top's register trees, which cannot make them earlier.
+Moving them earlier means delaying the trunk to the partitions, which moves
+the partitions at both corners and was not tried in this run. The top's tree
+is therefore as it was at ``e812876``.
