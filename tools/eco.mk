@@ -22,7 +22,7 @@ ECO_ENV = LEVEL=$(LEVEL) BUILD=$(ECO_A0) ECO_OUT=$(ECO_OUT) THREADS=$(ECO_THREAD
   MODE_SDCS="$(foreach sdc,$(ECO_MODE_SDCS),$(sdc),constraints/b0.sdc)"
 ECO_VIEW_ENV = LEVEL=$(LEVEL) BUILD=$(ECO_OUT) THREADS=$(ECO_THREADS) SDC=$(ECO_SDC) \
   BLOCK_LEFS=$(call commas,$(ECO_BLOCK_LEFS)) BLOCK_LIBS=$(call commas,$(ECO_BLOCK_LIBS))
-ECO_INPUTS = $(FLOW_COMMON) $(ECO_SDCS) $(ECO_MODE_SDCS) $(HOOKS) flow/eco_b0_slews.tcl flow/report.tcl flow/merge_gds.py \
+ECO_INPUTS = $(FLOW_COMMON) $(ECO_SDCS) $(ECO_MODE_SDCS) $(HOOKS) flow/eco_b0_slews.tcl flow/eco_b0_rcx.tcl flow/report.tcl flow/merge_gds.py \
   $(ECO_BLOCK_LEFS) $(ECO_BLOCK_LIBS) $(ECO_BLOCK_GDS)
 
 # Runs the router with its log in the B0 folder
