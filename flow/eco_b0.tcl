@@ -100,13 +100,19 @@ proc own_slew_nets {share} {
 }
 
 # Nets over the limit as sign-off times them, in each mode at the slow
-# corner, from a DEF and SPEF of this layout. The layout's timer reads some
-# long nets far lower (42 ps where sign-off reads 107 ps at one port), so
-# each net gets the ratio of the two readings, by which its limit is
-# tightened in the repair. This session reads its side at the heavier
-# output load of shift mode.
-proc signoff_slew_nets {def spef} {
+# corner, from a DEF of this layout. The layout's timer reads some long nets
+# far lower (42 ps where sign-off reads 107 ps at one port), so each net
+# gets the ratio of the two readings, by which its limit is tightened in the
+# repair. This session reads its side at the heavier output load of shift
+# mode. The DEF is extracted again by the open timer, as sign-off extracts
+# it, because this layout's own extraction reads long port nets up to a
+# quarter lower (62.8 ps where sign-off reads 82.2 ps at s_axi_rdata[19] of
+# the B0 top).
+proc signoff_slew_nets {def} {
   set found [dict create]
+  set spef $::out/judged.spef
+  exec env DEF=$def SPEF_OUT=$spef BLOCK_LEFS=$::env(BLOCK_LEFS) \
+    $::env(TIMER) -no_splash -exit flow/eco_b0_rcx.tcl >@ stdout 2>@ stderr
   set_load 10 [all_outputs]
   foreach mode_sdc [split $::env(MODE_SDCS) " "] {
     set text [exec env DEF=$def SPEF=$spef MODE_SDC=$mode_sdc BLOCK_LEFS=$::env(BLOCK_LEFS) \
@@ -135,8 +141,8 @@ proc signoff_slew_nets {def spef} {
 
 # Setup at the slow corner, hold at both, and the nets over the transition
 # limit as sign-off times them
-proc b0_figures {when def spef} {
-  set nets [signoff_slew_nets $def $spef]
+proc b0_figures {when def} {
+  set nets [signoff_slew_nets $def]
   set figures [list \
     setup_wns_ps [format %.1f [worst_slack -max -corner slow]] \
     hold_wns_slow_ps [format %.1f [worst_slack -min -corner slow]] \
@@ -156,7 +162,7 @@ proc b0_figures {when def spef} {
   return $figures
 }
 close [open $out/eco.summary w]
-b0_figures a0 $build/final.def $build/final.spef
+b0_figures a0 $build/final.def
 
 # START STATE
 # The fillers go first, so that new cells find room, and come back at the end.
@@ -363,9 +369,8 @@ proc eco_round {round nets} {
 }
 
 set def $build/final.def
-set spef $build/final.spef
 for {set round 1} {$round <= $rounds_b0} {incr round} {
-  set judged [signoff_slew_nets $def $spef]
+  set judged [signoff_slew_nets $def]
   set hold_wns [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
   puts "eco round $round: [dict size $judged] nets over the transition limit, hold WNS [format %.1f $hold_wns] ps"
   if {[dict size $judged] == 0 && $hold_wns >= 0} {
@@ -379,9 +384,8 @@ for {set round 1} {$round <= $rounds_b0} {incr round} {
   }
   eco_round $round $nets
   set def $out/eco_round.def
-  set spef $out/eco_round.spef
 }
-file delete $out/eco_round.spef $out/eco_round.def
+file delete $out/eco_round.spef $out/eco_round.def $out/judged.spef
 
 # FILLERS
 filler_placement $kit_fill_cells
@@ -444,7 +448,7 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
-b0_figures b0 $out/final.def $out/final.spef
+b0_figures b0 $out/final.def
 set build $out
 set stage final
 source flow/report.tcl
