@@ -215,7 +215,7 @@ set a0_cells [cell_states]
 set slew_margin_b0 5
 set slew_share_b0 0.98
 set trust_levels {1.0 0.85 0.7 0.55 0.4}
-set buffer_steps_b0 {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set buffer_steps_b0 {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set hold_margin_b0 5
 set rounds_b0 6
 foreach name $clock_nets {
