@@ -343,15 +343,15 @@ The static drop is at most 2% of the supply per rail. The drops of the two
 levels add, so the limit is shared between them. The figures assume 4 mW
 per ``fakeram7_64x256`` and 1.5 mW per ``fakeram7_128x64``.
 
-=========  =====  =======================================
-level      share  measured (sign-off of commit e812876)
-=========  =====  =======================================
-partition  0.8%   0.58%
-top        1.2%   1.02%
-=========  =====  =======================================
+=========  =====  ===========================================
+level      share  measured (``make signoff`` on commit e0ea36b)
+=========  =====  ===========================================
+partition  0.8%   0.66% (VDD), 0.50% (VSS)
+top        1.2%   0.91% (VDD), 1.04% (VSS)
+=========  =====  ===========================================
 
 With the activity of the workload run of the top testbench the block draws
-151.1 mW in the same sign-off run.
+153.4 mW in the same sign-off run, each partition 33.8 mW of it.
 
 Test
 ----

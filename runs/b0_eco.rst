@@ -212,3 +212,48 @@ where the 5 ps that B0 adds to the hold uncertainty meet a flat hold of
 budgets and passes them, so the ECO, which repairs one level at a time, did
 not see them. A second ECO round with the flat hierarchy's slack on these
 ends was not tried, and the miss stands in ``signoff/pending``.
+
+With the hold formed in the partition
+-------------------------------------
+
+After commit ``2af8b15`` formed the replay hold inside the partition, the
+``make signoff`` run of ``e0ea36b`` ran the ECO on the rebuilt A0
+databases. The partition touched 373 cells (1.42%) and passed its B0
+sign-off (setup +58.6 ps, hold +3.2 ps at 10 ps of uncertainty). Flat
+timing of the B0 hierarchy passed in every corner and mode (setup +18.5 ps
+at SS, hold +4.4 ps at FF). The top touched 64 cells (0.39%) and failed its
+B0 sign-off on one port alone::
+
+    FAIL  electrical   11 of 13 items passed, 222 s
+            fail slew/func/SS: 1 pins over; worst s_axi_rdata[19] 0.08218 ns (at most 0.08)
+    SIGNOFF FAIL bracken_mdp_b0 (not signed off): 29 passed; failed: electrical
+
+The ECO judges transitions with the open timer, but it read the layout's
+own extraction, which gives 62.8 ps on that net. The open timer's
+extraction of the same DEF, with the kit's rules and via resistances as
+sign-off extracts, gives 82.2 ps, as sign-off does. The A0 top under the
+B0 limit shows 55 pins over 80 ps with that extraction (up to 105.4 ps on
+``dfi_wrdata_0[10]`` in shift mode), which the old judging had mostly
+repaired through its own 98% margin.
+
+- Commit ``a4e4227`` extracts every DEF that the ECO judges with the open
+  timer first (8.6 s at the top). Six rounds then left the same port at
+  82.1 ps, because its driver is a ``BUFx4f`` and the ECO's list of buffer
+  sizes had no ``BUFx4f``, so the driver was never stepped.
+- Commit ``531c525`` completes the list with every buffer size of the kit.
+  As ``BUFx4f_ASAP7_75t_L`` the open timer reads the port under 80 ps.
+
+The B0 stage of the ``make signoff`` run was then repeated in the same clone
+on the same A0 databases. The top's ECO took six rounds (20, 10, 11, 3, 2
+and 0 nets over the limit on sign-off's extraction) and touched 55 cells
+(0.33%), and both levels passed::
+
+    b0 figures bracken_mdp: 25 added, 30 resized, 0 moved, 55 touched (0.33%)
+    b0 figures bracken_mdp: setup WNS 31.4 ps, hold WNS 5.1 ps, 0 data pins over the transition limit
+    SIGNOFF PASS mdp_subch_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bracken_mdp_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=0.030786 hold_slack_ns=0.004332 b0_touched_share=0.0042571
+
+The worst port transition is now 79.3 ps (``s_axi_rdata[7]``) at SS.
+Flat timing of the B0 hierarchy passes in every corner and mode (setup
++19.8 ps at SS, hold +4.4 ps at FF).

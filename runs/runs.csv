@@ -51,3 +51,12 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-20,d33fa6f,mdp_subch,B0 sign-off with --record (pass),51.9,0.0,4.3,-,0,4188.6,25427
 2026-12-20,d33fa6f,bracken_mdp,B0 sign-off with --record (pass),39.4,0.0,4.7,-,0,2190.9,16770
 2026-12-20,d33fa6f,bracken_mdp,B0 flat timing func slow (fail),-7.6,-7.6,-1.2,-,-,-,-
+2026-12-20,e0ea36b,mdp_subch,sign-off by make signoff from a clean clone (pass),58.5,0.0,8.3,-,0,4257.5,26300
+2026-12-20,e0ea36b,bracken_mdp,sign-off by make signoff from a clean clone (pass),29.8,0.0,8.0,-,0,2142.2,16443
+2026-12-20,e0ea36b,bracken_mdp,flat timing by make signoff (pass),18.4,0.0,8.0,-,-,-,-
+2026-12-20,e0ea36b,mdp_subch,B0 sign-off by make signoff (pass),58.6,0.0,3.2,-,0,4259.3,26326
+2026-12-20,e0ea36b,bracken_mdp,B0 sign-off by make signoff (fail: s_axi_rdata[19] 82.2 ps over 80),29.7,0.0,4.3,-,0,2145.3,16477
+2026-12-20,e0ea36b,bracken_mdp,B0 flat timing by make signoff (pass),18.5,0.0,4.4,-,-,-,-
+2026-12-20,531c525,mdp_subch,B0 sign-off after the ECO fix (pass),58.6,0.0,3.2,-,0,4259.3,26326
+2026-12-20,531c525,bracken_mdp,B0 sign-off after the ECO fix (pass),30.8,0.0,4.3,-,0,2144.5,16468
+2026-12-20,531c525,bracken_mdp,B0 flat timing after the ECO fix (pass),19.8,0.0,4.4,-,-,-,-
