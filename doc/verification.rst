@@ -220,8 +220,8 @@ Own checks
      - unit tests of the reference model against independent computations
      - a wrong expected cycle in each replay-latency test
    * - ``make model``
-     - the two Murphi models of the write retry, and the message model without the read rule
-     - the read rule switched off, which must give a stale read
+     - the two Murphi models of the write retry, each with the controller's command rule, and their negative runs
+     - the read rule switched off, which must give a stale read, and the command rule switched off in each model, which must give data while ready is low and a line refused while its command is at the DRAM
    * - ``make hold-buffer-area``
      - hold-buffer area over standard-cell area of each level
      - hold buffers swapped for stronger cells
@@ -236,4 +236,5 @@ Each ``-fails`` target runs the failing cases of its check. The scan shift,
 the four-state simulation and the B0 figures read the netlists and
 databases that the flow left. ``make signoff`` runs every check of this
 list but the constraint check and the model checks, which run in CI
-(``make model`` by hand).
+(``make model`` by hand). ``make view-arcs-fails`` was run by hand on the
+views of ``2af8b15``, where it failed as it must.
