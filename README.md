@@ -124,8 +124,8 @@ It runs the bench, coverage and mutants at the top and the bench and
 coverage at the partition (`signoff run --only ...`), the model's unit
 tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
-netlist, and `signoff run --early` on both levels. It took 10.1 minutes in a
-fresh clone of `e0ea36b`, with an empty HOME. Other targets:
+netlist, and `signoff run --early` on both levels. It took 8.2 minutes in a
+fresh clone of `c9117fc`, with an empty HOME. Other targets:
 
 | target | does |
 |---|---|
