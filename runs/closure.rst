@@ -111,7 +111,7 @@ Not checked
 
 - No single ``make signoff`` has passed every step on the final commit.
   The ECO fix was checked by repeating the B0 stage only.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` was run at the partition only (below).
 - The top's clock tree was not moved: its registers arrive 24.7 ps after
   the partitions' at SS and 5.8 ps before them at FF.
 - The partition's default mutant draw leaves five survivors and the second
@@ -119,3 +119,16 @@ Not checked
   mutants); the bars are met.
 - The SRAMs have only a typical view, so every figure on an SRAM path is an
   estimate.
+
+Release runs
+------------
+
+With the recorded figures committed (``c9117fc``), ``signoff run --release``
+ran on the partition's A0 and B0 databases of the runs above, in the same
+clone::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release runs of ``bracken_mdp`` and ``bracken_mdp_b0`` were not made.

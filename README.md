@@ -80,8 +80,8 @@ path is an estimate.
   fix (`a4e4227`, `531c525`) was checked by rerunning the B0 stage of that
   run on the same A0 databases, not by a new `make signoff` from a clean
   checkout (`runs/closure.rst`).
-- Release 1.0 is not declared: `signoff run --release` has not been run on
-  the four configurations.
+- Release 1.0 is not declared: `signoff run --release` passed at the
+  partition (A0 and B0) and has not been run at the top (A0 and B0).
 - The top's clock tree was not moved. Its registers arrive 24.7 ps after the
   partitions' at SS and 5.8 ps before them at FF (`runs/flat_timing.rst`).
 - Mutants: the partition's default draw leaves five survivors (30, 94, 99,
@@ -110,9 +110,11 @@ the hand-off views that `make handoff` builds. Its figures are those above,
 from the `make signoff` run of `e0ea36b` and the B0 stage repeated on
 `531c525`.
 
-It is not released: `signoff run --release` has not been run on the four
-configurations, because the clean run's failure left no time for four more
-whole runs in this session. Every item under Open above still stands.
+It is not released. `signoff run --release` on commit `c9117fc`, on the
+databases of the runs above, gave SIGNOFF PASS for `mdp_subch` and
+`mdp_subch_b0` (`runs/closure.rst`). It has not been run for `bracken_mdp`
+and `bracken_mdp_b0`, for want of time in this session after the clean
+run's failure. Every item under Open above still stands.
 
 ## Using the repository
 
