@@ -85,6 +85,49 @@ parasitics check of that configuration is run alone into
 ``build/handoff/parasitics/CONFIG/``. The flow's own ``final.spef`` is not
 handed off.
 
+Reading the views at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-read`` reads every level of both revisions as a chip-level
+flow would. ``HANDOFF`` names the collection (``build/handoff`` by default),
+and the results go to ``build/chip/REVISION/LEVEL/``. It fails when a view is
+missing or cannot be read, and on any of the following:
+
+* The LEF ``SIZE``, the DEF die area and the extent of the GDS top cell
+  differ, or the LEF pins, the Liberty pins of each corner (with bus widths
+  and directions) and the ports of the netlist are not the same set.
+* A chip session of one corner gives an error, a port that does not reach
+  the level, an SDC query that matches nothing, an unconstrained endpoint
+  other than a constant output (below), negative setup slack at the slow corner or negative hold slack at the fast
+  corner. The session reads the kit's LEFs and the level's LEF, the kit's
+  Liberty of that corner with its SRAM views and the level's view, and a
+  generated netlist that brings every port of the level out under its own
+  name. The level is placed as a fixed macro, and the clocks are ideal at
+  the chip ports. The timer then takes the latest clock-tree arc of the view
+  as the clock's arrival inside the level, so these slacks count from the
+  level's latest register clock and not from the mean arrival that the
+  budgets use.
+* An arc is not slower at the slow corner than at the typical one, and at
+  the typical corner than at the fast one. Every table of the
+  clock-to-output, setup and clock-tree arcs is compared at 20 ps of slew
+  and 4 fF of load.
+
+The session reads the level's ``LEVEL_func.sdc`` without its
+``set_driving_cell`` line, because the views were written without it. The
+kit's SRAM views are read only so that the derates of the level's SRAMs find
+their library cells. A setup arc counts from the clock pin, so it holds the
+data path less the clock insertion and can be larger at the fast corner than
+at the slow one. The early clock-tree arc of its clock is therefore added to
+it before the corners are compared.
+
+The top has 14 outputs that are tied low (``s_axi_bresp``, ``s_axi_rresp``
+and the unused bits 16, 17, 19, 20, 21, 23, 25, 28, 29 and 31 of
+``s_axi_rdata``). Its views carry no arc for them, so the chip sees them as
+unconstrained endpoints and should treat them as constant 0. The check
+traces every output of the hand-off netlist through buffers to a tie cell,
+prints the outputs that it finds constant, and accepts exactly these as
+unconstrained endpoints.
+
 Outline and pins
 ----------------
 

@@ -231,10 +231,14 @@ Own checks
    * - ``make b0-figures``
      - cells the B0 ECO touched against 4% of the A0 instances, B0 setup, hold and transitions, hold-buffer share
      - a DEF with every cell moved, a summary with a setup miss
+   * - ``make handoff-read``
+     - reads the hand-off views of both levels at A0 and B0 as the chip would: outlines and port sets, a chip session a corner, and the corner order of the Liberty arcs
+     - a renamed LEF pin, a fast view copied from the slow one, an SDC query that matches nothing, a 700 ps clock, a top netlist without the tie cell of ``s_axi_bresp[0]``
 
 Each ``-fails`` target runs the failing cases of its check. The scan shift,
 the four-state simulation and the B0 figures read the netlists and
 databases that the flow left. ``make signoff`` runs every check of this
 list but the constraint check and the model checks, which run in CI
-(``make model`` by hand). ``make view-arcs-fails`` was run by hand on the
+(``make model`` by hand), and the hand-off read, which runs after ``make
+handoff`` on the views that it collects. ``make view-arcs-fails`` was run by hand on the
 views of ``2af8b15``, where it failed as it must.
