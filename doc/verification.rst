@@ -33,7 +33,7 @@ skew_clamp          DR-9: every skew, the largest legal one and one above
 read_phases         DR-10: every start phase, rank switches with short gaps, 32 bursts in flight
 walk_alert          DR-11, DR-19 and the replay models' cases 1 to 10, 13 and 14, on both channels, latencies 7, 16 and 31, a commit held by the bursts of a fatal walk
 read_backpressure   DR-14: ready low on each beat, drops, counters past 128, one corrected-line counter of each subchannel past 0xFFFF, and their clear
-registers           the register map, strobes, clamps, commit, a register written on the edge of a load, every protocol error on every subchannel
+registers           the register map, strobes, clamps, commit, a register written on the edge of a load, a commit held by read lines in the decoder, every protocol error on every subchannel
 ==================  ==================================================================
 
 The replay models' cases 11 and 12 (latency and the ready rise after a
@@ -50,9 +50,11 @@ the block is in reset.
 
 The workload prints ``FIGURE read_gbps_per_channel 67.20`` and
 ``FIGURE write_gbps_per_channel 59.73`` over a 2,016-cycle window that
-starts at a line's first beat. All twelve runs take about 11 s with the
-simulator's build, 5.5 s of them in the counter saturation of
-``read_backpressure`` (131,000 cycles).
+starts at a line's first beat. ``make bench`` ran all twelve in 15.2 s
+with the simulator's build already made, on a machine busy with other jobs,
+9.7 s of them in the counter saturation of ``read_backpressure`` (131,000
+cycles) and 0.3 s in ``registers``. Earlier, on an idle machine, they took
+about 11 s.
 
 Latency figures
 ---------------
@@ -89,21 +91,28 @@ the log's write queue (``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80),
 which only an acknowledge earlier than the interface allows can reach.
 
 We ran every draw below with ``signoff run signoff/NAME.toml --only mutants
---out DIR -j 3``, adding ``--seed 2`` for the second draw, on the RTL of
-commit ``2af8b15``. The first column is the bench of that commit, the second
+--out DIR -j 4``, adding ``--seed 2`` for the second draw, on the RTL of
+commit ``d146cd7``. The first column is the bench of that commit, the second
 the bench described here. Each cell gives the mutants caught over all
 modules, then those in control logic.
 
 ==========  ========  ====================  ====================
 level       draw      before                now
 ==========  ========  ====================  ====================
-top         default   29 of 30, 19 of 20    30 of 30, 19 of 20
-top         seed 2    27 of 30, 19 of 20    29 of 30, 20 of 20
-partition   seed 2    29 of 30, 17 of 20    30 of 30, 18 of 20
-partition   default   not run               29 of 30, 16 of 20
+top         default   30 of 30, 19 of 20    30 of 30, 19 of 20
+top         seed 2    not run               not run
+partition   seed 2    30 of 30, 18 of 20    30 of 30, 19 of 20
+partition   default   29 of 30, 16 of 20    29 of 30, 17 of 20
 ==========  ========  ====================  ====================
 
-Mutants that survived the bench of ``2af8b15``, and what each got:
+The top's second draw was not run this time. On commit ``2af8b15`` its
+bench caught 29 of 30 and 20 of 20. In the three draws that were run every
+mutant caught before is still caught, and the only new catch is the read
+ECC busy below. The top's one survivor is 103, as before.
+
+Mutants that survived an earlier bench, and what each got. The partition's
+default draw and the answers to 99 and 107 of its second draw are from the
+bench of ``d146cd7``, the other rows from that of ``2af8b15``.
 
 ==================  ====  ======================================================  ==============================================
 draw                no.   mutant                                                  answer
@@ -117,10 +126,18 @@ top, seed 2         22    test pin of ``u_subch1``'s gearbox stage gate inverted
 top, seed 2         105   alert clear of delay-line stage 46 at window 47         caught by ``credits_window``, alert at a
                                                                                   replayed line's entry
 partition, seed 2   1     lost reset of ``replay_held`` in the ingress            caught by ``reset_core``, resets at a launch
-partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker            equivalent at the block's ports
+partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker            open, the partition's ``dfi_rddata_en`` in
+                                                                                  the first cycle of a reset is not specified
 partition, seed 2   100   write gearbox busy without its timeline                 caught by ``walk_alert``, a commit after a
                                                                                   fatal walk
-partition, seed 2   107   read ECC busy stuck at 0                                open
+partition, seed 2   107   read ECC busy stuck at 0                                caught by ``registers``, a commit behind reads
+partition, default  30    bit 3 of the reset value of ``line_slot`` inverted      open, ``sts_line_slot`` without
+                                                                                  ``sts_line_valid`` is not specified
+partition, default  94    ``rp_launch`` stuck at 0 in the ``line_tag`` condition  equivalent
+partition, default  99    read ECC busy stuck at 0 (as 107 of seed 2)             caught by ``registers``, a commit behind reads
+partition, default  106   second hold-buffer macro enable stuck at 1              equivalent
+partition, default  108   ``port_hold`` stuck at 0 in the clear of ``out_last``   open, ``ctl_rd_last`` without
+                                                                                  ``ctl_rd_valid`` is not specified
 ==================  ====  ======================================================  ==============================================
 
 Resets at a launch. The name of mutant 20 is only one alias of the
@@ -152,21 +169,35 @@ alert in the cycle in which the first replayed line of a walk enters.
 
 Equivalent mutants:
 
-* 103. The flag is read only in the walk state, every entry to that state
-  sets it, and a reset leaves the sequencer idle.
-* 22. The inverted test pin keeps the stage gate open whenever the original
-  follows ``half_valid``, and the reverse with ``scan_en`` high, which in the
-  RTL only reaches clock gates. The stage registers then differ only in
-  cycles after one with ``half_valid`` low. They are read only through
-  ``stage_valid`` (the placement enables and the CRC mask) or go into the
-  rank of timeline phases that are not enabled, which ``dfi_wrdata_cs``
-  masks. So no output differs.
-* 99. The mutant changes the read enable register only in the first cycle
-  of a reset, when stage 3 is low and stage 4 still high. In the next cycle
-  stage 4 resets the rank queue's pointers and phase count, and the top holds
-  ``dfi_rddata_en`` low from its own first stage, so no output of
-  ``bracken_mdp`` differs. The partition's own ``dfi_rddata_en`` pin does
-  differ in that one cycle if ``ctl_rd_en`` was high before it.
+* 103 (top, default). The flag is read only in the walk state, every entry
+  to that state sets it, and a reset leaves the sequencer idle.
+* 22 (top, seed 2). The inverted test pin keeps the stage gate open whenever
+  the original follows ``half_valid``, and the reverse with ``scan_en``
+  high, which in the RTL only reaches clock gates. The stage registers then
+  differ only in cycles after one with ``half_valid`` low. They are read
+  only through ``stage_valid`` (the placement enables and the CRC mask) or
+  go into the rank of timeline phases that are not enabled, which
+  ``dfi_wrdata_cs`` masks. So no output differs.
+* 94 (partition, default). The mutant also loads ``line_tag`` at a beat 0
+  handshake in a cycle with ``rp_launch`` high. In the top the two never
+  meet in one partition. The sequencer keeps ``rp_hold_next`` high while a
+  handed-out line waits in its launch delay line, so ``ctl_wr_ready`` is low
+  in every launch cycle except for a beat 1, and a core reset holds ready
+  from stage 3 while stage 4 clears the delay line and the partition
+  together. No output of the top or of the partition differs. A monitor on
+  all four partitions over the twelve runs saw no launch in a cycle with a
+  beat 0 handshake.
+* 106 (partition, default). The mutant writes ``beat`` into the second macro
+  at ``line_slot`` in every cycle without ``rp_read``. Both registers change
+  at a beat 0 handshake, so after a line's beat 1 the extra writes repeat
+  that line's own second half. The only other data is beat 0, written in the
+  cycle after its handshake to a slot that is not yet logged and overwritten
+  by beat 1 in the next cycle. Slots are reused only after their credit has
+  come back, so even a line whose beat 1 never comes touches no held line,
+  and after a core reset the stale ``beat`` goes to slot 0, which the empty
+  log never reads before the first line rewrites it. The macros are read
+  only at logged slots, so no output differs. The same monitor saw no replay
+  read of a slot whose second half such a write had changed.
 
 A commit after a fatal walk. After a fatal status a channel counts as idle
 once its handed-out lines have launched, so the write gearbox alone holds a
@@ -174,20 +205,44 @@ commit while their bursts go out. ``walk_alert`` sends a line on the other
 channel with beat 0 two cycles before the last of those bursts ends, and
 expects it under the old configuration.
 
-Open survivor 107. The interface document (Registers) loads a commit in the
-first cycle in which every alignment FIFO and write gearbox is empty, among
-other conditions, while ``sts_idle`` (Partition ports) and the RTL also wait
-for the rest of the read path. The mutant drops the syndrome and decode
-stages from that wait, so a commit can land up to two cycles earlier while
-a read line's last half is in them. Read literally, the Registers section
-does not hold a commit for the read path at all, so no test written from the
-interface can catch the mutant until the document says which is meant.
+A commit behind reads. The interface (Registers) now holds a commit until
+every read path, alignment FIFO, decoder and return stage included, is
+empty. ``registers`` flips ECC_EN and commits it while five back-to-back
+read lines with a corrected symbol pass the decoder of subchannel 0 or 3.
+Two more bursts follow five cycles apart, so each arrives while the line
+before it is in the decoder and the return stage has emptied. Every read
+line must come out under the old setting. With C the cycle of the last
+burst's first valid phase, its beat 1 is taken in C+8 and the load falls in
+C+9, so a write line with beat 0 in C+7 or C+8 must go out under the old
+setting and one in C+9 under the new. Mutant 107 of the second draw, which
+is 99 of the default draw, loads the commit in the cycle in which the last
+burst arrives. Both checks then fail in ``registers``: the last read line
+comes out with the flags of the new ECC_EN, and the write lines in C+7 and
+C+8 go out new. The bench also fails when the commit would be requested
+outside the read train, which we saw on a copy that requested it eleven
+cycles late.
 
-The default draw of the partition was not worked. Its survivors are 30 (a
-reset value bit of ``line_slot``), 94 (``rp_launch`` dropped from the
-``line_tag`` condition), 99 (as 107 above), 106 (the second hold-buffer
-macro always enabled) and 108 (``port_hold`` dropped from the return
-gearbox's clear).
+Open survivors. Each changes a pin whose value in that cycle the interface
+does not give, so no check is written for it:
+
+* 30 (partition, default). ``line_slot`` drives ``sts_line_slot`` and the
+  macro address outside replay reads. After a reset the pin reads 8 instead
+  of 0 until the first beat 0, while ``sts_line_valid`` is low and the
+  macros are not enabled. Partition ports give ``sts_line_slot`` only with
+  ``sts_line_valid``.
+* 108 (partition, default). ``out_last`` is not cleared by stage 3, so for
+  one cycle, until stage 4 clears it, it can be high while ``ctl_rd_valid``
+  is already low at the partition and at the top. ``ctl_rd_last`` goes
+  straight to the top's port, where the mutant shows that 1. The interface
+  defines ``ctl_rd_last`` only for an offered beat.
+* 99 (partition, seed 2). The read enable register is not cleared by stage
+  3, so the partition's ``dfi_rddata_en`` pin follows ``ctl_rd_en`` for one
+  more cycle, until stage 4 clears it and the rank queue. The top holds its
+  ``dfi_rddata_en`` low from its own first stage, so no output of
+  ``bracken_mdp`` differs. The Resets section gives the hold for the top's
+  ports only, and the RTL's own partition pin also follows ``ctl_rd_en`` in
+  the cycle after the partition's ``rst_n`` is first sampled low, so the
+  documents give no value for that pin that the mutant breaks.
 
 Own checks
 ----------
