@@ -290,3 +290,50 @@ at the roots of the top's register trees, which cannot make them earlier.
 Moving them earlier means delaying the trunk to the partitions, which moves
 the partitions at both corners and was not tried in this run. The top's tree
 is therefore as it was at ``e812876``.
+
+Top clock tree balance
+----------------------
+
+The tree stage balances the top's register trees against the partitions on
+the placement estimate. It adds delay buffers at the roots of the top's
+trees while the larger of their lateness at the slow corner and their
+earliness at the fast corner falls. On the layout of ``d146cd7`` it stopped
+after 10 buffers with the top's registers 6.2 ps late at the slow corner and
+15.7 ps early at the fast one. Sign-off's extraction of the routed layout
+puts them 24.7 ps late and 5.8 ps early, so the estimate reads the top's
+trees 18.5 ps early at the slow corner and 9.9 ps early at the fast one,
+relative to the partitions. The trunk to the partitions is mostly wire on
+the upper layers and the top's trees are mostly cells and short wires, and
+the estimate misses the two by different amounts.
+
+We tried the balance with that offset counted into its cost (the two
+figures above added to the top's estimated arrival at each corner), in a
+separate build of the top from the same placement. The step then stopped
+after 9 buffers. The flat runs below use the sign-off extraction of that
+layout (``signoff run --only parasitics``) and of the partition of
+``d146cd7``.
+
+===============================  ==============  ==============
+figure                           ``d146cd7``     offset balance
+===============================  ==============  ==============
+top registers vs partitions, SS  24.7 ps late    0.9 ps late
+top registers vs partitions, FF  5.8 ps early    19.6 ps early
+setup WNS, slow, func            18.4 ps         24.1 ps
+hold WNS, slow, func             15.2 ps         24.5 ps
+hold WNS, fast, func             8.0 ps          8.3 ps
+worst setup across pins, SS      35.5 ps         24.1 ps
+worst hold across pins, FF       12.3 ps         24.7 ps
+top alone, setup (flow)          32.8 ps         23.4 ps
+top alone, hold (flow)           6.9 ps          5.1 ps
+===============================  ==============  ==============
+
+One delay buffer moves the top's registers by about 24 ps at the slow
+corner and 14 ps at the fast one, so the step cannot split the difference
+finer than that. The flat hold margin moves from 8.0 to 8.3 ps, since the
+worst hold ends lie inside a level (scan-in pins of the top's replay queue
+and the partitions' gearbox), which a shift of a whole tree does not touch.
+The flat setup gains 5.7 ps, while the controller inputs to the partitions
+(``ctl_in``) lose 29 ps and become the worst group across the pins. The
+change was not taken into the flow: it would rebuild and sign off the top
+at A0 and B0 again for 0.3 ps of flat hold. The top's tree stays as it was
+at ``d146cd7``.
