@@ -198,7 +198,7 @@ phase ``ctl_wr_phase``. DRAM beats 2i and 2i+1 go out in phase
 cycles T+6 to T+8 with CRC). ``dfi_wrdata_en_N`` is high exactly on the
 burst's phases and ``dfi_wrdata_cs_N`` carries the line's rank on them.
 Outside bursts the enables are low, the chip selects are ``2'b11`` and the
-data is zero.
+data is zero, except in the first cycles of a core reset (see Resets).
 
 ``ctl_wr_ready_N`` is high except:
 
@@ -436,14 +436,15 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each is registered where it
-enters. Let edge k be the first edge that samples ``rst_n`` high after a
-reset.
+enters. Let edge a be the first edge that samples ``rst_n`` low in a reset,
+and edge k the first edge that samples it high after it. Cycles a and k
+begin at these edges.
 
 * Every core-domain register, in the top and in each partition, sees the
   reset after four register stages.
-* From the first edge that samples ``rst_n`` low, and up to edge k+3, every
-  core-domain ready and valid output (``ctl_wr_ready``, ``ctl_wr_credit``,
-  ``ctl_rd_valid``, ``ctl_rp_req``, ``ctl_rp_valid``, ``dfi_wrdata_en`` and
+* From edge a up to edge k+3, every core-domain ready and valid output of
+  the top (``ctl_wr_ready``, ``ctl_wr_credit``, ``ctl_rd_valid``,
+  ``ctl_rp_req``, ``ctl_rp_valid``, ``dfi_wrdata_en`` and
   ``dfi_rddata_en``) is low. They may first be high in the cycle after edge
   k+3, and a beat offered then is taken.
 * The AXI domain sees ``s_axi_aresetn`` after two stages on ``axi_clk``. Let
@@ -451,6 +452,28 @@ reset.
   The AXI ready and valid outputs are low from the first ``axi_clk`` edge
   that samples it low up to ``axi_clk`` edge j+1, and may first be high in
   the ``axi_clk`` cycle after edge j+1.
+
+In cycle k+3 ``ctl_wr_ready_N`` is high, while ``ctl_rd_valid_N``,
+``dfi_wrdata_en_N`` and ``dfi_rddata_en_N`` are still low, because they
+leave registers that the reset clears. ``ctl_rd_last_N``, ``ctl_rd_data_N``,
+``ctl_rd_err_N``, ``dfi_wrdata_N``, ``dfi_wrdata_cs_N`` and
+``dfi_rddata_cs_N`` come straight from the partition pins and take the
+values that Partition ports gives for them. Note that the top's hold from
+edge a masks only the ready and valid outputs, so in the first cycles of a
+reset these ports can still show traffic that the hold has cut:
+
+* ``ctl_rd_last_N`` can be high in cycles a to a+2 with ``ctl_rd_valid_N``
+  low, when a line's beat 1 is hidden. In every other cycle after the
+  power-on reset ``ctl_rd_last_N`` is low whenever ``ctl_rd_valid_N`` is
+  low.
+* ``dfi_wrdata_N`` can carry data of a cut write burst up to cycle a+3,
+  and ``dfi_wrdata_cs_N`` its rank in cycles a and a+1, with
+  ``dfi_wrdata_en_N`` low.
+* ``dfi_rddata_cs_N`` follows ``ctl_rd_cs_N`` one cycle later up to cycle
+  a+3.
+
+The PHY and the controller must therefore qualify these ports with their
+enables and valids during a reset.
 
 At power-on both resets must be asserted together for at least four core
 cycles, because a core reset loads the shadows from the AXI registers.
@@ -535,3 +558,34 @@ cleared by the partition's reset. ``ctl_wr_ready`` is formed from that
 register and the partition's own line state, so an acknowledge in cycle K
 takes ``ctl_wr_ready`` low in cycle K+1. No output of the partition depends
 on one of its inputs in the same cycle.
+
+The partition's ``rst_n`` is first sampled low at edge a+2 and high at edge
+k+2, with a and k as in Resets. The table gives the value of each output
+around a core reset. Before the first cycle of its range an output goes on
+as in operation, and from cycle k+4 on every output is in operation again.
+Note that the partition's ``ctl_wr_ready`` can still be high in cycles a
+and a+1, where the top's port is already low, so the partition can take a
+beat that the controller does not see taken. The reset then clears it.
+
+======================================================================  =========  ==========
+outputs                                                                 value      cycles
+======================================================================  =========  ==========
+``ctl_wr_ready``                                                        low        a+2 to k+2
+``ctl_wr_ready``                                                        high       k+3
+``dfi_wrdata_en``                                                       low        a+2 to k+3
+``dfi_wrdata_cs``                                                       ``8'hFF``  a+2 to k+3
+``ctl_rd_valid``, ``ctl_rd_last``, ``dfi_rddata_en``                    low        a+3 to k+3
+``sts_line_valid``                                                      low        a+3 to k+3
+``dfi_wrdata``, ``ctl_rd_err``, ``sts_corr_device``                     zero       a+4 to k+3
+``dfi_rddata_cs``                                                       ``8'hFF``  a+4 to k+3
+``sts_line_slot``, ``sts_line_tag``, ``sts_line_rank``                  zero       a+4 to k+3
+``sts_corr_valid``, ``sts_uncorr``, ``sts_overrun``, ``sts_proto_err``  low        a+4 to k+3
+``sts_idle``                                                            high       a+4 to k+3
+======================================================================  =========  ==========
+
+``ctl_rd_data`` is not reset and changes only when a beat is loaded. The read
+enable register is cleared from the partition's own stage 3, so
+``dfi_rddata_en`` follows ``ctl_rd_en`` one cycle later up to cycle a+2,
+whatever the controller drives during the reset. At the partition pins
+``ctl_rd_last`` is low whenever ``ctl_rd_valid`` is low, in every cycle from
+a+3 of the power-on reset on.

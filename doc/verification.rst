@@ -27,7 +27,7 @@ write_cadence       DR-1 and DR-18: back-to-back writes on one, two and four sub
 alert_sweep         DR-2 and DR-7: an alert at every offset of a full-rate stream, filter settings
 credits_window      DR-3, DR-19 and DR-21: lockstep writes at the largest window, credits run out, 128-line walks with credits returning during them, every window value with an alert in the cycle in which a replayed line enters the delay line, four window commits under traffic and a commit during a walk
 ranks               DR-6: mixed ranks in writes, replays and reads
-reset_core          DR-8, DR-13 and DR-22: core resets in traffic with a commit pending, a reset between the two beats of a line, resets that meet a replayed line's launch on each subchannel, accesses in the first cycle after, 64 credits used and returned
+reset_core          DR-8, DR-13 and DR-22: core resets in traffic with a commit pending, a reset between the two beats of a line, resets that meet a replayed line's launch on each subchannel, read enables that run on into each reset, accesses in the first cycle after, 64 credits used and returned
 reset_axi           DR-13: AXI resets in traffic with a commit pending and a transfer in progress
 skew_clamp          DR-9: every skew, the largest legal one and one above
 read_phases         DR-10: every start phase, rank switches with short gaps, 32 bursts in flight
@@ -48,13 +48,29 @@ interface's reset rule the chip never gives such a reset, and the two long
 resets of that run (64 and 71 cycles) have the PHY return every burst while
 the block is in reset.
 
+In every run, and in every core reset of it (the power-on reset included),
+the bench holds the outputs of all four partitions (``dut.u_subch0`` to
+``u_subch3``) and the top's controller and DFI ports to the values that the
+interface gives around a reset (Resets and Partition ports). It also checks
+in every cycle that ``ctl_rd_last`` is low whenever ``ctl_rd_valid`` is low,
+at the partition pins from a+3 of the power-on reset on and at the top
+outside cycles a to a+2 of each reset. In ``reset_core`` the controller's
+read enables run on for two whole bursts from cycle a, as from a controller
+whose own reset lags, so that the partition's read enable register is seen
+to clear in cycle a+3. We saw each of these checks fail in ``reset_core``
+on a copy of the RTL with one fault that breaks its value, eighteen copies
+in all (for example the partition's ``dfi_wrdata_cs`` without the port
+hold, ``sts_line_tag`` without its reset, or the top's ``ctl_rd_valid``
+without its mask), or on one of the three mutants below.
+
 The workload prints ``FIGURE read_gbps_per_channel 67.20`` and
 ``FIGURE write_gbps_per_channel 59.73`` over a 2,016-cycle window that
-starts at a line's first beat. ``make bench`` ran all twelve in 15.2 s
-with the simulator's build already made, on a machine busy with other jobs,
-9.7 s of them in the counter saturation of ``read_backpressure`` (131,000
-cycles) and 0.3 s in ``registers``. Earlier, on an idle machine, they took
-about 11 s.
+starts at a line's first beat. ``make bench`` ran all twelve in 10.8 s
+with the simulator's build already made and in 16.2 s with the build. About
+half of the run time is the counter saturation of ``read_backpressure``
+(131,000 cycles, 5.6 s alone). Run back to back on the same machine, the
+twelve runs took 12.1 s with this bench and 12.4 s with the previous one,
+so the reset checks cost no measurable time.
 
 Latency figures
 ---------------
@@ -85,15 +101,16 @@ Coverage and mutants
 
 Coverage from all runs is 99.85% of lines (670 of 671) and 98.49% of
 branches (261 of 265) at the top, and 100% of both in the partition's own
-run (``signoff run signoff/NAME.toml --only coverage`` on commit
-``2af8b15`` with the bench described here). Not reached are four branches of
+run (``signoff run signoff/NAME.toml --only coverage`` with the bench
+described here, on the RTL of ``d146cd7``; the same figures as on
+``2af8b15``). Not reached are four branches of
 the log's write queue (``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80),
 which only an acknowledge earlier than the interface allows can reach.
 
 We ran every draw below with ``signoff run signoff/NAME.toml --only mutants
 --out DIR -j 4``, adding ``--seed 2`` for the second draw, on the RTL of
-commit ``d146cd7``. The first column is the bench of that commit, the second
-the bench described here. Each cell gives the mutants caught over all
+commit ``d146cd7``, which is still the RTL. The first column is the bench of
+``f86367b``, the second the bench described here. Each cell gives the mutants caught over all
 modules, then those in control logic.
 
 ==========  ========  ====================  ====================
@@ -101,18 +118,21 @@ level       draw      before                now
 ==========  ========  ====================  ====================
 top         default   30 of 30, 19 of 20    30 of 30, 19 of 20
 top         seed 2    not run               not run
-partition   seed 2    30 of 30, 18 of 20    30 of 30, 19 of 20
-partition   default   29 of 30, 16 of 20    29 of 30, 17 of 20
+partition   seed 2    30 of 30, 19 of 20    30 of 30, 20 of 20
+partition   default   29 of 30, 17 of 20    30 of 30, 18 of 20
 ==========  ========  ====================  ====================
 
 The top's second draw was not run this time. On commit ``2af8b15`` its
 bench caught 29 of 30 and 20 of 20. In the three draws that were run every
-mutant caught before is still caught, and the only new catch is the read
-ECC busy below. The top's one survivor is 103, as before.
+mutant caught before is still caught. The new catches are 30 and 108 of the
+partition's default draw and 99 of its second draw (Pins around a reset,
+below). The partition's default draw keeps 94 and 106, which are
+equivalent, and the top's one survivor is 103, as before.
 
-Mutants that survived an earlier bench, and what each got. The partition's
-default draw and the answers to 99 and 107 of its second draw are from the
-bench of ``d146cd7``, the other rows from that of ``2af8b15``.
+Mutants that survived an earlier bench, and what each got. The answers to
+30 and 108 of the partition's default draw and to 99 of its second draw
+are from the bench described here, the others from earlier benches, and
+each of them still holds.
 
 ==================  ====  ======================================================  ==============================================
 draw                no.   mutant                                                  answer
@@ -126,18 +146,15 @@ top, seed 2         22    test pin of ``u_subch1``'s gearbox stage gate inverted
 top, seed 2         105   alert clear of delay-line stage 46 at window 47         caught by ``credits_window``, alert at a
                                                                                   replayed line's entry
 partition, seed 2   1     lost reset of ``replay_held`` in the ingress            caught by ``reset_core``, resets at a launch
-partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker            open, the partition's ``dfi_rddata_en`` in
-                                                                                  the first cycle of a reset is not specified
+partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker            caught by every run, pins around a reset
 partition, seed 2   100   write gearbox busy without its timeline                 caught by ``walk_alert``, a commit after a
                                                                                   fatal walk
 partition, seed 2   107   read ECC busy stuck at 0                                caught by ``registers``, a commit behind reads
-partition, default  30    bit 3 of the reset value of ``line_slot`` inverted      open, ``sts_line_slot`` without
-                                                                                  ``sts_line_valid`` is not specified
+partition, default  30    bit 3 of the reset value of ``line_slot`` inverted      caught by every run, pins around a reset
 partition, default  94    ``rp_launch`` stuck at 0 in the ``line_tag`` condition  equivalent
 partition, default  99    read ECC busy stuck at 0 (as 107 of seed 2)             caught by ``registers``, a commit behind reads
 partition, default  106   second hold-buffer macro enable stuck at 1              equivalent
-partition, default  108   ``port_hold`` stuck at 0 in the clear of ``out_last``   open, ``ctl_rd_last`` without
-                                                                                  ``ctl_rd_valid`` is not specified
+partition, default  108   ``port_hold`` stuck at 0 in the clear of ``out_last``   caught by ``reset_core``, pins around a reset
 ==================  ====  ======================================================  ==============================================
 
 Resets at a launch. The name of mutant 20 is only one alias of the
@@ -222,27 +239,29 @@ C+8 go out new. The bench also fails when the commit would be requested
 outside the read train, which we saw on a copy that requested it eleven
 cycles late.
 
-Open survivors. Each changes a pin whose value in that cycle the interface
-does not give, so no check is written for it:
+Pins around a reset. The interface now gives the value of every partition
+output around a core reset (Partition ports) and of the top's ports that
+come straight from the partitions (Resets). The bench checks them in every
+reset of every run. The three mutants that were open before each break one
+of these values:
 
-* 30 (partition, default). ``line_slot`` drives ``sts_line_slot`` and the
-  macro address outside replay reads. After a reset the pin reads 8 instead
-  of 0 until the first beat 0, while ``sts_line_valid`` is low and the
-  macros are not enabled. Partition ports give ``sts_line_slot`` only with
-  ``sts_line_valid``.
-* 108 (partition, default). ``out_last`` is not cleared by stage 3, so for
-  one cycle, until stage 4 clears it, it can be high while ``ctl_rd_valid``
-  is already low at the partition and at the top. ``ctl_rd_last`` goes
-  straight to the top's port, where the mutant shows that 1. The interface
-  defines ``ctl_rd_last`` only for an offered beat.
-* 99 (partition, seed 2). The read enable register is not cleared by stage
-  3, so the partition's ``dfi_rddata_en`` pin follows ``ctl_rd_en`` for one
-  more cycle, until stage 4 clears it and the rank queue. The top holds its
-  ``dfi_rddata_en`` low from its own first stage, so no output of
-  ``bracken_mdp`` differs. The Resets section gives the hold for the top's
-  ports only, and the RTL's own partition pin also follows ``ctl_rd_en`` in
-  the cycle after the partition's ``rst_n`` is first sampled low, so the
-  documents give no value for that pin that the mutant breaks.
+* 30 (partition, default). ``sts_line_slot`` reads 8 instead of 0 from
+  cycle a+4 of the power-on reset, so every run fails.
+* 108 (partition, default). The mutant keeps ``out_valid`` as well as
+  ``out_last`` through stage 3. After a read beat in cycle a+2 the
+  partition's ``ctl_rd_valid`` and ``ctl_rd_last`` can then still be high
+  in cycle a+3, and the top's ``ctl_rd_last`` high with its
+  ``ctl_rd_valid`` low. ``reset_core`` fails in its mid-traffic resets.
+* 99 (partition, seed 2). The name is one alias of the partition's whole
+  ``port_hold``, so the mutant lifts the hold of every partition output.
+  The partition's ``dfi_wrdata_en`` and ``dfi_wrdata_cs`` then show the
+  write gearbox's output register in cycle a+2 and ``dfi_rddata_en`` shows
+  the controller's enables in cycle a+3. Every run fails at the power-on
+  reset, where the sign-off command starts each flop at one.
+
+The bench binds a small probe to every ``mdp_subch`` instance to read its
+pins. The top's mutant runs use a flattened design with no such instance,
+and there the bench prints a note and checks the top's ports alone.
 
 Own checks
 ----------
