@@ -292,3 +292,19 @@ alone, by a reader who had no part in the change, gave the cases below.
        themselves, which have no arc from an input to an output.
      - ``make view-arcs`` on the A0 and B0 views, and ``make
        view-arcs-fails``.
+   * - DR-28
+     - At a core reset the top holds only its ready and valid outputs from
+       edge a. The ports that come straight from the partitions
+       (``ctl_rd_last``, ``dfi_wrdata``, ``dfi_wrdata_cs``,
+       ``dfi_rddata_cs``) can still show cut traffic for up to four cycles,
+       and the partition's own ``ctl_wr_ready`` can take a beat in cycles a
+       and a+1 that the controller does not see taken.
+     - minor
+     - Left in the frozen RTL. The interface states the values of every
+       partition output and the exceptions at the top's ports, and that the
+       PHY and the controller qualify these ports with their enables and
+       valids during a reset. The reset clears the beat taken in the
+       partition.
+     - Interface, sections Resets and Partition ports. Every run checks the
+       pins of all four partitions and the top's ports in every reset
+       (``reset_core`` in mid-traffic, with read enables running on).
