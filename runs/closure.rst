@@ -9,6 +9,54 @@ partition). Commit ``2af8b15`` forms and registers the hold inside the
 partition, so no partition output depends on a partition input in the same
 cycle, and the partition's views have no such arc (``make view-arcs``).
 
+Clean run on d146cd7
+--------------------
+
+``SIGNOFF_RECORD=1 make signoff`` rebuilt both levels and the B0 ECO from
+commit ``d146cd7`` in a fresh clone with an empty build folder and passed
+all 20 steps in 124 minutes. The partition's and the top's final DEFs were
+byte for byte those of the run of ``e0ea36b`` below, and the recording left
+``runs/signoff.csv`` unchanged::
+
+    passed layout-subch (63 s)
+    passed layout-top (131 s)
+    passed signoff-subch (1105 s)
+    passed signoff-top (2028 s)
+    passed xcheck (1 s)
+    passed scanshift-subch (1 s)
+    passed scanshift-top (1 s)
+    passed vt-share (2 s)
+    passed floorplan-subch (2 s)
+    passed floorplan-top (4 s)
+    passed view-arcs (1 s)
+    passed hold-buffer-area (8 s)
+    passed flat-timing (37 s)
+    passed eco-b0 (862 s)
+    passed equiv-b0-subch (5 s)
+    passed view-arcs-b0 (1 s)
+    passed b0-figures (17 s)
+    passed signoff-subch-b0 (1182 s)
+    passed signoff-top-b0 (1992 s)
+    passed flat-timing-b0 (29 s)
+    signoff: 20 passed, 0 failed
+
+    SIGNOFF PASS mdp_subch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bracken_mdp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mdp_subch_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bracken_mdp_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal those in the table of section Sign-off below, the B0
+columns being the repeated B0 stage's. Flat timing gave setup +18.4 ps at
+SS and hold +8.0 ps at FF for A0, and +19.8 ps and +4.4 ps for B0 at 10 ps
+of hold uncertainty. The B0 ECO touched 373 cells of the partition (1.42%)
+and 55 of the top (0.33%), with hold buffers at 7.21% and 3.83% of cell
+area. The run's tests are those of ``d146cd7``. The bench changes that
+followed (commits ``f86367b`` and ``967d0dc``) change no design or layout
+input.
+
+First run on e0ea36b
+--------------------
+
 One ``make signoff`` run then rebuilt everything from commit ``e0ea36b`` in a
 clean clone with an empty build folder, with ``SIGNOFF_RECORD=1`` since the
 figures had moved. It took 124 minutes and passed every step but the B0

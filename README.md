@@ -10,7 +10,8 @@ the AXI4-Lite registers, about 121,000 placed cells and 10 SRAMs in all.
 
 ![Routed top level: four partitions with their hold-buffer macros on the west side, and the strip along the south edge](doc/layout.png)
 
-The picture is the routed A0 top of commit `e0ea36b` (`make doc-image`).
+The picture is the routed A0 top of commit `e0ea36b`, whose layout the run
+of `d146cd7` rebuilt byte for byte (`make doc-image`).
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `design_review.rst`, `replay_model.rst`, `integration.rst`,
 `verification.rst`).
@@ -19,28 +20,23 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `7f7a86d` because flat timing showed that the replay hold reached
 `ctl_wr_ready` through the partition in the same cycle; the hold is now
 formed and registered in the partition. One `make signoff` run on commit
-`e0ea36b`, from a clean clone with an empty build folder, rebuilt both
-levels from the committed files and passed 19 of its 20 steps: SIGNOFF PASS
-in the whole runs of `mdp_subch`, `bracken_mdp` and `mdp_subch_b0`, every
-own check, and flat timing of the whole hierarchy at A0 and at B0
-(`runs/closure.rst`). The B0 top failed its sign-off on one port's
-transition (`s_axi_rdata[19]`, 82.2 ps against 80 ps), because the B0 ECO
-judged transitions on the layout's own extraction. After the fix (commits
-`a4e4227` and `531c525`) the B0 stage was repeated in the same clone on the
-same A0 databases: both B0 levels gave SIGNOFF PASS (`mdp_subch_b0` setup
-+58.6 ps, hold +3.2 ps; `bracken_mdp_b0` +30.8 ps, +4.3 ps, at 10 ps of hold
-uncertainty), and flat timing of the B0 hierarchy passed (setup +19.8 ps,
-hold +4.4 ps). **A single `make signoff` that passes everywhere on the final
-commit has not been run yet**, and release 1.0 is not declared.
+`d146cd7`, from a fresh clone with an empty build folder, rebuilt both
+levels and the B0 ECO from the committed files and passed all 20 of its
+steps: SIGNOFF PASS in the whole runs of `mdp_subch`, `bracken_mdp`,
+`mdp_subch_b0` and `bracken_mdp_b0`, every own check, and flat timing of
+the whole hierarchy at A0 and at B0 (`runs/closure.rst`, section Clean run
+on d146cd7). Its layouts are byte for byte those of the earlier run of
+`e0ea36b`.
 
 ## Targets and results
 
-Figures come from that run (slow corner SS 0.63 V 100 C and fast corner FF,
-5% derates, 10% on the SRAMs, extracted parasitics, propagated clocks) and
-from the project's own checks of the same databases. The B0 rows come from
-the B0 stage repeated on commit `531c525`, on the same A0 databases. The
-SRAMs have only a typical view and an abstract, so every figure on an SRAM
-path is an estimate.
+Figures come from that run on `d146cd7` (slow corner SS 0.63 V 100 C and
+fast corner FF, 5% derates, 10% on the SRAMs, extracted parasitics,
+propagated clocks) and from the project's own checks of the same
+databases, except the mutant rows, which come from `signoff run --only
+mutants` with the bench of `967d0dc` on the same RTL. The SRAMs have only a
+typical view and an abstract, so every figure on an SRAM path is an
+estimate.
 
 | target | specification | partition `mdp_subch` | top `bracken_mdp` |
 |---|---|---|---|
@@ -61,7 +57,7 @@ path is an estimate.
 | routing layers | partition M1-M6, top M1-M7 | M2 to M6 used | M2 to M7 used |
 | SLVT share | at most 35% of cells | 0.14% (placement) | 2.80% (placement), 0.52% over the design |
 | coverage | 90% of lines and branches | 100% and 100% | 99.85% and 98.49% |
-| mutants, default draw | 85% of 30, 70% of 20 in control | 96.7% and 80% | 100% and 95% |
+| mutants, default draw | 85% of 30, 70% of 20 in control | 100% and 90% | 100% and 95% |
 | power, workload run | | 33.8 mW | 153.4 mW (partitions included) |
 | flat timing of the whole hierarchy, A0 | not negative | both levels flat: setup +18.4 ps at SS, hold +8.0 ps at FF, every corner and mode (`make flat-timing`) | |
 | B0: setup at SS | not negative | +58.6 ps | +30.8 ps |
@@ -74,25 +70,27 @@ path is an estimate.
 
 ## Open
 
-- **No single clean run passes everywhere yet.** The `make signoff` run of
-  `e0ea36b` passed every step but the B0 top's sign-off, which failed on
-  one port's transition (`s_axi_rdata[19]`, 82.2 ps against 80). The ECO
-  fix (`a4e4227`, `531c525`) was checked by rerunning the B0 stage of that
-  run on the same A0 databases, not by a new `make signoff` from a clean
-  checkout (`runs/closure.rst`).
-- Release 1.0 is not declared: `signoff run --release` passed at the
-  partition (A0 and B0) and has not been run at the top (A0 and B0).
+- Release 1.0 is not declared: `signoff run --release` has not yet been run
+  on the four configurations at one commit.
 - The top's clock tree was not moved. Its registers arrive 24.7 ps after the
-  partitions' at SS and 5.8 ps before them at FF (`runs/flat_timing.rst`).
-- Mutants: the partition's default draw leaves five survivors (30, 94, 99,
-  106, 108) and its second draw one (107, the read ECC's busy signal in the
-  commit condition) without a better test. Three others are argued
-  equivalent (`doc/verification.rst`). The message of commit `e0ea36b`
+  partitions' at SS and 5.8 ps before them at FF, because the tree stage's
+  estimate reads the top's trees early against the trunk. A balance that
+  counts that offset left them 0.9 ps late at SS and 19.6 ps early at FF and
+  gained 0.3 ps of flat hold and 5.7 ps of flat setup; it was not taken into
+  the flow (`runs/flat_timing.rst`, section Top clock tree balance).
+- At a core reset the ports that come straight from the partitions
+  (`ctl_rd_last`, DFI write data and chip selects) can show cut traffic for
+  up to four cycles while the top already holds the enables and valids. The
+  frozen RTL keeps this; the interface states it and the bench checks it
+  (DR-28 in `doc/design_review.rst`).
+- Mutants: two survivors of the partition's default draw (94 and 106) and
+  two of the top's draws (103, and 22 of the second draw) are argued
+  equivalent in `doc/verification.rst`, not killed. The top's second draw
+  was last run on the bench of `2af8b15`. The message of commit `e0ea36b`
   describes the kill of the top's survivor wrongly; the verification notes
   give the right mechanism.
-- `make handoff` built every view of both revisions in the clean clone
-  (commit `bbba048`, 957 MB in four minutes), but no chip-level flow has
-  read them yet.
+- The top's hand-off views carry no arc for its 14 tied-low outputs; the
+  chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
   which chip integration must give (`doc/integration.rst`).
 - The locked planned cell counts are twice the specification's estimates at
@@ -101,20 +99,14 @@ path is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is meant to contain both revisions of both levels (A0, and B0
-made from the signed-off A0 databases by `make eco-b0`), their sign-off
+Release 1.0 is to contain both revisions of both levels (A0, and B0 made
+from the signed-off A0 databases by `make eco-b0`), their sign-off
 configurations (`signoff/mdp_subch.toml`, `signoff/bracken_mdp.toml` and
 their `_b0` variants with `signoff/b0.limits.toml`), the ECO scripts
 (`flow/eco_b0.tcl`, `flow/eco_b0_slews.tcl`, `flow/eco_b0_rcx.tcl`) and
 the hand-off views that `make handoff` builds. Its figures are those above,
-from the `make signoff` run of `e0ea36b` and the B0 stage repeated on
-`531c525`.
-
-It is not released. `signoff run --release` on commit `c9117fc`, on the
-databases of the runs above, gave SIGNOFF PASS for `mdp_subch` and
-`mdp_subch_b0` (`runs/closure.rst`). It has not been run for `bracken_mdp`
-and `bracken_mdp_b0`, for want of time in this session after the clean
-run's failure. Every item under Open above still stands.
+from the `make signoff` run of `d146cd7`. It is declared once `signoff run
+--release` passes on all four configurations at one commit.
 
 ## Using the repository
 
@@ -145,6 +137,7 @@ fresh clone of `c9117fc`, with an empty HOME. Other targets:
 | `make vt-share`, `make hold-buffer-area`, `make b0-figures` | the SLVT share, the hold-buffer share and the B0 figures |
 | `make view-arcs` | every timing view of the partition has only arcs from or checked against its clock |
 | `make flat-timing` | both levels timed flat at both corners and in both modes, with the clock arrival of each level |
+| `make handoff-read` | reads the views that `make handoff` collected as a chip-level flow would: outlines, port sets, corner order and a chip session a corner |
 
 Each own check has a `-fails` target that shows it failing on a bad input.
 `build/` should be a link to a folder outside the checkout (for example
