@@ -66,9 +66,10 @@ The views leave out the following:
 
 The margin left for integration comes from the flat runs of the whole
 hierarchy (run record "Flat timing and hold-buffer area"), not from these
-views. The flat timing run of commit 2af8b15 gives A0 a setup WNS of
-18.4 ps at the slow corner and a hold WNS of 8.0 ps at the fast corner, with
-5 ps of hold uncertainty, and B0 18.5 ps and 4.4 ps, with 10 ps.
+views. The flat timing of the ``make signoff`` run of ``d146cd7`` gives A0
+a setup WNS of 18.4 ps at the slow corner and a hold WNS of 8.0 ps at the
+fast corner, with 5 ps of hold uncertainty, and B0 19.8 ps and 4.4 ps,
+with 10 ps.
 
 Parasitics
 ~~~~~~~~~~
@@ -98,8 +99,8 @@ missing or cannot be read, and on any of the following:
   and directions) and the ports of the netlist are not the same set.
 * A chip session of one corner gives an error, a port that does not reach
   the level, an SDC query that matches nothing, an unconstrained endpoint
-  other than a constant output (below), negative setup slack at the slow corner or negative hold slack at the fast
-  corner. The session reads the kit's LEFs and the level's LEF, the kit's
+  other than a constant output (below), negative setup slack at the slow
+  corner or negative hold slack at the fast corner. The session reads the kit's LEFs and the level's LEF, the kit's
   Liberty of that corner with its SRAM views and the level's view, and a
   generated netlist that brings every port of the level out under its own
   name. The level is placed as a fixed macro, and the clocks are ideal at
@@ -127,6 +128,19 @@ unconstrained endpoints and should treat them as constant 0. The check
 traces every output of the hand-off netlist through buffers to a tie cell,
 prints the outputs that it finds constant, and accepts exactly these as
 unconstrained endpoints.
+
+``make handoff`` and ``make handoff-read`` on the layouts of the ``make
+signoff`` run of ``d146cd7`` (collected at commit ``2ac4271``, 957 MB) gave
+PASS for every level, revision and corner. The slacks at the ports, in ps:
+
+===============  ==============  ==============  ==============
+level            setup, slow     hold, fast      arcs compared
+===============  ==============  ==============  ==============
+A0 partition     111.92          22.20           3,846
+A0 top           92.85           41.24           14,954
+B0 partition     111.92          17.20           3,846
+B0 top           93.09           36.70           14,954
+===============  ==============  ==============  ==============
 
 Outline and pins
 ----------------
