@@ -119,15 +119,15 @@ level       draw      before                now
 top         default   30 of 30, 19 of 20    30 of 30, 19 of 20
 top         seed 2    not run               not run
 partition   seed 2    30 of 30, 19 of 20    30 of 30, 20 of 20
-partition   default   29 of 30, 17 of 20    30 of 30, 18 of 20
+partition   default   29 of 30, 17 of 20    29 of 30, 18 of 20
 ==========  ========  ====================  ====================
 
 The top's second draw was not run this time. On commit ``2af8b15`` its
 bench caught 29 of 30 and 20 of 20. In the three draws that were run every
-mutant caught before is still caught. The new catches are 30 and 108 of the
+mutant caught before is still caught. The new catches are 108 of the
 partition's default draw and 99 of its second draw (Pins around a reset,
-below). The partition's default draw keeps 94 and 106, which are
-equivalent, and the top's one survivor is 103, as before.
+below). The partition's default draw keeps 30, which is open, and 94 and
+106, which are equivalent, and the top's one survivor is 103, as before.
 
 Mutants that survived an earlier bench, and what each got. The answers to
 30 and 108 of the partition's default draw and to 99 of its second draw
@@ -150,7 +150,7 @@ partition, seed 2   99    ``port_hold`` stuck at 0 in the rank tracker          
 partition, seed 2   100   write gearbox busy without its timeline                 caught by ``walk_alert``, a commit after a
                                                                                   fatal walk
 partition, seed 2   107   read ECC busy stuck at 0                                caught by ``registers``, a commit behind reads
-partition, default  30    bit 3 of the reset value of ``line_slot`` inverted      caught by every run, pins around a reset
+partition, default  30    bit 3 of the reset value of ``line_slot`` inverted      open, differs only at a partition pin
 partition, default  94    ``rp_launch`` stuck at 0 in the ``line_tag`` condition  equivalent
 partition, default  99    read ECC busy stuck at 0 (as 107 of seed 2)             caught by ``registers``, a commit behind reads
 partition, default  106   second hold-buffer macro enable stuck at 1              equivalent
@@ -241,27 +241,28 @@ cycles late.
 
 Pins around a reset. The interface now gives the value of every partition
 output around a core reset (Partition ports) and of the top's ports that
-come straight from the partitions (Resets). The bench checks them in every
-reset of every run. The three mutants that were open before each break one
-of these values:
+come straight from the partitions (Resets). The bench checks the top's
+ports in every reset of every run. A first version also read the partition
+pins through a probe bound into each ``mdp_subch`` instance, and passed on
+the RTL in all twelve runs, but the sign-off command's design check
+refuses a bench that reaches inside the design, so the probe was taken out.
+The partition's own values in the table are therefore not checked by the
+bench. Of the three mutants that were open before:
 
-* 30 (partition, default). ``sts_line_slot`` reads 8 instead of 0 from
-  cycle a+4 of the power-on reset, so every run fails.
 * 108 (partition, default). The mutant keeps ``out_valid`` as well as
-  ``out_last`` through stage 3. After a read beat in cycle a+2 the
-  partition's ``ctl_rd_valid`` and ``ctl_rd_last`` can then still be high
-  in cycle a+3, and the top's ``ctl_rd_last`` high with its
-  ``ctl_rd_valid`` low. ``reset_core`` fails in its mid-traffic resets.
+  ``out_last`` through stage 3. After a read beat in cycle a+2 the top's
+  ``ctl_rd_last`` can then be high in cycle a+3 with its ``ctl_rd_valid``
+  low. ``reset_core`` fails in its mid-traffic resets.
 * 99 (partition, seed 2). The name is one alias of the partition's whole
-  ``port_hold``, so the mutant lifts the hold of every partition output.
-  The partition's ``dfi_wrdata_en`` and ``dfi_wrdata_cs`` then show the
-  write gearbox's output register in cycle a+2 and ``dfi_rddata_en`` shows
-  the controller's enables in cycle a+3. Every run fails at the power-on
-  reset, where the sign-off command starts each flop at one.
-
-The bench binds a small probe to every ``mdp_subch`` instance to read its
-pins. The top's mutant runs use a flattened design with no such instance,
-and there the bench prints a note and checks the top's ports alone.
+  ``port_hold``, so the mutant lifts the hold of every partition output,
+  and the top's ``dfi_wrdata_cs`` shows the write gearbox's output register
+  from cycle a+2 of the power-on reset, where the sign-off command starts
+  each flop at one, so every run fails.
+* 30 (partition, default) stays open. ``sts_line_slot`` reads 8 instead of
+  0 while ``sts_line_valid`` is low after a reset, against the table in
+  Partition ports. The top reads the pin only with ``sts_line_valid``, and
+  a line's beat 0 loads ``line_slot`` before any use, so no port of the top
+  differs and the bench cannot see it.
 
 Own checks
 ----------
