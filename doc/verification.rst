@@ -108,26 +108,30 @@ the log's write queue (``rtl/mdp_retry_queue.sv`` lines 62, 77, 78 and 80),
 which only an acknowledge earlier than the interface allows can reach.
 
 We ran every draw below with ``signoff run signoff/NAME.toml --only mutants
---out DIR -j 4``, adding ``--seed 2`` for the second draw, on the RTL of
-commit ``d146cd7``, which is still the RTL. The first column is the bench of
-``f86367b``, the second the bench described here. Each cell gives the mutants caught over all
-modules, then those in control logic.
+--out DIR -j 4`` (``-j 3`` for the top's second draw), adding ``--seed 2``
+for the second draw, on the RTL of commit ``d146cd7``, which is still the
+RTL. The first column is the bench of ``f86367b``, the second the bench
+described here (commit ``7daebea``; its top default draw is CI's run of
+that commit). Each cell gives the mutants caught over all modules, then
+those in control logic.
 
 ==========  ========  ====================  ====================
 level       draw      before                now
 ==========  ========  ====================  ====================
 top         default   30 of 30, 19 of 20    30 of 30, 19 of 20
-top         seed 2    not run               not run
+top         seed 2    not run               29 of 30, 20 of 20
 partition   seed 2    30 of 30, 19 of 20    30 of 30, 20 of 20
 partition   default   29 of 30, 17 of 20    29 of 30, 18 of 20
 ==========  ========  ====================  ====================
 
-The top's second draw was not run this time. On commit ``2af8b15`` its
-bench caught 29 of 30 and 20 of 20. In the three draws that were run every
+The top's second draw was run only with the bench described here
+(commit ``7daebea``), with the same figures as on commit ``2af8b15`` and
+the same survivor, 22. In the three draws that have a before column every
 mutant caught before is still caught. The new catches are 108 of the
 partition's default draw and 99 of its second draw (Pins around a reset,
 below). The partition's default draw keeps 30, which is open, and 94 and
-106, which are equivalent, and the top's one survivor is 103, as before.
+106, which are equivalent, and the top's default draw keeps 103, as
+before.
 
 Mutants that survived an earlier bench, and what each got. The answers to
 30 and 108 of the partition's default draw and to 99 of its second draw

@@ -34,7 +34,7 @@ Figures come from that run on `d146cd7` (slow corner SS 0.63 V 100 C and
 fast corner FF, 5% derates, 10% on the SRAMs, extracted parasitics,
 propagated clocks) and from the project's own checks of the same
 databases, except the mutant rows, which come from `signoff run --only
-mutants` with the bench of `967d0dc` on the same RTL. The SRAMs have only a
+mutants` with the bench of `7daebea` on the same RTL. The SRAMs have only a
 typical view and an abstract, so every figure on an SRAM path is an
 estimate.
 
@@ -57,7 +57,7 @@ estimate.
 | routing layers | partition M1-M6, top M1-M7 | M2 to M6 used | M2 to M7 used |
 | SLVT share | at most 35% of cells | 0.14% (placement) | 2.80% (placement), 0.52% over the design |
 | coverage | 90% of lines and branches | 100% and 100% | 99.85% and 98.49% |
-| mutants, default draw | 85% of 30, 70% of 20 in control | 100% and 90% | 100% and 95% |
+| mutants, default draw | 85% of 30, 70% of 20 in control | 96.7% and 90% | 100% and 95% |
 | power, workload run | | 33.8 mW | 153.4 mW (partitions included) |
 | flat timing of the whole hierarchy, A0 | not negative | both levels flat: setup +18.4 ps at SS, hold +8.0 ps at FF, every corner and mode (`make flat-timing`) | |
 | B0: setup at SS | not negative | +58.6 ps | +30.8 ps |
@@ -83,9 +83,13 @@ estimate.
   up to four cycles while the top already holds the enables and valids. The
   frozen RTL keeps this; the interface states it and the bench checks it
   (DR-28 in `doc/design_review.rst`).
-- Mutants: two survivors of the partition's default draw (94 and 106) and
-  two of the top's draws (103, and 22 of the second draw) are argued
-  equivalent in `doc/verification.rst`, not killed. The top's second draw
+- Mutants: survivor 30 of the partition's default draw (a reset value bit
+  of `line_slot`) has no test. It changes only the partition's
+  `sts_line_slot` while `sts_line_valid` is low, which no port of the top
+  shows, and sign-off refuses a bench that reaches inside the design. Two
+  survivors of that draw (94 and 106) and two of the top's draws (103, and
+  22 of the second draw) are argued equivalent in `doc/verification.rst`,
+  not killed. The top's second draw
   was last run on the bench of `2af8b15`. The message of commit `e0ea36b`
   describes the kill of the top's survivor wrongly; the verification notes
   give the right mechanism.
@@ -118,8 +122,8 @@ It runs the bench, coverage and mutants at the top and the bench and
 coverage at the partition (`signoff run --only ...`), the model's unit
 tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
-netlist, and `signoff run --early` on both levels. It took 8.2 minutes in a
-fresh clone of `c9117fc`, with an empty HOME. Other targets:
+netlist, and `signoff run --early` on both levels. It took 9.3 minutes in a
+fresh clone of `7daebea`, with an empty HOME. Other targets:
 
 | target | does |
 |---|---|
