@@ -154,10 +154,10 @@ Own checks
 Every database of the run equals, byte for byte in its DEF, the one built
 in the working folder before it, from which the flat records were taken.
 
-Not checked
------------
+Not checked in that run
+-----------------------
 
-- No single ``make signoff`` has passed every step on the final commit.
+- No single ``make signoff`` had passed every step on the final commit.
   The ECO fix was checked by repeating the B0 stage only.
 - ``signoff run --release`` was run at the partition only (below).
 - The top's clock tree was not moved: its registers arrive 24.7 ps after
@@ -168,8 +168,8 @@ Not checked
 - The SRAMs have only a typical view, so every figure on an SRAM path is an
   estimate.
 
-Release runs
-------------
+Release runs of the partition on c9117fc
+----------------------------------------
 
 With the recorded figures committed (``c9117fc``), ``signoff run --release``
 ran on the partition's A0 and B0 databases of the runs above, in the same
@@ -180,3 +180,39 @@ clone::
     SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The release runs of ``bracken_mdp`` and ``bracken_mdp_b0`` were not made.
+
+Release 1.0 on 7daebea
+----------------------
+
+``signoff run signoff/NAME.toml --release -j 4`` ran on commit
+``7daebea``, one configuration at a time, in the clone of the ``make
+signoff`` run of ``d146cd7`` and on its databases. The commits between the
+two change the bench, the hand-off read, the documents and the records, and
+no design, constraint or layout input, so the release runs judged the same
+layouts and took the bench, coverage, gate-level simulation and mutants
+again with the final bench. Every record check passed against ``runs/signoff.csv``::
+
+    SIGNOFF PASS mdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+An excerpt of the B0 top's release report::
+
+    PASS  electrical   13 of 13 items passed, 241 s
+    PASS  slack        36 of 36 items passed, 241 s
+    PASS  lvs          7 of 7 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 848 s
+    PASS  coverage     3 of 3 items passed, 923 s
+    PASS  mutants      2 of 2 items passed, 2152 s
+    PASS  drc          3 of 3 items passed, 2164 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bracken_mdp_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+The runs took 19, 34, 19 and 36 minutes. Their figures equal those of
+the ``make signoff`` run. Before them, ``make handoff`` collected the views of
+both revisions from the same databases and ``make handoff-read`` passed on
+them (Bracken-MDP integration notes, section Reading the views at the
+chip).

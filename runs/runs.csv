@@ -69,3 +69,7 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-20,d146cd7,bracken_mdp,B0 sign-off by make signoff (pass),30.8,0.0,4.3,-,0,2144.5,16468
 2026-12-20,d146cd7,bracken_mdp,B0 flat timing by make signoff (pass),19.8,0.0,4.4,-,-,-,-
 2026-12-20,d146cd7,bracken_mdp,top tree balance with the estimate's offset: flat timing (pass; not taken),24.1,0.0,8.3,-,-,-,-
+2026-12-20,7daebea,mdp_subch,release sign-off (pass),58.5,0.0,8.3,-,0,4257.5,26300
+2026-12-20,7daebea,bracken_mdp,release sign-off (pass),29.8,0.0,8.0,-,0,2142.2,16443
+2026-12-20,7daebea,mdp_subch,B0 release sign-off (pass),58.6,0.0,3.2,-,0,4259.3,26326
+2026-12-20,7daebea,bracken_mdp,B0 release sign-off (pass),30.8,0.0,4.3,-,0,2144.5,16468

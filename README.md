@@ -26,7 +26,9 @@ steps: SIGNOFF PASS in the whole runs of `mdp_subch`, `bracken_mdp`,
 `mdp_subch_b0` and `bracken_mdp_b0`, every own check, and flat timing of
 the whole hierarchy at A0 and at B0 (`runs/closure.rst`, section Clean run
 on d146cd7). Its layouts are byte for byte those of the earlier run of
-`e0ea36b`.
+`e0ea36b`. **Release 1.0 is declared at commit `7daebea`**: `signoff run
+--release` gave SIGNOFF PASS for all four configurations there, on the
+databases of that run.
 
 ## Targets and results
 
@@ -70,8 +72,6 @@ estimate.
 
 ## Open
 
-- Release 1.0 is not declared: `signoff run --release` has not yet been run
-  on the four configurations at one commit.
 - The top's clock tree was not moved. Its registers arrive 24.7 ps after the
   partitions' at SS and 5.8 ps before them at FF, because the tree stage's
   estimate reads the top's trees early against the trunk. A balance that
@@ -103,14 +103,26 @@ estimate.
 
 ## Release 1.0
 
-Release 1.0 is to contain both revisions of both levels (A0, and B0 made
-from the signed-off A0 databases by `make eco-b0`), their sign-off
-configurations (`signoff/mdp_subch.toml`, `signoff/bracken_mdp.toml` and
-their `_b0` variants with `signoff/b0.limits.toml`), the ECO scripts
-(`flow/eco_b0.tcl`, `flow/eco_b0_slews.tcl`, `flow/eco_b0_rcx.tcl`) and
-the hand-off views that `make handoff` builds. Its figures are those above,
-from the `make signoff` run of `d146cd7`. It is declared once `signoff run
---release` passes on all four configurations at one commit.
+Release 1.0 is commit `7daebea`. It contains both revisions of both levels
+(A0, and B0 made from the signed-off A0 databases by `make eco-b0`), their
+sign-off configurations (`signoff/mdp_subch.toml`,
+`signoff/bracken_mdp.toml` and their `_b0` variants with
+`signoff/b0.limits.toml`), the ECO scripts (`flow/eco_b0.tcl`,
+`flow/eco_b0_slews.tcl`, `flow/eco_b0_rcx.tcl`) and the hand-off views that
+`make handoff` builds (none is committed). Its figures are those above,
+from the `make signoff` run of `d146cd7`; the commits between the two
+change the bench, the hand-off read, the documents and the records, and no
+design, constraint or layout input.
+
+| configuration | `signoff run --release` on `7daebea` |
+|---|---|
+| `mdp_subch` | SIGNOFF PASS, 29 passed |
+| `bracken_mdp` | SIGNOFF PASS, 30 passed |
+| `mdp_subch_b0` | SIGNOFF PASS, 30 passed |
+| `bracken_mdp_b0` | SIGNOFF PASS, 31 passed |
+
+The release runs are recorded in `runs/closure.rst` (section Release 1.0 on
+7daebea). Every item under Open above stands in the release.
 
 ## Using the repository
 
