@@ -81,18 +81,16 @@ estimate.
 - At a core reset the ports that come straight from the partitions
   (`ctl_rd_last`, DFI write data and chip selects) can show cut traffic for
   up to four cycles while the top already holds the enables and valids. The
-  frozen RTL keeps this; the interface states it and the bench checks it
-  (DR-28 in `doc/design_review.rst`).
+  frozen RTL keeps this; the interface states it and the bench checks it at
+  the top's ports (DR-28 in `doc/design_review.rst`).
 - Mutants: survivor 30 of the partition's default draw (a reset value bit
   of `line_slot`) has no test. It changes only the partition's
   `sts_line_slot` while `sts_line_valid` is low, which no port of the top
   shows, and sign-off refuses a bench that reaches inside the design. Two
   survivors of that draw (94 and 106) and two of the top's draws (103, and
   22 of the second draw) are argued equivalent in `doc/verification.rst`,
-  not killed. The top's second draw
-  was last run on the bench of `2af8b15`. The message of commit `e0ea36b`
-  describes the kill of the top's survivor wrongly; the verification notes
-  give the right mechanism.
+  not killed. The message of commit `e0ea36b` describes the kill of the
+  top's survivor wrongly; the verification notes give the right mechanism.
 - The top's hand-off views carry no arc for its 14 tied-low outputs; the
   chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
