@@ -8,7 +8,7 @@ LAYOUT ?= laypnr
 # refuses a path through a symbolic link and inputs in its working folder, so
 # the job runs in the real build folder with every input in in/ below it.
 EQUIV_DEF ?= $(BUILD)/ci/place.def
-EQUIV_STAGES ?= $(BUILD)/synth_stages
+EQUIV_STAGES ?= $(SYNTH_BUILD)/synth_stages
 EQUIV_DIR = $(realpath build)/equiv/$(LEVEL)
 EQUIV_BLOCK_LEFS = $(BLOCK_LEFS)
 EQUIV_THREADS = 4
@@ -67,7 +67,7 @@ define equiv_proof
 	@echo "equiv: $(LEVEL) is equivalent to its RTL"
 endef
 
-equiv: $(EQUIV_DEF) $(BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist.tcl
+equiv: $(EQUIV_DEF) $(SYNTH_BUILD)/synth.v tools/equiv_job.yaml scripts/export_netlist.tcl
 	$(equiv_proof)
 
 # B0
@@ -84,4 +84,17 @@ equiv-b0: EQUIV_DIR = $(realpath build)/equiv/$(LEVEL)_b0
 equiv-b0: EQUIV_BLOCK_LEFS = $(ECO_BLOCK_LEFS)
 equiv-b0: $(ECO_OUT)/final.def tools/equiv_job.yaml scripts/export_netlist.tcl
 	@test -z "$(BLOCKS)" || { echo "equiv-b0: $(LEVEL) holds blocks, whose scan inputs this proof cannot hold"; exit 1; }
+	$(equiv_proof)
+
+# C0
+# The routed C0 netlist of a level against the RTL, with the stages of the A0
+# synthesis that it was laid out from as hints. A level with blocks is left to
+# the sign-off check, as at B0.
+.PHONY: equiv-c0
+equiv-c0: EQUIV_DEF = build/$(LEVEL)_c0/final.def
+equiv-c0: EQUIV_STAGES = build/$(LEVEL)/synth_stages
+equiv-c0: EQUIV_DIR = $(realpath build)/equiv/$(LEVEL)_c0
+equiv-c0: EQUIV_BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)_c0/views/$(block).lef)
+equiv-c0: build/$(LEVEL)_c0/final.def tools/equiv_job.yaml scripts/export_netlist.tcl
+	@test -z "$(BLOCKS)" || { echo "equiv-c0: $(LEVEL) holds blocks, whose scan inputs this proof cannot hold"; exit 1; }
 	$(equiv_proof)

@@ -28,15 +28,19 @@ define logged
 endef
 
 # SYNTHESIS
-SYNTH_WORDS = top=$(LEVEL) out=$(BUILD) threads=$(THREADS) sdc=$(SDC_FLOW) \
-  rtl=$(call commas,$(RTL)) blocks=$(call commas,$(BLOCKS)) block_libs=$(call commas,$(BLOCK_LIBS))
 
-$(BUILD)/synth.stamp: $(RTL) $(SDC_FLOW) tools/synth.tcl flow/kit.tcl $(BLOCK_LIBS) FORCE
+# Every revision is laid out from A0's synthesis, which reads A0's block views.
+SYNTH_WORDS = top=$(LEVEL) out=$(SYNTH_BUILD) threads=$(THREADS) sdc=$(SDC_FLOW) \
+  rtl=$(call commas,$(RTL)) blocks=$(call commas,$(BLOCKS)) block_libs=$(call commas,$(SYNTH_BLOCK_LIBS))
+SYNTH_BLOCK_LIBS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
+
+$(SYNTH_BUILD)/synth.stamp: $(RTL) $(SDC_FLOW) tools/synth.tcl flow/kit.tcl $(SYNTH_BLOCK_LIBS) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(SYNTH_WORDS))
 
-$(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(call logged,synth,$(SYNTHESIS) tools/synth.tcl $(SYNTH_WORDS))
-	@grep -h "\[FLOW-040\]" $(BUILD)/synth.log
+$(SYNTH_BUILD)/synth.v: $(SYNTH_BUILD)/synth.stamp
+	@echo "synth: $(LEVEL)"
+	@$(SYNTHESIS) tools/synth.tcl $(SYNTH_WORDS) > $(SYNTH_BUILD)/synth.log 2>&1 || { tail -n 40 $(SYNTH_BUILD)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(SYNTH_BUILD)/synth.log
 
 # Trial synthesis of the partition at each accepted alignment depth
 ALIGN_DEPTHS = 3 4 5 6
@@ -52,10 +56,11 @@ align-trial:
 	done
 
 # LAYOUT
-LAYOUT_ENV = LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(SDC_FLOW) \
+LAYOUT_ENV = LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(call commas,$(SDC_LAYOUT)) \
   BLOCK_LEFS=$(call commas,$(BLOCK_LEFS)) BLOCK_LIBS=$(call commas,$(BLOCK_LIBS)) \
-  BLOCK_GDS=$(call commas,$(BLOCK_GDS)) FLOW_HOOKS=tools/hooks
-LAYOUT_INPUTS = $(FLOW_COMMON) $(SDC_FLOW) $(HOOKS) $(BLOCK_LEFS) $(BLOCK_LIBS)
+  BLOCK_GDS=$(call commas,$(BLOCK_GDS)) FLOW_HOOKS=tools/hooks $(if $(SETTINGS),SETTINGS=$(SETTINGS)) \
+  $(if $(SUFFIX),SYNTH_NETLIST=$(SYNTH_BUILD)/synth.v)
+LAYOUT_INPUTS = $(FLOW_COMMON) $(SDC_LAYOUT) $(SETTINGS) $(HOOKS) $(BLOCK_LEFS) $(BLOCK_LIBS)
 
 # Stage, input database, scripts
 define layout_stage
@@ -63,15 +68,15 @@ $(BUILD)/$(1).stamp: $(2) $(3) $(LAYOUT_INPUTS) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
-	$$(call logged,$(1),$(LAYOUT_ENV) $(LAYOUT) -exit $(firstword $(3)))
+	$$(call logged,$(1),$$(LAYOUT_ENV) $(LAYOUT) -exit $(firstword $(3)))
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v,flow/$(LEVEL)_floorplan.tcl))
+$(eval $(call layout_stage,floorplan,$(SYNTH_BUILD)/synth.v,flow/$(LEVEL)_floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb,flow/$(LEVEL)_pdn.tcl))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn.odb,flow/scan.tcl))
 $(eval $(call layout_stage,gplace,$(BUILD)/scan.odb,flow/gplace.tcl flow/checks.tcl))
 $(eval $(call layout_stage,place,$(BUILD)/gplace.odb,flow/place.tcl flow/report.tcl))
-$(eval $(call layout_stage,cts,$(BUILD)/place.odb,flow/$(LEVEL)_cts.tcl flow/report.tcl))
+$(eval $(call layout_stage,cts,$(BUILD)/place.odb,flow/$(LEVEL)_cts.tcl flow/report.tcl flow/scan_leaf.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/report.tcl))
 $(eval $(call layout_stage,final,$(BUILD)/route.odb $(BLOCK_GDS),flow/final.tcl flow/report.tcl flow/merge_gds.py))
 
@@ -100,10 +105,10 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.stamp
 
 ifneq ($(BLOCKS),)
 $(BLOCK_LEFS) $(BLOCK_LIBS): FORCE
-	@$(MAKE) --no-print-directory views LEVEL=$(notdir $(patsubst %/views/,%,$(dir $@)))
+	@$(MAKE) --no-print-directory views LEVEL=$(patsubst %$(SUFFIX),%,$(notdir $(patsubst %/views/,%,$(dir $@))))
 
 $(BLOCK_GDS): FORCE
-	@$(MAKE) --no-print-directory final LEVEL=$(notdir $(patsubst %/,%,$(dir $@)))
+	@$(MAKE) --no-print-directory final LEVEL=$(patsubst %$(SUFFIX),%,$(notdir $(patsubst %/,%,$(dir $@))))
 endif
 
 # PICTURES

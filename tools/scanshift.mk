@@ -12,16 +12,17 @@ SCAN_NETLISTS = $(SCAN_NETLISTS_$(LEVEL))
 SCAN_RAMS = tb/models/fakeram7_64x256.sv $(if $(filter bracken_mdp,$(LEVEL)),tb/models/fakeram7_128x64.sv)
 SCAN_DEFINES = $(if $(filter bracken_mdp,$(LEVEL)),-D SCAN_TOP)
 SCAN_CASE = tests/cases/scan_chain_cut.txt
+SCAN_SUFFIX ?=
 SCAN_RUN = $(SIMULATOR) sim --top scan_shift_tb --seed $(SCAN_SEED) --timescale 1ns/1ps --threads 4 -nospecify
 
-.PHONY: scanshift scanshift-fails
+.PHONY: scanshift scanshift-c0 scanshift-fails
 
-scanshift: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh
+define scanshift_run
 	@for netlist in $(SCAN_NETLISTS); do \
 	  test -f $$netlist || { echo "scanshift: $$netlist is missing, place $(LEVEL) first"; exit 1; }; \
 	done
 	@mkdir -p $(SCAN_DIR)
-	@tclsh scripts/scan_shift_setup.tcl $(LEVEL) $(SCAN_DIR)
+	@SCAN_SUFFIX=$(SCAN_SUFFIX) tclsh scripts/scan_shift_setup.tcl $(LEVEL) $(SCAN_DIR)
 	@bash scripts/kit_cell_models.sh build/scanshift/kit_cells.v
 	@printf '%s\n' $(SCAN_NETLISTS) build/scanshift/kit_cells.v $(SCAN_RAMS) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scanshift: $(SCAN_NETLISTS)"
@@ -32,6 +33,19 @@ scanshift: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts
 	else \
 	  tail -n 20 $(SCAN_DIR)/sim.log; echo "scanshift: $(LEVEL) failed with exit $$status"; exit 1; \
 	fi
+endef
+
+scanshift: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh
+	$(scanshift_run)
+
+# C0
+# The C0 chains are stitched again at the tree stage, so the run takes the
+# routed netlists and chain reports of the C0 folders.
+scanshift-c0: SCAN_DIR = build/scanshift/$(LEVEL)_c0
+scanshift-c0: SCAN_SUFFIX = _c0
+scanshift-c0: SCAN_NETLISTS = $(if $(filter bracken_mdp,$(LEVEL)),build/bracken_mdp_c0/final.v) build/mdp_subch_c0/final.v
+scanshift-c0: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh
+	$(scanshift_run)
 
 # The case cuts one chain in a copy of the partition's netlist, and the run
 # must fail on that chain alone.
