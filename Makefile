@@ -1,5 +1,16 @@
 LEVEL ?= mdp_subch
-BUILD = build/$(LEVEL)
+
+# REVISIONS
+# A0 is the released layout, and B0 its ECO (scripts/b0.mk). C0 is a layout of
+# its own from A0's synthesis, with the aging guard and its input budgets in
+# the constraints and the settings of flow/c0.tcl, in folders of its own.
+REVISION ?= a0
+REVISIONS = a0 c0
+SUFFIX_a0 =
+SUFFIX_c0 = _c0
+SUFFIX = $(SUFFIX_$(REVISION))
+BUILD = build/$(LEVEL)$(SUFFIX)
+SYNTH_BUILD = build/$(LEVEL)
 
 # LEVELS
 # Threads are pinned per level so that runs repeat exactly.
@@ -13,6 +24,9 @@ BLOCKS = $(BLOCKS_$(LEVEL))
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION must be one of $(REVISIONS))
+endif
 
 # SOURCES
 PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
@@ -20,15 +34,24 @@ RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FLOW = constraints/$(LEVEL)_flow.sdc
 FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/$(LEVEL).tcl
 
+# C0 reads the aging guard and, in the partition, its input budgets after the
+# flow's constraints.
+SDC_LAYOUT_a0 = $(SDC_FLOW)
+SDC_LAYOUT_c0 = $(SDC_FLOW) constraints/b0.sdc $(wildcard constraints/$(LEVEL)_c0.sdc)
+SDC_LAYOUT = $(SDC_LAYOUT_$(REVISION))
+SETTINGS_a0 =
+SETTINGS_c0 = flow/c0.tcl
+SETTINGS = $(SETTINGS_$(REVISION))
+
 # Views and GDS of the hardened partition, made from its routed database
-BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef)
-BLOCK_LIBS = $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
-BLOCK_GDS = $(foreach block,$(BLOCKS),build/$(block)/final.gds)
+BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)$(SUFFIX)/views/$(block).lef)
+BLOCK_LIBS = $(foreach block,$(BLOCKS),build/$(block)$(SUFFIX)/views/$(block)_slow.lib)
+BLOCK_GDS = $(foreach block,$(BLOCKS),build/$(block)$(SUFFIX)/final.gds)
 
 .PHONY: synth floorplan pdn scan gplace place cts route final views image picture doc-image signoff ci-place \
   check-floorplan check-floorplan-fails align-trial runs-row ci FORCE
 
-synth: $(BUILD)/synth.v
+synth: $(SYNTH_BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
@@ -66,4 +89,5 @@ check-floorplan: $(BUILD)/check_floorplan.ok
 
 include tools/flow.mk
 -include model/murphi/model.mk model/model_py.mk tools/bench.mk tools/eco.mk tools/equiv.mk tools/constraints.mk
--include tools/xcheck.mk tools/scanshift.mk tools/flat.mk tools/handoff_read.mk scripts/checks.mk scripts/b0.mk scripts/handoff.mk
+-include tools/xcheck.mk tools/scanshift.mk tools/flat.mk tools/handoff_read.mk tools/tree_window.mk tools/budget.mk
+-include scripts/checks.mk scripts/b0.mk scripts/handoff.mk scripts/lef_match.mk scripts/tree_window.mk

@@ -160,10 +160,19 @@ proc net_driver {net} {
   }
   error "[$net getName] has no driver"
 }
+# With an offset window in the settings, the core registers are held to it
+# instead, after the measured gap between the placement estimate and the
+# routed layout has been added to the estimate.
 proc balance_cost {clock targets} {
   estimate_parasitics -placement
   set late [expr {[mean_register_arrival $clock slow] - [dict get $targets slow]}]
   set early [expr {[dict get $targets fast] - [mean_register_arrival $clock fast]}]
+  if {$clock eq "core_clk" && [info exists ::tree_offset_window]} {
+    set slow_offset [expr {$late + [dict get $::tree_estimate_gap slow]}]
+    set fast_offset [expr {-$early + [dict get $::tree_estimate_gap fast]}]
+    return [expr {max($slow_offset - [lindex [dict get $::tree_offset_window slow] 1],
+      [lindex [dict get $::tree_offset_window fast] 0] - $fast_offset)}]
+  }
   return [expr {max($late, $early)}]
 }
 foreach {port clock} {clk core_clk axi_clk axi_clk} {
@@ -231,6 +240,11 @@ foreach name $trunk_cells {
 }
 detailed_placement
 
+# SCAN ORDER
+if {[info exists scan_order] && $scan_order eq "leaf"} {
+  source flow/scan_leaf.tcl
+}
+
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
 read_constraints
@@ -240,8 +254,10 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD AT BOTH CORNERS
 repair_design -slew_margin $slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists tree_setup_on_miss] || [worst_slack -max] < 0} {
+  repair_timing -setup
+}
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,6 +3,11 @@ set build $::env(BUILD)
 
 source flow/kit.tcl
 source flow/$level.tcl
+if {[info exists ::env(SETTINGS)]} {
+  foreach file [split $::env(SETTINGS) ,] {
+    source $file
+  }
+}
 
 proc hook {name} {
   if {[info exists ::env(FLOW_HOOKS)]} {
@@ -65,13 +70,26 @@ proc read_constraints {} {
       return $found
     }]
   }
-  read_sdc $::env(SDC)
+  foreach file [split $::env(SDC) ,] {
+    read_sdc $file
+  }
   foreach query $queries {
     rename $query {}
     rename sdc_$query $query
   }
   source $::kit_rc_script
   set_dont_use [concat $::kit_dont_use_layout $::kit_sequential_other_vt]
+}
+
+# Hold repair, with the delay cells that a revision frees for it alone
+proc repair_hold {margin} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
 }
 
 proc load_stage {stage {corners slow}} {

@@ -28,6 +28,11 @@ set advance [hang_early $macro_clocks $clock_net $macro_clock_advance slow \
   $macro_clock_buffer $macro_clock_step hold_buffer_clock]
 detailed_placement
 
+# SCAN ORDER
+if {[info exists scan_order] && $scan_order eq "leaf"} {
+  source flow/scan_leaf.tcl
+}
+
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
 read_constraints
@@ -37,8 +42,10 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD AT BOTH CORNERS
 repair_design -slew_margin $slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists tree_setup_on_miss] || [worst_slack -max] < 0} {
+  repair_timing -setup
+}
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

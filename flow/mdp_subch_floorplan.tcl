@@ -3,7 +3,7 @@ source flow/common.tcl
 set_thread_count $::env(THREADS)
 read_physical_views
 read_timing_views
-read_verilog $build/synth.v
+read_verilog [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build/synth.v"}]
 link_design $level
 read_constraints
 

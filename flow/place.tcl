@@ -1,6 +1,9 @@
 source flow/common.tcl
 
 load_stage gplace
+if {[info exists place_max_transition]} {
+  set_max_transition $place_max_transition [current_design]
+}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 hook placement_settings
 estimate_parasitics -placement

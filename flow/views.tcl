@@ -13,14 +13,16 @@ read_timing_views $corner
 # cells, which would otherwise count into every arc of the model.
 set views $build/views
 file mkdir $views
-set constraints [open $::env(SDC)]
 set filtered [open $views/views_$corner.sdc w]
-foreach line [split [read $constraints] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $filtered $line
+foreach file [split $::env(SDC) ,] {
+  set constraints [open $file]
+  foreach line [split [read $constraints] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $filtered $line
+    }
   }
+  close $constraints
 }
-close $constraints
 close $filtered
 read_sdc $views/views_$corner.sdc
 set_propagated_clock [all_clocks]

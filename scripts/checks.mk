@@ -54,7 +54,8 @@ view-arcs-fails: scripts/view_arcs.py $(VIEW_CASE)
 HOLD_AREA_LEVELS = mdp_subch bracken_mdp
 HOLD_AREA_DEF ?= build/LEVEL/final.def
 HOLD_AREA_CASE = tests/cases/hold_buffer_area_strong.sed
-hold_area_lefs = $(call commas,$(foreach block,$(BLOCKS_$(1)),build/$(block)/views/$(block).lef))
+HOLD_AREA_SUFFIX ?=
+hold_area_lefs = $(call commas,$(foreach block,$(BLOCKS_$(1)),build/$(block)$(HOLD_AREA_SUFFIX)/views/$(block).lef))
 
 .PHONY: hold-buffer-area hold-buffer-area-fails
 

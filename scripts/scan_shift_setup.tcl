@@ -31,8 +31,10 @@ proc read_chains {report} {
 # LENGTHS
 # At the top each chain runs through the top's own flops and then through
 # the same chain of the four partitions.
-set partition [read_chains build/mdp_subch/scan_chains.rpt]
-set own [read_chains build/$level/scan_chains.rpt]
+# A revision's reports stand in its own folders (SCAN_SUFFIX).
+set suffix [expr {[info exists ::env(SCAN_SUFFIX)] ? $::env(SCAN_SUFFIX) : ""}]
+set partition [read_chains build/mdp_subch$suffix/scan_chains.rpt]
+set own [read_chains build/$level$suffix/scan_chains.rpt]
 set instances [dict create mdp_subch 0 bracken_mdp 4]
 if {![dict exists $instances $level]} {
   error "unknown level $level"
