@@ -194,6 +194,57 @@ within the 480 ps of the other ``rp_*`` pins. The partition's timing views have 
 clock-to-output arcs only, which ``make view-arcs`` checks on every view
 that the flow writes.
 
+C0 input budgets
+~~~~~~~~~~~~~~~~
+
+At A0 and B0 every minimum input delay of the partition is 0, counted from
+its own mean register arrival. That leaves out three items that the top puts
+in front of every partition pin at the fast corner, so the top padded the
+difference (803 hold cells in front of partition pins). C0 builds each
+minimum input delay from them:
+
+* ``t``, the top's least arrival at the pins of the interface, counted from
+  the mean arrival at the top's own registers, in front of any hold cell;
+* the launch offset, by which the partitions' registers arrive after the
+  top's (clock pin arrival plus the partition's own mean insertion), 15.2 ps;
+* the trunk's OCV, the late arrival at the partition clock pin over its mean,
+  10.2 ps;
+* less the credit that the partition's own reference already counts early
+  (its mean insertion over the early arrival at the reference register),
+  12.1 ps.
+
+So the minimum input delay is ``t - 13.3 ps``, rounded down to a whole
+picosecond:
+
+=======================  ==========  ===============
+interface                ``t`` (ps)  minimum (ps)
+=======================  ==========  ===============
+``ctl_*`` inputs         -12.5       -26
+``dfi_*`` inputs         -7.1        -21
+``rp_*``                 27.6        14
+``cfg_*``                22.3        9
+``rst_n``, ``scan_in*``  18.2        4
+``scan_en``              125.7       0 (as A0)
+=======================  ==========  ===============
+
+The figures were read on the layout of the ``make signoff`` run of
+``d146cd7`` with sign-off's extraction, the top at the fast corner with the
+partitions as their fast views, and the partition alone at the fast corner
+(``scripts/input_budget.tcl``). The slow corner gives larger minimums on
+every interface (``ctl_*`` -13.5 ps, ``dfi_*`` 0.0 ps), so the fast corner
+sets them. The budgets are read after the aging guard in every mode of the
+C0 partition (``constraints/mdp_subch_c0.sdc``), and the top's hold repair
+then pads only what the partition's views ask at its pins.
+
+The offset depends on the top's tree, which C0 builds again. The window
+check (``make tree-window``) measures the top's registers against the
+partitions' (clock pin plus the view's insertion) on the routed top at each
+corner and holds it to -7.1 to +10.0 ps at the fast corner, where the
+layout above read -7.1 ps, and -10 to +30 ps at the slow corner (+21.4 ps).
+A top whose registers come earlier than that needs the budgets taken again.
+Flat hold of the C0 hierarchy at the fast corner with 10 ps of uncertainty,
+in both modes, is the judge of the split.
+
 Floorplan
 ---------
 
@@ -281,3 +332,38 @@ setup stays met, and the result is proved equivalent and signed off again with
 its own configuration and a ``[frozen]`` table. The plan expects about 530
 hold cells a partition (2.2% of its instances) on the SRAM inputs, which lose
 about 7 ps each to the extra 5 ps of uncertainty.
+C0 revision
+-----------
+
+C0 is a full-layer stepping that keeps the RTL of the freeze at ``2af8b15``,
+the macros, and the outline and pins of both levels, so that it drops into
+the chip's floorplan as A0 does (``make lef-match`` compares the LEF
+abstracts). It is laid out from A0's synthesized netlists with the aging
+guard in its base constraints (hold uncertainty 10 ps, data transition
+80 ps, clock transition 60 ps) and no ECO after it. Its limits add at most
+24,500 placed cells in the partition and a workload power no higher than
+B0's (33.8 mW and 153.5 mW).
+
+C0 recovers the hold cells that A0 spent in three places:
+
+* The scan chains are stitched again once the clock tree is built. Each
+  chain keeps its ports, lockup latches, exits and length, and takes a stripe
+  of whole leaves of the tree, walked up the west half and down the east half
+  with a nearest-neighbour walk inside each leaf, so that neighbours in a
+  chain share a clock net and both ends lie at the south edge.
+* Hold is repaired to the guard's 10 ps with the smallest margins that the
+  measured correlation allows. The route stage repairs on global routes at
+  -0.1 ps, as the top did at A0, which ends the router's own padding for
+  crosstalk. Global routes read some ends up to 0.7 ps better than the
+  extraction does, so the tree stage keeps 2 ps on the placement estimate,
+  and the flow's extraction read hold 0.7 ps better than sign-off's on one
+  C0 partition (``runs/c0_layout.rst``). The kit's delay cells
+  (``HB*xp67``) are freed for hold repair alone.
+* The partition's minimum input delays are the C0 input budgets of the
+  Timing budgets section, so the top pads only what the partition's views
+  ask at its pins.
+
+Placement repairs data transitions to 120 ps, and the tree and route stages
+to the guard's 80 ps once the wires are known. The tree stage repairs setup
+only where the tree leaves a miss.
+
