@@ -1,6 +1,6 @@
 #!/bin/bash
-# Rebuilds every level from its sources to GDS, runs one whole sign-off a
-# level and the project's own checks, then the same for the B0 ECO, and ends
+# Rebuilds every level of A0, B0 and C0 from its sources to GDS, runs one
+# whole sign-off a level and revision and the project's own checks, and ends
 # with a count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,28 +36,49 @@ passed() {
     grep -q '^passed' "$results/$1" 2>/dev/null
 }
 
-# LAYOUT
-# The top needs the partition's views, so a failed partition stops the rest.
-step layout-subch make --no-print-directory final views LEVEL=mdp_subch
-if passed layout-subch; then
-    step layout-top make --no-print-directory final LEVEL=bracken_mdp
-else
-    not_run layout-top "the partition's layout failed"
-fi
+# Runs a step, or marks it not run when the step it needs failed
+after() {
+    local need=$1 why=$2 name=$3
+    shift 3
+    if passed "$need"; then
+        step "$name" "$@"
+    else
+        not_run "$name" "$why"
+    fi
+}
 
-# SIGN-OFF
-# A whole run takes up to 36 GB at the top, so the runs never overlap. The
-# top's run reads the partition's verdict.
-if passed layout-subch; then
-    step signoff-subch signoff run signoff/mdp_subch.toml -j "$jobs" $record
-else
-    not_run signoff-subch "the partition's layout failed"
-fi
-if passed layout-top; then
-    step signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record
-else
-    not_run signoff-top "the top's layout failed"
-fi
+# LAYOUT
+# The top needs the partition's views, so a failed partition stops the rest
+# of its revision. Layout takes minutes, so the revisions run one after the
+# other.
+step layout-subch make --no-print-directory final views LEVEL=mdp_subch
+after layout-subch "the partition's layout failed" layout-top make --no-print-directory final LEVEL=bracken_mdp
+step layout-subch-c0 make --no-print-directory final views LEVEL=mdp_subch REVISION=c0
+after layout-subch-c0 "the C0 partition's layout failed" layout-top-c0 \
+    make --no-print-directory final LEVEL=bracken_mdp REVISION=c0
+
+# PARTITION SIGN-OFF AND THE B0 ECO
+# A partition's run takes a few GB, so the A0 and C0 partitions are signed
+# off side by side while the ECO runs on the A0 databases. The B0 partition
+# joins them once the ECO has written it.
+after layout-subch "the partition's layout failed" signoff-subch \
+    signoff run signoff/mdp_subch.toml -j "$jobs" $record &
+after layout-subch-c0 "the C0 partition's layout failed" signoff-subch-c0 \
+    signoff run signoff/mdp_subch_c0.toml -j "$jobs" $record &
+after layout-top "the A0 layout failed" eco-b0 make --no-print-directory eco-b0 LEVEL=bracken_mdp
+after eco-b0 "the B0 ECO failed" signoff-subch-b0 \
+    signoff run signoff/mdp_subch_b0.toml -j "$jobs" $record &
+wait
+
+# TOP SIGN-OFF
+# A top's run takes up to 36 GB, so the tops never overlap. Each reads its
+# partition's verdict. The own checks, which are small, run beside them.
+{
+    after layout-top "the top's layout failed" signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record
+    after eco-b0 "the B0 ECO failed" signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record
+    after layout-top-c0 "the C0 top's layout failed" signoff-top-c0 \
+        signoff run signoff/bracken_mdp_c0.toml -j "$jobs" $record
+} &
 
 # OWN CHECKS
 step xcheck make --no-print-directory xcheck
@@ -68,30 +89,34 @@ step floorplan-subch make --no-print-directory check-floorplan LEVEL=mdp_subch
 step floorplan-top make --no-print-directory check-floorplan LEVEL=bracken_mdp
 step view-arcs make --no-print-directory view-arcs
 step hold-buffer-area make --no-print-directory hold-buffer-area
-step flat-timing make --no-print-directory flat-timing
 
-# B0
-# The ECO runs on the routed A0 databases, the partition first, whose B0
-# views the top's ECO reads.
-if passed layout-top; then
-    step eco-b0 make --no-print-directory eco-b0 LEVEL=bracken_mdp
-else
-    not_run eco-b0 "the A0 layout failed"
-fi
-if passed eco-b0; then
-    step equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
-    step view-arcs-b0 make --no-print-directory view-arcs \
-        VIEW_LIBS="$(echo build/mdp_subch/b0/views/mdp_subch_{slow,typical,fast}.lib)"
-    step b0-figures make --no-print-directory b0-figures
-    step signoff-subch-b0 signoff run signoff/mdp_subch_b0.toml -j "$jobs" $record
-    step signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record
-    step flat-timing-b0 make --no-print-directory flat-timing FLAT_TOP=build/signoff/bracken_mdp_b0 \
-        FLAT_BLOCK=build/signoff/mdp_subch_b0 FLAT_OUT=build/flat_b0 FLAT_EXTRA_SDC=constraints/b0.sdc
-else
-    for name in equiv-b0-subch view-arcs-b0 b0-figures signoff-subch-b0 signoff-top-b0 flat-timing-b0; do
-        not_run $name "the B0 ECO failed"
-    done
-fi
+# B0 checks
+after eco-b0 "the B0 ECO failed" equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
+after eco-b0 "the B0 ECO failed" view-arcs-b0 make --no-print-directory view-arcs \
+    VIEW_LIBS="$(echo build/mdp_subch/b0/views/mdp_subch_{slow,typical,fast}.lib)"
+after eco-b0 "the B0 ECO failed" b0-figures make --no-print-directory b0-figures
+
+# C0 checks
+after layout-subch-c0 "the C0 partition's layout failed" equiv-c0-subch make --no-print-directory equiv-c0 LEVEL=mdp_subch
+after layout-top-c0 "the C0 top's layout failed" scanshift-subch-c0 make --no-print-directory scanshift-c0 LEVEL=mdp_subch
+after layout-top-c0 "the C0 top's layout failed" scanshift-top-c0 make --no-print-directory scanshift-c0 LEVEL=bracken_mdp
+after layout-top-c0 "the C0 top's layout failed" view-arcs-c0 make --no-print-directory view-arcs \
+    VIEW_LIBS="$(echo build/mdp_subch_c0/views/mdp_subch_{slow,typical,fast}.lib)"
+after layout-top-c0 "the C0 top's layout failed" hold-buffer-area-c0 make --no-print-directory hold-buffer-area \
+    HOLD_AREA_DEF=build/LEVEL_c0/final.def HOLD_AREA_SUFFIX=_c0
+after layout-top-c0 "the C0 top's layout failed" lef-match make --no-print-directory lef-match
+after layout-top-c0 "the C0 top's layout failed" tree-window-c0 make --no-print-directory tree-window \
+    TREE_BUILD=build/bracken_mdp_c0 TREE_BLOCK=build/mdp_subch_c0 TREE_SETTINGS=flow/c0.tcl TREE_OUT=build/tree_window_c0
+wait
+
+# Flat timing reads the parasitics of the whole sign-off runs.
+after signoff-top "the top's sign-off failed" flat-timing make --no-print-directory flat-timing
+after signoff-top-b0 "the B0 top's sign-off failed" flat-timing-b0 make --no-print-directory flat-timing \
+    FLAT_TOP=build/signoff/bracken_mdp_b0 FLAT_BLOCK=build/signoff/mdp_subch_b0 FLAT_OUT=build/flat_b0 \
+    FLAT_EXTRA_SDC=constraints/b0.sdc
+after signoff-top-c0 "the C0 top's sign-off failed" flat-timing-c0 make --no-print-directory flat-timing \
+    FLAT_TOP=build/signoff/bracken_mdp_c0 FLAT_BLOCK=build/signoff/mdp_subch_c0 FLAT_OUT=build/flat_c0 \
+    FLAT_EXTRA_SDC=constraints/b0.sdc
 
 count_passed=0
 count_failed=0
@@ -105,5 +130,5 @@ for name in $(ls -tr --time=ctime "$results"); do
         tail -n 15 "build/signoff_all/$name.log" | sed 's/^/  | /'
     fi
 done
-echo "signoff: $count_passed passed, $count_failed failed"
+echo "signoff: $count_passed passed, $count_failed failed ($((SECONDS / 60)) minutes)"
 [ "$count_failed" -eq 0 ]
