@@ -73,3 +73,8 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-20,7daebea,bracken_mdp,release sign-off (pass),29.8,0.0,8.0,-,0,2142.2,16443
 2026-12-20,7daebea,mdp_subch,B0 release sign-off (pass),58.6,0.0,3.2,-,0,4259.3,26326
 2026-12-20,7daebea,bracken_mdp,B0 release sign-off (pass),30.8,0.0,4.3,-,0,2144.5,16468
+2026-12-21,C0 run 1 settings,mdp_subch C0,final,48.8,0.0,6.1,-,0,4458.4,27492
+2026-12-21,C0 run 4 settings,mdp_subch C0,final,68.0,0.0,2.0,-,0,4257.9,23773
+2026-12-21,C0 run 8 settings,mdp_subch C0,final,35.9,0.0,-0.7,-,0,4141.4,24546
+2026-12-21,C0 run 9 settings,mdp_subch C0,final,42.0,0.0,0.8,-,0,4144.4,24548
+2026-12-21,C0 top run 3 on partition run 9,bracken_mdp C0,final,-13.0,-17.2,2.9,-,0,2473.2,19916

@@ -30,6 +30,14 @@ on d146cd7). Its layouts are byte for byte those of the earlier run of
 --release` gave SIGNOFF PASS for all four configurations there, on the
 databases of that run.
 
+**C0 in progress.** Revision C0 is a full-layer stepping that keeps the
+frozen RTL, macros, outlines and pins, takes the aging guard into its base
+flow, and recovers hold cells: scan chains stitched again by clock leaf
+after the tree, hold repaired with the kit's delay cells at the smallest
+measured margins, and the partition's minimum input delays built from
+measured items (`doc/spec.rst`, sections C0 input budgets and C0 revision;
+`runs/c0_layout.rst`). C0 is not signed off yet; see the C0 section below.
+
 ## Targets and results
 
 Figures come from that run on `d146cd7` (slow corner SS 0.63 V 100 C and
@@ -52,7 +60,7 @@ estimate.
 | clock transition | at most 60 ps | 36.1 ps at TT | 32.6 ps at TT |
 | static IR drop | 0.8% partition, 1.2% top | 0.66% | 1.04% (feed points every 10.8 um) |
 | DRC and router markers | none beyond a stock block | 0 and 0 | 0 and 0 |
-| size | partition about 24,000, top about 12,000 own cells | 16,715 synthesized (ALIGN_DEPTH 6), 26,144 placed | 7,229 synthesized, 16,443 placed |
+| size | partition about 24,000, top about 12,000 own cells | 16,715 synthesized (ALIGN_DEPTH 6), 26,300 placed (routed database) | 7,229 synthesized, 16,443 placed |
 | outline (goal) | at most 11,400 um2 and 62,000 um2 | 11,291 um2, 86.4 x 130.68 um | 61,243 um2, 387.072 x 158.220 um (2.45 : 1) |
 | partition utilization | 46% (cells over core less macros and halos) | 45.8% | |
 | channels between partitions | at most 12 um | | 10.368 um |
@@ -98,6 +106,37 @@ estimate.
 - The locked planned cell counts are twice the specification's estimates at
   both levels. They are kept as locked and listed in `signoff/pending`.
 - The B0 top's equivalence rests on sign-off's `equiv` check alone.
+- C0 (above): not signed off at either level. `make signoff`
+  (`scripts/signoff.sh`) now rebuilds A0, B0 and C0 and runs the six
+  sign-off runs, the partitions side by side, but this version has not been
+  run yet. No C0 hand-off views and no release 1.1.
+
+## C0 (in progress)
+
+Figures of the C0 layouts of this session: partition run 9 and the top
+built on it (`runs/c0_layout.rst`), flow figures unless marked as
+sign-off's. C0 is not signed off, and no `make signoff` has run with it.
+
+| figure | A0 / B0 (release 1.0) | C0 target | C0 so far |
+|---|---|---|---|
+| hold buffers, whole block | 16,757 (A0) | at most 8,400 | 5,765 (4 x 1,304 + 549) |
+| hold buffers, partition by class | scan 2,236, input 1,409, SRAM 198, other 84 | | scan 76, input 1,093, SRAM 107, other 28 |
+| hold buffers, share of cell area | 7.20% / 7.21% partition, 3.78% / 3.83% top | under 8% at each level | 2.59% partition, 1.67% top |
+| placed cells, partition | 26,300 | at most 24,500 (locked goal) | 24,548, 48 over |
+| placed cells, top | 16,443 | | 19,916 |
+| partition setup and hold, sign-off | +58.5 / +8.3 ps (A0) | not negative | slack check passes (run in progress at the time of writing) |
+| top setup at SS (flow) | +32.8 ps | not negative | -13.0 ps on two `dfi_wrdata_0` ports |
+| top tree offset (window check) | +21.4 ps SS, -7.1 ps FF | -10 to +30 ps SS, -7.1 to +10 ps FF | +26.2 ps SS, -3.3 ps FF, passes |
+| LEF outline and pins | | equal to A0 | not run (the top's C0 views are not built) |
+| partition equivalence with the RTL | proved | proved | proved (`make equiv-c0`, and sign-off's `equiv`) |
+| scan shift through every chain | passes | passes | partition passes (8 chains, `make scanshift-c0`) |
+
+A0's partition and top layouts rebuilt byte for byte with the C0 changes
+in the flow. The C0 partition's sign-off run failed `electrical`: in shift
+mode the DFI output buffers drive sign-off's 10 fF at up to 82.8 ps against
+the guard's 80 ps (the flow repairs for the 4 fF of functional mode), and
+three `ctl_rd_cs` outputs lost their port buffers in setup repair. Both are
+the next C0 work, with the top's two late DFI ports and the cell count.
 
 ## Release 1.0
 
