@@ -170,6 +170,10 @@ crossings, parasitics, slack, corners and power among others, and failed
         fail slew/shift/SS: 688 pins over; worst dfi_wrdata[226] 0.0828 ns (at most 0.08), output10547/Y 0.08276 ns (at most 0.08)
         fail port_buffers: 3 ports meet logic with no buffer or pad between: ctl_rd_cs[3], ctl_rd_cs[4], ctl_rd_cs[5]
 
+Its slack check passed: setup +48.5 ps at SS and hold +0.1 ps at FF in
+both modes, against the flow's +42.0 and +0.8 ps, so sign-off read hold
+0.7 ps worse than the flow, as on run 4 (+2.0 against +1.3 ps).
+
 The flow repairs transitions for the functional mode's 4 fF on DFI outputs,
 while the shift mode loads every port with 10 fF, and setup repair at
 placement removed three port buffers. The next C0 run repairs for the larger

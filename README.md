@@ -124,7 +124,7 @@ sign-off's. C0 is not signed off, and no `make signoff` has run with it.
 | hold buffers, share of cell area | 7.20% / 7.21% partition, 3.78% / 3.83% top | under 8% at each level | 2.59% partition, 1.67% top |
 | placed cells, partition | 26,300 | at most 24,500 (locked goal) | 24,548, 48 over |
 | placed cells, top | 16,443 | | 19,916 |
-| partition setup and hold, sign-off | +58.5 / +8.3 ps (A0) | not negative | slack check passes (run in progress at the time of writing) |
+| partition setup and hold, sign-off | +58.5 / +8.3 ps (A0) | not negative | +48.5 ps at SS, +0.1 ps at FF with 10 ps uncertainty (sign-off of run 9) |
 | top setup at SS (flow) | +32.8 ps | not negative | -13.0 ps on two `dfi_wrdata_0` ports |
 | top tree offset (window check) | +21.4 ps SS, -7.1 ps FF | -10 to +30 ps SS, -7.1 to +10 ps FF | +26.2 ps SS, -3.3 ps FF, passes |
 | LEF outline and pins | | equal to A0 | not run (the top's C0 views are not built) |
