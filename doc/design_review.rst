@@ -308,3 +308,60 @@ alone, by a reader who had no part in the change, gave the cases below.
      - Interface, sections Resets and Partition ports. Every run checks the
        pins of all four partitions and the top's ports in every reset
        (``reset_core`` in mid-traffic, with read enables running on).
+
+C0 input budgets
+----------------
+
+The C0 budget sections of the specification were read against the
+requirements and the plan by a reader who had no part in them, who worked
+each item through timing sessions of the released layouts and of C0
+partition run 9. The fixes below are the next C0 work, and none is in the
+flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C0-R1
+     - The partition's own reference arrival includes the delay of the
+       driving cell on its ``clk`` port (about 10 ps late), which the top's
+       clock pin arrival already replaces with the real tap, and the pin
+       slews differ by 1 to 4 ps. Measured as the top's hold slack at each
+       pin less the partition's own at a minimum of 0, the largest safe
+       minimums on A0 are ``ctl_*`` -16.9, ``dfi_*`` -5.0, ``rp_*`` 30.8,
+       ``cfg_*`` 26.9 and ``rst_n`` 22.6 ps, 9 to 19 ps above the budgets,
+       so each partition pads about 380 input ends that need nothing.
+     - serious
+     - Take the reference without the clock port's driving cell, or count
+       it as an item, and measure the budgets again.
+     - Next C0 partition run, its hold-cell classes and flat hold of C0.
+   * - C0-R2
+     - The window check measures the offset from the partitions' views at
+       zero input slew, while the budget's offset item uses the partition's
+       own mean arrival: on one layout they read -7.1 and 15.2 ps, and the
+       gap between the two moved 6.2 ps from A0's partition to C0's. The
+       A0 top also fails its own window at -7.1 ps.
+     - minor
+     - State the window in the budget's terms, or derive its bound from
+       the budget's item on the same layout.
+     - ``make tree-window`` on the next C0 top.
+   * - C0-R3
+     - A version of ``flow/c0.tcl`` stated a route margin of -6 ps with a
+       value of -0.1 ps. Measured correlation is about 1 ps (run 9: -0.03 ps
+       on global routes, +0.8 ps extracted, +0.1 ps at sign-off).
+     - minor
+     - The settings now state the -0.1 ps route margin and the 2 ps tree
+       margin with their figures.
+     - C0 partition run 9 and its sign-off.
+   * - C0-R4
+     - In shift mode sign-off loads every output with 10 fF, while the flow
+       repairs DFI outputs for the functional 4 fF: 688 pins over 80 ps at
+       SS, worst 82.8 ps on ``dfi_wrdata[226]``.
+     - serious
+     - Repair transitions for the larger load of the two modes.
+     - Sign-off of C0 partition run 9 (``electrical`` fails).
