@@ -136,7 +136,12 @@ in the flow. The C0 partition's sign-off run failed `electrical`: in shift
 mode the DFI output buffers drive sign-off's 10 fF at up to 82.8 ps against
 the guard's 80 ps (the flow repairs for the 4 fF of functional mode), and
 three `ctl_rd_cs` outputs lost their port buffers in setup repair. Both are
-the next C0 work, with the top's two late DFI ports and the cell count.
+the next C0 work, with the top's two late DFI ports and the cell count. A
+reading of the C0 budgets by a reader who had no part in them (C0-R1 to
+C0-R4 in `doc/design_review.rst`) found the minimum input delays 9 to 19 ps
+lower than the hierarchy needs, because the partition's own reference
+includes its clock port's driving cell, so the partition pads about 380
+input ends that need nothing. The budgets are to be measured again.
 
 ## Release 1.0
 
