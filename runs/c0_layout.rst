@@ -177,5 +177,12 @@ both modes, against the flow's +42.0 and +0.8 ps, so sign-off read hold
 The flow repairs transitions for the functional mode's 4 fF on DFI outputs,
 while the shift mode loads every port with 10 fF, and setup repair at
 placement removed three port buffers. The next C0 run repairs for the larger
-load of the two modes and keeps the port buffers. The rest of the run's
-verdict is in the README.
+load of the two modes and keeps the port buffers. The run took 23.5
+minutes and at most 4.5 GB beside two layout runs, and ended::
+
+    fail placed_cells: 24548 (at most 24500)
+    SIGNOFF FAIL mdp_subch_c0 (not signed off): 26 passed; failed: electrical, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` fails because the run was made without ``--record``. Workload
+power is 33.4 mW against B0's 33.8 mW. Bench, coverage, mutants, gate-level
+simulation, equivalence, DRC and LVS passed.

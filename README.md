@@ -124,6 +124,7 @@ sign-off's. C0 is not signed off, and no `make signoff` has run with it.
 | hold buffers, share of cell area | 7.20% / 7.21% partition, 3.78% / 3.83% top | under 8% at each level | 2.59% partition, 1.67% top |
 | placed cells, partition | 26,300 | at most 24,500 (locked goal) | 24,548, 48 over |
 | placed cells, top | 16,443 | | 19,916 |
+| workload power, partition (sign-off) | 33.8 mW | at most 33.8 mW (locked goal) | 33.4 mW |
 | partition setup and hold, sign-off | +58.5 / +8.3 ps (A0) | not negative | +48.5 ps at SS, +0.1 ps at FF with 10 ps uncertainty (sign-off of run 9) |
 | top setup at SS (flow) | +32.8 ps | not negative | -13.0 ps on two `dfi_wrdata_0` ports |
 | top tree offset (window check) | +21.4 ps SS, -7.1 ps FF | -10 to +30 ps SS, -7.1 to +10 ps FF | +26.2 ps SS, -3.3 ps FF, passes |
@@ -132,7 +133,11 @@ sign-off's. C0 is not signed off, and no `make signoff` has run with it.
 | scan shift through every chain | passes | passes | partition passes (8 chains, `make scanshift-c0`) |
 
 A0's partition and top layouts rebuilt byte for byte with the C0 changes
-in the flow. The C0 partition's sign-off run failed `electrical`: in shift
+in the flow. The C0 partition's whole sign-off run (23.5 minutes, 4.5 GB at
+most) ended `SIGNOFF FAIL mdp_subch_c0 (not signed off): 26 passed; failed:
+electrical, goals, record`. The goal that fails is the placed cells
+(24,548, at most 24,500), and `record` fails because the figures were not
+recorded. `electrical` fails because in shift
 mode the DFI output buffers drive sign-off's 10 fF at up to 82.8 ps against
 the guard's 80 ps (the flow repairs for the 4 fF of functional mode), and
 three `ctl_rd_cs` outputs lost their port buffers in setup repair. Both are
