@@ -198,52 +198,78 @@ C0 input budgets
 ~~~~~~~~~~~~~~~~
 
 At A0 and B0 every minimum input delay of the partition is 0, counted from
-its own mean register arrival. That leaves out three items that the top puts
-in front of every partition pin at the fast corner, so the top padded the
-difference (803 hold cells in front of partition pins). C0 builds each
-minimum input delay from them:
+its own mean register arrival, and the top padded what that left out (803
+hold cells in front of partition pins). C0 gives each interface a minimum
+input delay taken from two readings of the same layouts at the fast corner,
+and keeps the lower.
 
-* ``t``, the top's least arrival at the pins of the interface, counted from
-  the mean arrival at the top's own registers, in front of any hold cell;
-* the launch offset, by which the partitions' registers arrive after the
-  top's (clock pin arrival plus the partition's own mean insertion), 15.2 ps;
-* the trunk's OCV, the late arrival at the partition clock pin over its mean,
-  10.2 ps;
-* less the credit that the partition's own reference already counts early
-  (its mean insertion over the early arrival at the reference register),
-  12.1 ps.
+The items. For each partition pin:
 
-So the minimum input delay is ``t - 13.3 ps``, rounded down to a whole
-picosecond:
+* ``t``, the top's least arrival at the pin, in front of any hold cell,
+  counted from the mean arrival at the top's own registers;
+* the launch offset, by which the partition's registers arrive after the
+  top's: the mean arrival at its clock pin plus the latest clock path of the
+  partition's timing view, less the top's mean (the figure that the window
+  check below holds);
+* the trunk's OCV, the late arrival at the partition's clock pin over its
+  mean;
+* the credit of the partition's own reference: the view's clock path less
+  the early arrival at the register that the partition's budgets count from,
+  read without the driving cell on the partition's clock port. The views are
+  written without it, and the top drives that pin from its own tree; counted
+  with it, the reference read 12.0 ps later and every budget 12 ps too low.
 
-=======================  ==========  ===============
-interface                ``t`` (ps)  minimum (ps)
-=======================  ==========  ===============
-``ctl_*`` inputs         -12.5       -26
-``dfi_*`` inputs         -7.1        -21
-``rp_*``                 27.6        14
-``cfg_*``                22.3        9
-``rst_n``, ``scan_in*``  18.2        4
-``scan_en``              125.7       0 (as A0)
-=======================  ==========  ===============
+The minimum is ``t`` less the offset and the OCV, plus the credit. The
+items take no credit for the clock path that the top's launch and the
+partition's capture share.
 
-The figures were read on the layout of the ``make signoff`` run of
-``d146cd7`` with sign-off's extraction, the top at the fast corner with the
-partitions as their fast views, and the partition alone at the fast corner
-(``scripts/input_budget.tcl``). The slow corner gives larger minimums on
-every interface (``ctl_*`` -13.5 ps, ``dfi_*`` 0.0 ps), so the fast corner
-sets them. The budgets are read after the aging guard in every mode of the
-C0 partition (``constraints/mdp_subch_c0.sdc``), and the top's hold repair
-then pads only what the partition's views ask at its pins.
+The direct reading. For each pin, the top's hold slack at the pin with the
+partition's view, less the delay of the top's hold cells in front of it,
+less the partition's own hold slack from that port: the delay by which the
+pin may arrive earlier in the partition's check than it does in the top.
+It counts the shared clock path and the pins' slews, and is taken with both
+levels' constraints, the aging guard and A0's minimum input delays of 0.
+
+=======================  =======  ========  ===========  ======  ========  ===========
+interface                binding  items     direct       budget  items at  items' pin
+                         ``t``    (ps)      (ps)         (ps)    slow      direct
+=======================  =======  ========  ===========  ======  ========  ===========
+``ctl_*`` inputs         -10.9    -12.2     -19.5        -20     17.4      -19.5
+``dfi_*`` inputs         -6.9     -8.2      -8.0         -9      24.7      -8.0
+``rp_*``                 27.6     28.4      30.9         28      87.2      30.9
+``cfg_*``                22.3     21.8      27.4         21      78.4      27.4
+``rst_n``, ``scan_in*``  18.2     18.9      23.4         18      64.0      23.4
+``scan_en``              125.7    126.4     131.8        0       234.1     131.8
+=======================  =======  ========  ===========  ======  ========  ===========
+
+The items are those of the pin where the direct reading is least. At the
+fast corner the launch offsets were 6.1 to 7.9 ps, the trunk's OCV 9.9 to
+10.2 ps and the credit 16.8 ps (view 146.0 ps, reference 129.2 ps). Each
+budget is the lower reading, rounded down to a whole picosecond; ``scan_en``
+stays at A0's 0, since sign-off holds it still in both modes. The slow
+corner gives larger minimums on every interface, so the fast corner sets
+them. On ``ctl_*`` the direct reading is 7.3 ps lower than the items, on
+the others up to 5.6 ps higher.
+
+The figures were read with ``make input-budget`` on the layouts of the
+``make signoff`` run of ``d146cd7`` (A0, equal byte for byte to a rebuild of
+this revision's flow) with the parasitics of their sign-off runs, the top
+with the partitions' fast views. The C0 partition of layout run 9 gives a
+credit of 17.4 ps, 0.6 ps over A0's, which the rounding covers. The budgets
+are read after the aging guard in every mode of the C0 partition
+(``constraints/mdp_subch_c0.sdc``), and the top's hold repair then pads only
+what the partition's views ask at its pins.
 
 The offset depends on the top's tree, which C0 builds again. The window
-check (``make tree-window``) measures the top's registers against the
-partitions' (clock pin plus the view's insertion) on the routed top at each
-corner and holds it to -7.1 to +10.0 ps at the fast corner, where the
-layout above read -7.1 ps, and -10 to +30 ps at the slow corner (+21.4 ps).
-A top whose registers come earlier than that needs the budgets taken again.
-Flat hold of the C0 hierarchy at the fast corner with 10 ps of uncertainty,
-in both modes, is the judge of the split.
+check (``make tree-window``) measures it as the items do, the partitions'
+clock pins plus their views' clock paths against the top's registers, on the
+routed top at each corner. At the fast corner it holds the top's registers
+to no more than 7.1 ps ahead of the partitions' (A0 read -7.1 ps on its
+flow's extraction; the four offsets above, on sign-off's, average 7.2 ps)
+and no more than 10 ps after them; at the
+slow corner, -10 to +30 ps (A0 read +21.4 ps). A top outside the window
+needs the budgets taken again. Flat hold of the C0 hierarchy at the fast
+corner with 10 ps of uncertainty, in both modes, is the judge of the split.
 
 Floorplan
 ---------
@@ -354,16 +380,23 @@ C0 recovers the hold cells that A0 spent in three places:
 * Hold is repaired to the guard's 10 ps with the smallest margins that the
   measured correlation allows. The route stage repairs on global routes at
   -0.1 ps, as the top did at A0, which ends the router's own padding for
-  crosstalk. Global routes read some ends up to 0.7 ps better than the
-  extraction does, so the tree stage keeps 2 ps on the placement estimate,
-  and the flow's extraction read hold 0.7 ps better than sign-off's on one
-  C0 partition (``runs/c0_layout.rst``). The kit's delay cells
-  (``HB*xp67``) are freed for hold repair alone.
+  crosstalk. Global routes read some ends better than the extraction of the
+  routed wires (an end read +1.9 ps on global routes and -0.4 ps extracted
+  in partition run 13), so the tree stage keeps 4 ps on the placement
+  estimate, and a hold ECO on the routed database (``flow/eco_hold.tcl``)
+  mends the ends under 1 ps on the final stage's extraction with delay
+  cells, every other cell locked, before the final stage. The 1 ps covers
+  sign-off's reading, 0.7 ps worse than the flow's extraction on partition
+  run 9 (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are
+  freed for hold repair alone.
 * The partition's minimum input delays are the C0 input budgets of the
   Timing budgets section, so the top pads only what the partition's views
   ask at its pins.
 
 Placement repairs data transitions to 120 ps, and the tree and route stages
-to the guard's 80 ps once the wires are known. The tree stage repairs setup
-only where the tree leaves a miss.
+to the guard's 80 ps once the wires are known, with 10 fF on every output,
+the load of ``shift`` mode, where ``func`` gives the DFI outputs 4 fF. The
+tree stage repairs setup only where the tree leaves a miss, and then only on
+the failing paths. Where setup repair takes out the last buffer between a
+port and its logic, the flow puts a port buffer back.
 

@@ -8,6 +8,20 @@ set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 read_db $build/final.odb
 read_timing_views $corner
+if {[info exists ::env(DRIVERLESS)]} {
+  set filtered [open $::env(DRIVERLESS) w]
+  foreach file [split $::env(SDC) ,] {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $filtered $line
+      }
+    }
+    close $handle
+  }
+  close $filtered
+  set ::env(SDC) $::env(DRIVERLESS)
+}
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final.spef"}]
@@ -50,17 +64,54 @@ proc unpadded_pin {iterm} {
   return $pin
 }
 
+# The least hold slack of the paths that the arguments select, or "none"
+proc least_hold_slack {selection} {
+  with_output_to_variable text [concat report_checks -path_delay min -format end -digits 3 $selection]
+  set least none
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> required arrival slack]} {
+      set least [expr {$least eq "none" ? $slack : min($least, $slack)}]
+    }
+  }
+  return $least
+}
+
 # PARTITION ALONE
-# The mean arrival at the partition's registers and the early arrival at the
-# register that its port budgets count from
+# The early arrival at the register that its port budgets count from, less
+# the delay of the driving cell on its clock port, which the top replaces with
+# its own tree; and the latest clock path behind the clock pin in this
+# partition's view of the corner, which the top's tree is balanced to.
 if {$level eq "mdp_subch"} {
   set reference [lindex [at_mean_arrival core_clk] end]
   with_output_to_variable text [list report_arrival -digits 3 $reference]
   if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     error "no rising clock arrives at the reference register"
   }
+  # The same register with no driving cell on the clock port: a session of
+  # its own reads the constraints without their driving cells, as the views
+  # are written.
+  set view $build/views/${level}_$corner.lib
+  set insertion [view_clock_insertion $view clk]
+  if {[info exists ::env(DRIVERLESS)]} {
+    puts "input budget $corner: reference early [format %.1f $early] ps without driving cells,\
+ view insertion [format %.1f $insertion] ps ([file tail $view]), credit [format %.1f [expr {$insertion - $early}]] ps"
+    exit 0
+  }
   puts "input budget $corner: partition registers mean [format %.1f [mean_register_arrival core_clk $scene]] ps,\
- reference early [format %.1f $early] ps"
+ reference early [format %.1f $early] ps ([get_full_name $reference])"
+  # Each input port's least hold slack, with the port's minimum input delay
+  # as the constraints give it
+  if {[info exists ::env(SLACKS)]} {
+    set slacks [open $::env(SLACKS) w]
+    foreach port [get_ports -filter "direction == input"] {
+      set name [get_full_name $port]
+      if {$name eq "clk"} {
+        continue
+      }
+      puts $slacks "$name [least_hold_slack [list -from $port]]"
+    }
+    close $slacks
+  }
   exit 0
 }
 
@@ -75,6 +126,11 @@ set groups {
 }
 set block [db_block]
 set result [dict create]
+# Each partition input pin's least hold slack in the top, with the delay of
+# the top's hold cells in front of it
+if {[info exists ::env(SLACKS)]} {
+  set slacks [open $::env(SLACKS) w]
+}
 foreach name $partitions {
   set inst [$block findInst $name]
   set clock_pin [get_pins $name/$partition_clock_pin]
@@ -105,10 +161,16 @@ foreach name $partitions {
     set padded [early_arrival [get_pins $name/$pin_name]]
     set unpadded [early_arrival [unpadded_pin $iterm]]
     dict lappend result $group [list [expr {$unpadded - $top_mean}] [expr {$padded - $top_mean}] $name/$pin_name]
+    if {[info exists slacks]} {
+      puts $slacks "$name/$pin_name [least_hold_slack [list -to [get_pins $name/$pin_name]]] [format %.3f [expr {$padded - $unpadded}]] [format %.3f [expr {$unpadded - $top_mean}]]"
+    }
   }
   with_output_to_variable text [list report_arrival -digits 3 $clock_pin]
   regexp {r (-?[0-9.]+):(-?[0-9.]+)} $text -> pin_early pin_late
   puts "input budget $corner: $name clock pin [format %.1f $pin_arrival] ps, early $pin_early late $pin_late"
+}
+if {[info exists slacks]} {
+  close $slacks
 }
 puts "input budget $corner: top registers mean [format %.1f $top_mean] ps"
 foreach {group patterns} $groups {

@@ -37,21 +37,21 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[timing.port]]
 name = ["rp_*"]
 modes = ["shift"]
-input_ns = [0.014, 3.0]
+input_ns = [0.028, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.009, 3.0]
+input_ns = [0.021, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["rst_n", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.004, 3.0]
+input_ns = [0.018, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
@@ -66,14 +66,14 @@ load_ff = 10.0
 [[timing.port]]
 name = ["rp_*"]
 modes = ["func"]
-input_ns = [0.014, 0.480]
+input_ns = [0.028, 0.480]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["ctl_*"]
 modes = ["func"]
-input_ns = [-0.026, 0.470]
+input_ns = [-0.020, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
@@ -81,7 +81,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["dfi_*"]
 modes = ["func"]
-input_ns = [-0.021, 0.390]
+input_ns = [-0.009, 0.390]
 output_ns = [0.0, 0.390]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
@@ -89,7 +89,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["cfg_*", "sts_*"]
 modes = ["func"]
-input_ns = [0.009, 0.476]
+input_ns = [0.021, 0.476]
 output_ns = [0.0, 0.476]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
@@ -97,7 +97,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["rst_n", "scan_in*"]
 modes = ["func"]
-input_ns = [0.004, 0.476]
+input_ns = [0.018, 0.476]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
