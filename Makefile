@@ -42,6 +42,10 @@ SDC_LAYOUT = $(SDC_LAYOUT_$(REVISION))
 SETTINGS_a0 =
 SETTINGS_c0 = flow/c0.tcl
 SETTINGS = $(SETTINGS_$(REVISION))
+# C0 mends hold by ECO on the routed database before the final stage.
+FINAL_FROM_a0 = route
+FINAL_FROM_c0 = eco
+FINAL_FROM = $(FINAL_FROM_$(REVISION))
 
 # Views and GDS of the hardened partition, made from its routed database
 BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)$(SUFFIX)/views/$(block).lef)

@@ -82,13 +82,55 @@ proc read_constraints {} {
 }
 
 # Hold repair, with the delay cells that a revision frees for it alone
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   if {[info exists ::hold_cells]} {
     unset_dont_use [get_lib_cells $::hold_cells]
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   if {[info exists ::hold_cells]} {
     set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
+# Setup repair. Where it takes out the buffer between a port and its logic
+# on a late path, a revision that keeps its port buffers puts one back.
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  if {![info exists ::keep_port_buffers] || !$::keep_port_buffers} {
+    return
+  }
+  set added 0
+  foreach bterm [[db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+      incr added
+    }
+  }
+  puts "port buffers put back: $added"
+}
+
+# Transition and load repair. A revision may repair for a larger output load
+# than the constraints give, such as the 10 fF that shift mode puts on every
+# output; the constraints are read again after.
+proc repair_slews {margin} {
+  if {[info exists ::repair_output_load]} {
+    set_load $::repair_output_load [all_outputs]
+  }
+  repair_design -slew_margin $margin
+  if {[info exists ::repair_output_load]} {
+    read_constraints
+    set_propagated_clock [all_clocks]
   }
 }
 

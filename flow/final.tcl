@@ -1,7 +1,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage route {slow fast}
+# A revision with a hold ECO after routing takes its database.
+load_stage [expr {[info exists final_from] ? $final_from : "route"}] {slow fast}
 set_propagated_clock [all_clocks]
 
 # DATABASES

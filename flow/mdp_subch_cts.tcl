@@ -41,9 +41,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # SETUP AND HOLD AT BOTH CORNERS
-repair_design -slew_margin $slew_margin
+repair_slews $slew_margin
 if {![info exists tree_setup_on_miss] || [worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_setup {*}[expr {[info exists tree_setup_options] ? $tree_setup_options : {}}]
 }
 repair_hold $hold_margin
 detailed_placement

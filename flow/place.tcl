@@ -15,7 +15,7 @@ detailed_placement
 
 # SETUP AT THE SLOW CORNER
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

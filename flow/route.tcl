@@ -17,8 +17,8 @@ estimate_parasitics -global_routing
 # Setup keeps a margin for what detailed routing adds. Hold keeps a smaller
 # margin than at the tree stage, whose repair already covered the rest.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_slews $slew_margin
+repair_setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
