@@ -383,12 +383,17 @@ C0 recovers the hold cells that A0 spent in three places:
   crosstalk. Global routes read some ends better than the extraction of the
   routed wires (an end read +1.9 ps on global routes and -0.4 ps extracted
   in partition run 13), so the tree stage keeps 4 ps on the placement
-  estimate, and a hold ECO on the routed database (``flow/eco_hold.tcl``)
-  mends the ends under 1 ps on the final stage's extraction with delay
-  cells, every other cell locked, before the final stage. The 1 ps covers
-  sign-off's reading, 0.7 ps worse than the flow's extraction on partition
-  run 9 (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are
-  freed for hold repair alone.
+  estimate, and an ECO on the routed database (``flow/eco_hold.tcl``)
+  mends the ends under 2 ps on the final stage's extraction with delay
+  cells, every other cell locked, before the final stage. The 2 ps covers
+  sign-off's reading, 1.8 ps worse than the ECO's own on partition run 16
+  (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are freed
+  for hold repair alone.
+* The same ECO repairs the transitions that the extraction of the routed
+  wires reads over the limit where the global routes did not: it steps up
+  the buffer that drives each such net (RVT to LVT, else a size up) and
+  repairs the few nets that no buffer drives, in rounds until none is left.
+  At the top these are the long nets to the ports at shift mode's 10 fF.
 * The partition's minimum input delays are the C0 input budgets of the
   Timing budgets section, so the top pads only what the partition's views
   ask at its pins.

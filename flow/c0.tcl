@@ -4,11 +4,14 @@
 # sign-off asks for (Bracken-MDP specification, C0 revision). At a margin of
 # 0 or more the router also pads every end within its crosstalk allowance,
 # so the route stage repairs at -0.1 ps. Global routes then read some ends
-# better than the extraction does (-0.7 ps left at 0 ps in partition run 8,
-# and again at 2 ps in run 12, with the budgets of the direct reading), so
-# the tree stage keeps 4 ps on the placement estimate. The delay cells come
-# in steps of 10 ps or more, so the margin costs few cells (two for 0 to 2 ps
-# in run 9).
+# better than the extraction does (-0.7 ps left at 0 ps in partition run 8),
+# so the tree stage keeps a margin on the placement estimate: 2 ps from run 9
+# and 4 ps from run 13, after the final stage read -0.7 and -0.4 ps on runs
+# 12 and 13. Those two readings took the port budgets' reference register
+# before the parasitics were read; read after them, as sign-off reads them,
+# run 13's routes give +3.7 ps (the hold ECO stage below). The delay cells
+# come in steps of 10 ps or more, so the margin costs few cells (24,299 at
+# 2 ps in run 12, 24,204 at 4 ps in run 13).
 set hold_margin 4                      ;# ps at the tree stage
 set route_hold_margin -0.1             ;# ps on global routes
 
@@ -61,12 +64,14 @@ set repair_output_load 10
 set keep_port_buffers 1
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 
-# HOLD ECO AFTER ROUTING
-# The route stage's global routes read some ends better than the extraction
-# of the routed wires: partition run 13 read +1.9 ps there and -0.4 ps after
-# (ctl_wr_data[95]). A stage of its own (flow/eco_hold.tcl) mends the ends
-# under 1 ps on the extraction, as sign-off read hold 0.7 ps worse than the
-# flow's extraction on partition run 9, and the final stage reads its
-# database.
-set eco_hold_margin 1.0
+# HOLD AND TRANSITION ECO AFTER ROUTING
+# A stage of its own (flow/eco_hold.tcl) times the routed database on the
+# final stage's extraction, with the constraints read after the parasitics,
+# and mends what the route stage's global routes read too well: transitions
+# over the limit (a flop driving an INVx11 at 94 ps in partition run 14, and
+# 51 port nets of the top at shift mode's 10 fF) and the hold ends under
+# 2 ps. Sign-off read hold 1.8 ps worse than this stage on partition run 16
+# (+1.9 against +3.7 ps) and 0.7 ps worse than the final stage on run 9.
+# The final stage reads its database.
+set eco_hold_margin 2.0
 set final_from eco
