@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # GDS, DEF, LEF, Liberty and SPEF by corner, netlist and the constraints of
-# each mode, for both levels at A0 and B0, in build/handoff/REVISION/LEVEL/.
+# each mode, for both levels at A0, B0 and C0, in build/handoff/REVISION/LEVEL/.
 # The views are built here and never committed.
 
 .PHONY: handoff
@@ -9,6 +9,8 @@ handoff:
 	$(MAKE) --no-print-directory final views LEVEL=mdp_subch
 	$(MAKE) --no-print-directory final views LEVEL=bracken_mdp
 	$(MAKE) --no-print-directory eco-b0 eco-b0-views LEVEL=bracken_mdp
+	$(MAKE) --no-print-directory final views LEVEL=mdp_subch REVISION=c0
+	$(MAKE) --no-print-directory final views LEVEL=bracken_mdp REVISION=c0
 	bash scripts/handoff.sh
 
 # CHIP-LEVEL READ OF THE HAND-OFF
@@ -19,7 +21,7 @@ handoff:
 HANDOFF ?= build/handoff
 HANDOFF_READ_OUT ?= build/chip
 HANDOFF_READ_THREADS = 2
-HANDOFF_REVISIONS = a0 b0
+HANDOFF_REVISIONS = a0 b0 c0
 HANDOFF_LEVELS = mdp_subch bracken_mdp
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_CASE_LEVEL = a0/mdp_subch

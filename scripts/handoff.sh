@@ -1,12 +1,12 @@
 #!/bin/bash
-# Collects the hand-off views of both levels, A0 and B0, into build/handoff.
+# Collects the hand-off views of both levels, A0, B0 and C0, into build/handoff.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=${1:-build}          # folder that holds the levels
 out=${2:-build/handoff}
 jobs=4
-revisions="a0 b0"
+revisions="a0 b0 c0"
 levels="mdp_subch bracken_mdp"
 modes="func shift"
 
@@ -20,11 +20,11 @@ fail() {
 
 folder_of() {
     local revision=$1 level=$2
-    if [ "$revision" = a0 ]; then
-        echo "$root/$level"
-    else
-        echo "$root/$level/b0"
-    fi
+    case $revision in
+        a0) echo "$root/$level" ;;
+        b0) echo "$root/$level/b0" ;;
+        *) echo "$root/${level}_$revision" ;;
+    esac
 }
 
 config_of() {
@@ -32,7 +32,7 @@ config_of() {
     if [ "$revision" = a0 ]; then
         echo "$level"
     else
-        echo "${level}_b0"
+        echo "${level}_$revision"
     fi
 }
 
@@ -108,7 +108,7 @@ extraction_of() {
 
 # COPIES
 staging=$out/incomplete
-rm -rf "$staging" "$out/a0" "$out/b0" "$out/MANIFEST"
+rm -rf "$staging" "$out/a0" "$out/b0" "$out/c0" "$out/MANIFEST"
 mkdir -p "$staging"
 
 # Copies a file and enters it in the manifest with its source
@@ -139,11 +139,15 @@ for revision in $revisions; do
             deliver "$spef" "$to/${level}_$corner.spef"
         done
 
-        # B0 reads the B0 figures after the constraints of each mode
+        # B0 reads the B0 figures after the constraints of each mode, and C0
+        # those and, in the partition, its input budgets
         for mode in $modes; do
             sources=constraints/${level}_$mode.sdc
-            if [ "$revision" = b0 ]; then
+            if [ "$revision" != a0 ]; then
                 sources="$sources constraints/b0.sdc"
+            fi
+            if [ "$revision" = c0 ] && [ -f "constraints/${level}_c0.sdc" ]; then
+                sources="$sources constraints/${level}_c0.sdc"
             fi
             sdc=$to/${level}_$mode.sdc
             cat $sources >"$staging/$sdc"
@@ -153,5 +157,5 @@ for revision in $revisions; do
     done
 done
 
-mv "$staging/a0" "$staging/b0" "$staging/MANIFEST" "$out/"
+mv "$staging/a0" "$staging/b0" "$staging/c0" "$staging/MANIFEST" "$out/"
 rmdir "$staging"

@@ -9,6 +9,8 @@ jobs=${SIGNOFF_JOBS:-4}
 # A rebuild that moves the figures passes only with --record, which writes
 # them to runs/signoff.csv for the commit that follows.
 record=${SIGNOFF_RECORD:+--record}
+# With SIGNOFF_RELEASE set, every sign-off run applies the release bars.
+release=${SIGNOFF_RELEASE:+--release}
 results=build/signoff_all/results
 rm -rf build/signoff_all
 mkdir -p "$results"
@@ -52,32 +54,32 @@ after() {
 # of its revision. Layout takes minutes, so the revisions run one after the
 # other.
 step layout-subch make --no-print-directory final views LEVEL=mdp_subch
-after layout-subch "the partition's layout failed" layout-top make --no-print-directory final LEVEL=bracken_mdp
+after layout-subch "the partition's layout failed" layout-top make --no-print-directory final views LEVEL=bracken_mdp
 step layout-subch-c0 make --no-print-directory final views LEVEL=mdp_subch REVISION=c0
 after layout-subch-c0 "the C0 partition's layout failed" layout-top-c0 \
-    make --no-print-directory final LEVEL=bracken_mdp REVISION=c0
+    make --no-print-directory final views LEVEL=bracken_mdp REVISION=c0
 
 # PARTITION SIGN-OFF AND THE B0 ECO
 # A partition's run takes a few GB, so the A0 and C0 partitions are signed
 # off side by side while the ECO runs on the A0 databases. The B0 partition
 # joins them once the ECO has written it.
 after layout-subch "the partition's layout failed" signoff-subch \
-    signoff run signoff/mdp_subch.toml -j "$jobs" $record &
+    signoff run signoff/mdp_subch.toml -j "$jobs" $record $release &
 after layout-subch-c0 "the C0 partition's layout failed" signoff-subch-c0 \
-    signoff run signoff/mdp_subch_c0.toml -j "$jobs" $record &
+    signoff run signoff/mdp_subch_c0.toml -j "$jobs" $record $release &
 after layout-top "the A0 layout failed" eco-b0 make --no-print-directory eco-b0 LEVEL=bracken_mdp
 after eco-b0 "the B0 ECO failed" signoff-subch-b0 \
-    signoff run signoff/mdp_subch_b0.toml -j "$jobs" $record &
+    signoff run signoff/mdp_subch_b0.toml -j "$jobs" $record $release &
 wait
 
 # TOP SIGN-OFF
 # A top's run takes up to 36 GB, so the tops never overlap. Each reads its
 # partition's verdict. The own checks, which are small, run beside them.
 {
-    after layout-top "the top's layout failed" signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record
-    after eco-b0 "the B0 ECO failed" signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record
+    after layout-top "the top's layout failed" signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record $release
+    after eco-b0 "the B0 ECO failed" signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record $release
     after layout-top-c0 "the C0 top's layout failed" signoff-top-c0 \
-        signoff run signoff/bracken_mdp_c0.toml -j "$jobs" $record
+        signoff run signoff/bracken_mdp_c0.toml -j "$jobs" $record $release
 } &
 
 # OWN CHECKS
@@ -89,6 +91,8 @@ step floorplan-subch make --no-print-directory check-floorplan LEVEL=mdp_subch
 step floorplan-top make --no-print-directory check-floorplan LEVEL=bracken_mdp
 step view-arcs make --no-print-directory view-arcs
 step hold-buffer-area make --no-print-directory hold-buffer-area
+
+step release-match make --no-print-directory release-match
 
 # B0 checks
 after eco-b0 "the B0 ECO failed" equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
