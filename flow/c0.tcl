@@ -64,6 +64,14 @@ set repair_output_load 10
 set keep_port_buffers 1
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 
+# TIED OUTPUTS
+# The tree and route stages' repair for 10 fF put buffers behind the tie
+# cells of the top's constant AXI outputs, which the layout's timer leaves
+# untimed and sign-off read at 92 ps on the ports (top run 6). Nets driven by
+# tie cells are held out of transition repair; in the signed-off B0 top the
+# tie cells of these outputs drive their ports directly.
+set hold_tie_nets 1
+
 # HOLD AND TRANSITION ECO AFTER ROUTING
 # A stage of its own (flow/eco_hold.tcl) times the routed database on the
 # final stage's extraction, with the constraints read after the parasitics,

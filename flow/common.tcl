@@ -93,7 +93,10 @@ proc repair_hold {margin args} {
 }
 
 # Setup repair. Where it takes out the buffer between a port and its logic
-# on a late path, a revision that keeps its port buffers puts one back.
+# on a late path, a revision that keeps its port buffers puts one back. A
+# port that a tie cell drives, or whose net reaches a clock pin, gets none,
+# as the placement stage gives none. (A query of the timer here, for the
+# port's clocks, changed later repairs and was left out.)
 proc repair_setup {args} {
   repair_timing -setup {*}$args
   if {![info exists ::keep_port_buffers] || !$::keep_port_buffers} {
@@ -105,9 +108,19 @@ proc repair_setup {args} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
       continue
     }
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
     set buffered 0
     foreach iterm [$net getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]
+          || ([$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]])} {
         set buffered 1
       }
     }
@@ -127,11 +140,39 @@ proc repair_slews {margin} {
   if {[info exists ::repair_output_load]} {
     set_load $::repair_output_load [all_outputs]
   }
+  set held [hold_tie_nets]
   repair_design -slew_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   if {[info exists ::repair_output_load]} {
     read_constraints
     set_propagated_clock [all_clocks]
   }
+}
+
+# A revision may keep the nets that tie cells drive out of repair: a buffer
+# there carries a constant that the layout's timer does not time, while
+# sign-off times the buffer's output (the C0 top's tied AXI responses reached
+# their ports at 92 ps through such buffers). Returns the nets it held.
+proc hold_tie_nets {} {
+  set held {}
+  if {![info exists ::hold_tie_nets] || !$::hold_tie_nets} {
+    return $held
+  }
+  foreach inst [[db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  return $held
 }
 
 proc load_stage {stage {corners slow}} {

@@ -1,19 +1,22 @@
 source flow/common.tcl
 
-# HOLD AND TRANSITION ECO ON THE ROUTED DATABASE
+# HOLD, TRANSITION AND SETUP ECO ON THE ROUTED DATABASE
 # The route stage repairs on global routes, which read some ends better than
 # the extraction of the routed wires does: hold on a few ends, and the
 # transition of long nets to ports, which the extraction reads up to a
 # quarter higher. This stage times the routed database with the final
 # stage's extraction at both corners, with the constraints read after the
 # parasitics as sign-off reads them, and in rounds:
-# - steps up the buffer that drives each net over the transition limit
-#   (RVT to LVT, else one size up): most are the repeaters of port nets, and
-#   a buffer added on such a net lands on the crowded rows at the die's edge,
-#   away from its pin (at the C0 top such buffers left 5,507 routing
-#   violations there), while repair on extracted wires added nothing to a
-#   repeater's net in six rounds;
+# - steps up the buffer that drives each net over the transition limit (to
+#   a lower threshold voltage, else one size up): most are the repeaters of
+#   port nets, and a buffer added on such a net lands on the crowded rows at
+#   the die's edge, away from its pin (at the C0 top such buffers left 5,507
+#   routing violations there), while repair on extracted wires added nothing
+#   to a repeater's net in six rounds;
 # - repairs the nets that no buffer drives, with every other net held;
+# - repairs setup on the failing paths alone, where the routed wires leave a
+#   miss (at C0 top run 9, -2.9 ps on a scan output that the route stage had
+#   left at -14.4 ps on global routes);
 # - mends the ends under eco_hold_margin of hold with delay cells;
 # then legalises the new and changed cells with every other cell locked,
 # routes the changed nets again and extracts anew. A layout that meets both
@@ -39,10 +42,30 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Whether a cell has the kind and place that it had
+# Whether a cell has the footprint and place that it had. The kit's cells of
+# one function and size have the same layout at every threshold voltage, so
+# a change of voltage alone keeps the cell's wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
+
 proc cell_kept {inst state} {
   lassign $state master location
-  return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+  return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]]
+    && $location eq [$inst getLocation]}]
+}
+
+proc drc_violations {file} {
+  set count 0
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
 }
 
 proc extracted_hold {} {
@@ -89,11 +112,13 @@ proc data_slew_nets {} {
   return $nets
 }
 
-# The buffer that drives a net, stronger by a number of steps, each RVT to
-# LVT, else one size up in its own threshold voltage: one step for a net
-# under 5 ps over its limit, two under 15 ps and three beyond (at the C0 top,
-# one step a round left a net over after six rounds). Returns 1 if it was
-# stepped at all.
+# The buffer that drives a net, stronger by a number of steps: RVT to LVT,
+# LVT to SLVT, and then one size up in SLVT. The steps of voltage keep the
+# cell's layout, and so its wires: at C0 top run 7, 86 drivers sized up in
+# one round moved onto the crowded rows at the south edge and left 2,656
+# routing violations. One step for a net under 5 ps over its limit, two under
+# 15 ps and three beyond (at top run 6, one step a round left a net over
+# after six rounds). Returns 1 if it was stepped at all.
 proc step_driver {net steps} {
   set stepped 0
   for {set step 0} {$step < $steps} {incr step} {
@@ -116,6 +141,8 @@ proc step_driver_once {net} {
     }
     if {$vt eq "R"} {
       set next ${size}_ASAP7_75t_L
+    } elseif {$vt eq "L"} {
+      set next ${size}_ASAP7_75t_SL
     } else {
       set index [lsearch $::buffer_steps $size]
       if {$index < 0 || $index + 1 >= [llength $::buffer_steps]} {
@@ -172,6 +199,12 @@ proc eco_round {round slew_nets} {
   }
   puts "eco round $round: $stepped drivers stepped up, [llength $others] other nets repaired: [lrange $others 0 9]"
 
+  # SETUP
+  # Only the failing paths, as at the tree stage
+  if {[worst_slack -max] < 0} {
+    repair_setup -few_cells
+  }
+
   # HOLD
   repair_hold $eco_hold_margin -hold_missed_only -skip_cell_moves
 
@@ -224,11 +257,31 @@ proc eco_round {round slew_nets} {
     }
     incr rerouted
   }
-  puts "eco round $round: $added new cells, $changed resized or moved, $rerouted nets to route again"
+  puts "eco round $round: $added new cells, $changed resized or moved (voltage swaps aside), $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $build/eco_congestion_$round.rpt
   lassign [split $routing_layers -] bottom_layer top_layer
   detailed_route -output_drc $build/eco_drc_$round.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+
+  # Where the changed nets cannot be routed among the fixed wires (at C0 top
+  # run 8, 1,672 violations on the crowded rows at the south edge), every
+  # signal wire goes and the whole level is routed again.
+  set violations [drc_violations $build/eco_drc_$round.rpt]
+  if {$violations > 0} {
+    puts "eco round $round: $violations routing violations among the fixed wires, every signal net routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_report_file $build/eco_congestion_$round.rpt
+    detailed_route -output_drc $build/eco_drc_$round.rpt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set violations [drc_violations $build/eco_drc_$round.rpt]
+    if {$violations > 0} {
+      error "round $round of the ECO left $violations routing violations"
+    }
+  }
   filler_placement $kit_fill_cells
   global_connect
   check_placement
@@ -237,15 +290,17 @@ proc eco_round {round slew_nets} {
 
 set summary [open $build/eco.summary w]
 set hold [extracted_hold]
+set setup [worst_slack -max]
 set slew_nets [data_slew_nets]
+puts $summary "setup_wns_before_ps [format %.1f $setup]"
 puts $summary "hold_wns_before_ps [format %.1f $hold]"
 puts $summary "data_slew_nets_before [dict size $slew_nets]"
 set added 0
 set changed 0
 set round 0
-while {$hold < $eco_hold_margin || [dict size $slew_nets] > 0} {
+while {$hold < $eco_hold_margin || $setup < 0 || [dict size $slew_nets] > 0} {
   incr round
-  puts "eco round $round: hold WNS [format %.1f $hold] ps on the extracted routes (margin $eco_hold_margin ps),\
+  puts "eco round $round: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps on the extracted routes (hold margin $eco_hold_margin ps),\
  [dict size $slew_nets] data nets over their transition limit"
   if {$round > $eco_rounds} {
     close $summary
@@ -256,16 +311,19 @@ while {$hold < $eco_hold_margin || [dict size $slew_nets] > 0} {
   incr changed $round_changed
   save_stage eco
   set hold [extracted_hold]
+  set setup [worst_slack -max]
   set slew_nets [data_slew_nets]
 }
 if {$round == 0} {
   file copy -force $build/route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
 }
-puts "eco: $round rounds, $added new cells, $changed resized or moved; hold WNS [format %.1f $hold] ps,\
+puts "eco: $round rounds, $added new cells, $changed resized or moved; setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps,\
  [dict size $slew_nets] data nets over their transition limit"
 puts $summary "rounds $round"
 puts $summary "cells_added $added"
 puts $summary "cells_changed $changed"
+puts $summary "setup_wns_after_ps [format %.1f $setup]"
 puts $summary "hold_wns_after_ps [format %.1f $hold]"
 puts $summary "data_slew_nets_after [dict size $slew_nets]"
 close $summary

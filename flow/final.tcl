@@ -28,6 +28,11 @@ close $report
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+# The constraints are read again with the parasitics in, as sign-off reads
+# them, since the port budgets count from the register nearest the mean
+# clock arrival: read before, the C0 top's scan outputs read 22 ps worse.
+read_constraints
+set_propagated_clock [all_clocks]
 set stage final
 source flow/report.tcl
 set summary [open $build/final.summary a]
