@@ -43,11 +43,13 @@ set tree_setup_options {-few_cells}
 # earlier against the partitions than on the layout that they were measured
 # on (-7.1 ps at the fast corner, as the window check measures it), and the
 # port budgets on no more than 30 ps late at the slow one. The tree stage
-# balances on the placement estimate, which read the offset 28.3 ps lower at
-# the slow corner and 15.2 ps lower at the fast one than the check did on the
-# first routed C0 top.
+# balances on the placement estimate, which the routed check read higher by
+# 28.3 ps at the slow corner and 15.2 ps at the fast one on the first routed
+# C0 top, and by 17.2 and 9.2 ps on top run 12, whose clock port no longer
+# had a port buffer; the gaps are those of top run 12, which missed the fast
+# window by 2.0 ps when balanced on the first ones.
 set tree_offset_window {slow {-10.0 30.0} fast {-7.1 10.0}}
-set tree_estimate_gap {slow 28.3 fast 15.2}
+set tree_estimate_gap {slow 17.2 fast 9.2}
 
 # OUTPUT LOAD FOR TRANSITION REPAIR
 # Shift mode loads every output with 10 fF, where func gives the DFI outputs
