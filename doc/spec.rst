@@ -384,10 +384,10 @@ C0 recovers the hold cells that A0 spent in three places:
   routed wires (an end read +1.9 ps on global routes and -0.4 ps extracted
   in partition run 13), so the tree stage keeps 4 ps on the placement
   estimate, and an ECO on the routed database (``flow/eco_hold.tcl``)
-  mends the ends under 2 ps on the final stage's extraction with delay
-  cells, every other cell locked, before the final stage. The 2 ps covers
-  sign-off's reading, 1.8 ps worse than the ECO's own on partition run 16
-  (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are freed
+  mends the ends under 3 ps on the final stage's extraction with delay
+  cells, every other cell locked, before the final stage. The 3 ps covers
+  sign-off's reading, 1.8 and 2.1 ps worse than the ECO's own on partition
+  runs 16 and 17 (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are freed
   for hold repair alone.
 * The same ECO repairs the transitions that the extraction of the routed
   wires reads over the limit where the global routes did not: it steps up

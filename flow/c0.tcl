@@ -80,8 +80,8 @@ set hold_tie_nets 1
 # and mends what the route stage's global routes read too well: transitions
 # over the limit (a flop driving an INVx11 at 94 ps in partition run 14, and
 # 51 port nets of the top at shift mode's 10 fF) and the hold ends under
-# 2 ps. Sign-off read hold 1.8 ps worse than this stage on partition run 16
-# (+1.9 against +3.7 ps) and 0.7 ps worse than the final stage on run 9.
+# 3 ps. Sign-off read hold 1.8 and 2.1 ps worse than this stage on
+# partition runs 16 and 17 (+1.9 against +3.7 ps, +1.2 against +3.3 ps).
 # The final stage reads its database.
-set eco_hold_margin 2.0
+set eco_hold_margin 3.0
 set final_from eco

@@ -32,6 +32,22 @@ bracken_mdp_b0,setup_slack_ns,0.030786
 bracken_mdp_b0,synth_cells,7229
 bracken_mdp_b0,timed_endpoints,18836
 bracken_mdp_b0,wire_length_um,174192
+bracken_mdp_c0,bench_read_gbps_per_channel,67.2
+bracken_mdp_c0,bench_read_latency_cycles,7
+bracken_mdp_c0,bench_write_gbps_per_channel,59.73
+bracken_mdp_c0,bench_write_latency_cycles,6
+bracken_mdp_c0,cell_area_um2,2259.84
+bracken_mdp_c0,core_area_um2,60654.8
+bracken_mdp_c0,die_area_um2,61242.5
+bracken_mdp_c0,excepted_endpoints,0
+bracken_mdp_c0,exceptions,2
+bracken_mdp_c0,hold_slack_ns,0.00512
+bracken_mdp_c0,period_ns,0.952
+bracken_mdp_c0,power_mw,150.343
+bracken_mdp_c0,setup_slack_ns,0.021884
+bracken_mdp_c0,synth_cells,7229
+bracken_mdp_c0,timed_endpoints,18836
+bracken_mdp_c0,wire_length_um,181407
 mdp_subch,bench_read_gbps_per_channel,67.2
 mdp_subch,bench_read_latency_cycles,7
 mdp_subch,bench_write_gbps_per_channel,59.73
@@ -65,3 +81,19 @@ mdp_subch_b0,setup_slack_ns,0.058589
 mdp_subch_b0,synth_cells,16715
 mdp_subch_b0,timed_endpoints,28376
 mdp_subch_b0,wire_length_um,205310
+mdp_subch_c0,bench_read_gbps_per_channel,67.2
+mdp_subch_c0,bench_read_latency_cycles,7
+mdp_subch_c0,bench_write_gbps_per_channel,59.73
+mdp_subch_c0,bench_write_latency_cycles,6
+mdp_subch_c0,cell_area_um2,4136.2
+mdp_subch_c0,core_area_um2,10826.5
+mdp_subch_c0,die_area_um2,11290.8
+mdp_subch_c0,excepted_endpoints,0
+mdp_subch_c0,exceptions,2
+mdp_subch_c0,hold_slack_ns,0.001202
+mdp_subch_c0,period_ns,0.952
+mdp_subch_c0,power_mw,33.1198
+mdp_subch_c0,setup_slack_ns,0.076488
+mdp_subch_c0,synth_cells,16715
+mdp_subch_c0,timed_endpoints,28376
+mdp_subch_c0,wire_length_um,207523
