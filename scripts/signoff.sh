@@ -74,12 +74,13 @@ wait
 
 # TOP SIGN-OFF
 # A top's run takes up to 36 GB, so the tops never overlap. Each reads its
-# partition's verdict. The own checks, which are small, run beside them.
+# partition's verdict. The own checks, which are small, run beside them. C0,
+# the newest, goes first.
 {
-    after layout-top "the top's layout failed" signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record $release
-    after eco-b0 "the B0 ECO failed" signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record $release
     after layout-top-c0 "the C0 top's layout failed" signoff-top-c0 \
         signoff run signoff/bracken_mdp_c0.toml -j "$jobs" $record $release
+    after layout-top "the top's layout failed" signoff-top signoff run signoff/bracken_mdp.toml -j "$jobs" $record $release
+    after eco-b0 "the B0 ECO failed" signoff-top-b0 signoff run signoff/bracken_mdp_b0.toml -j "$jobs" $record $release
 } &
 
 # OWN CHECKS
