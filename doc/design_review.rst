@@ -315,8 +315,8 @@ C0 input budgets
 The C0 budget sections of the specification were read against the
 requirements and the plan by a reader who had no part in them, who worked
 each item through timing sessions of the released layouts and of C0
-partition run 9. The fixes below are the next C0 work, and none is in the
-flow yet.
+partition run 9. The fixes below are in the flow and the budgets from C0
+partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +337,14 @@ flow yet.
        ``cfg_*`` 26.9 and ``rst_n`` 22.6 ps, 9 to 19 ps above the budgets,
        so each partition pads about 380 input ends that need nothing.
      - serious
-     - Take the reference without the clock port's driving cell, or count
-       it as an item, and measure the budgets again.
-     - Next C0 partition run, its hold-cell classes and flat hold of C0.
+     - The reference is read without driving cells (12.0 ps earlier), and
+       each pin's direct reading (the top's hold check with the view less
+       the partition's own) stands beside the items; the lower of the two
+       sets each budget: ``ctl_*`` -20, ``dfi_*`` -9, ``rp_*`` 28,
+       ``cfg_*`` 21, ``rst_n`` and ``scan_in*`` 18 ps. The input class fell
+       from 1,093 to 898 cells a partition.
+     - ``make input-budget`` on the release layouts; C0 partition run 16
+       (hold cells by class) and flat timing of C0.
    * - C0-R2
      - The window check measures the offset from the partitions' views at
        zero input slew, while the budget's offset item uses the partition's
@@ -347,21 +352,26 @@ flow yet.
        gap between the two moved 6.2 ps from A0's partition to C0's. The
        A0 top also fails its own window at -7.1 ps.
      - minor
-     - State the window in the budget's terms, or derive its bound from
-       the budget's item on the same layout.
-     - ``make tree-window`` on the next C0 top.
+     - The budget's offset item is now the window's measure, the
+       partition's clock pin plus its view's clock path against the top's
+       registers; the credit item counts from the view's clock path too.
+     - ``make tree-window`` on C0 top run 7.
    * - C0-R3
      - A version of ``flow/c0.tcl`` stated a route margin of -6 ps with a
        value of -0.1 ps. Measured correlation is about 1 ps (run 9: -0.03 ps
        on global routes, +0.8 ps extracted, +0.1 ps at sign-off).
      - minor
-     - The settings now state the -0.1 ps route margin and the 2 ps tree
-       margin with their figures.
-     - C0 partition run 9 and its sign-off.
+     - The settings state every margin with its figures: -0.1 ps on global
+       routes, 4 ps at the tree stage, and 2 ps in the ECO after routing,
+       where sign-off read hold 1.8 ps worse than the ECO on run 16.
+     - C0 partition runs 9 and 16 and their sign-off runs.
    * - C0-R4
      - In shift mode sign-off loads every output with 10 fF, while the flow
        repairs DFI outputs for the functional 4 fF: 688 pins over 80 ps at
        SS, worst 82.8 ps on ``dfi_wrdata[226]``.
      - serious
-     - Repair transitions for the larger load of the two modes.
-     - Sign-off of C0 partition run 9 (``electrical`` fails).
+     - The tree and route stages repair transitions for 10 fF on every
+       output, and the ECO after routing repairs what the extraction still
+       reads over the limit.
+     - Sign-off of C0 partition run 16 (``electrical`` passes) and of C0
+       top run 7.

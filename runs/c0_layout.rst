@@ -3,9 +3,11 @@ C0 layout runs
 
 C0 is laid out from A0's synthesized netlists into ``build/LEVEL_c0`` with
 the aging guard in its constraints (``make final REVISION=c0``). This record
-covers the first session of C0 work: the hold-cell diagnosis of the released
-layouts, the nine partition layouts and the tops that decided the C0 flow,
-and the first sign-off runs of C0. Every figure names the run that gave it.
+covers the hold-cell diagnosis of the released layouts, the partition
+layouts and the tops that decided the C0 flow, and the sign-off runs of C0.
+Runs 1 to 9 and top runs 1 to 3 come from the first session of C0 work,
+runs 10 to 16 and top runs 4 to 7 from the second (section Budgets taken
+again). Every figure names the run that gave it.
 Partition layouts take about a minute and a half on 8 threads and the top
 about three minutes on 4.
 
@@ -186,3 +188,118 @@ minutes and at most 4.5 GB beside two layout runs, and ended::
 ``record`` fails because the run was made without ``--record``. Workload
 power is 33.4 mW against B0's 33.8 mW. Bench, coverage, mutants, gate-level
 simulation, equivalence, DRC and LVS passed.
+
+Budgets taken again
+-------------------
+
+The budget reading C0-R1 of ``doc/design_review.rst`` found the partition's
+reference register read 12.0 ps late, because the partition's own timing
+counts the driving cell on its clock port, which its views leave out. ``make
+input-budget`` now reads that reference without driving cells, and reads for
+every partition pin the top's own hold check with the partition's view
+against the partition's check from that port. On the release layouts
+(``d146cd7``, with the parasitics of their sign-off runs), at the fast
+corner::
+
+    input budget fast: ctl_*: 1128 pins, least safe minimum -19.5 ps at u_subch0/ctl_wr_data[4]; items t -10.9 - offset 7.9 - trunk OCV 10.2 + credit 16.8 = -12.2 ps, common path and slews -7.3 ps
+    input budget fast: dfi_*: 1296 pins, least safe minimum -8.0 ps at u_subch0/dfi_rddata[220]; items t -6.9 - offset 7.9 - trunk OCV 10.2 + credit 16.8 = -8.2 ps, common path and slews +0.2 ps
+    input budget fast: rp_*: 52 pins, least safe minimum 30.9 ps at u_subch2/rp_read; items t 27.6 - offset 6.1 - trunk OCV 9.9 + credit 16.8 = 28.4 ps, common path and slews +2.5 ps
+    input budget fast: cfg_*: 32 pins, least safe minimum 27.4 ps at u_subch1/cfg_skew0[0]; items t 22.3 - offset 7.2 - trunk OCV 10.1 + credit 16.8 = 21.8 ps, common path and slews +5.6 ps
+    input budget fast: rst_n, scan_in*: 36 pins, least safe minimum 23.4 ps at u_subch2/rst_n; items t 18.2 - offset 6.1 - trunk OCV 9.9 + credit 16.8 = 18.9 ps, common path and slews +4.5 ps
+
+The budgets take the lower reading of each interface: ``ctl_*`` -20,
+``dfi_*`` -9, ``rp_*`` 28, ``cfg_*`` 21, ``rst_n`` and ``scan_in*`` 18 ps
+(were -26, -21, 14, 9 and 4). The slow corner gave larger minimums on every
+interface.
+
+Partition runs
+~~~~~~~~~~~~~~
+
+Each run keeps what the row before it changed. Cells and hold WNS are the
+final stage's; from run 14 on, the hold ECO stage comes between routing and
+the final stage.
+
+===  ====================================================  ======  =====  ====  =====  ====  =====  =======  =======
+run  change                                                cells   hold   scan  input  SRAM  other  hold     setup
+                                                                   cells                            WNS      WNS
+===  ====================================================  ======  =====  ====  =====  ====  =====  =======  =======
+9    first session's last                                  24,548  1,304  76    1,093  107   28     0.8 ps   42.0 ps
+10   budgets taken again, repair for 10 fF on outputs,     24,708  1,257  53    1,023  153   28     5.0 ps   56.4 ps
+     port buffers held through setup repair
+11   port buffers put back after setup repair instead      28,016                                   4.4 ps   30.5 ps
+12   tree-stage setup repair on failing paths alone        24,299  1,029  58    868    78    25     -0.7 ps  54.7 ps
+13   tree-stage hold margin 4 ps                           24,204                                   -0.4 ps  39.3 ps
+14   hold ECO after routing, to 1 ps                       24,212                                   1.1 ps   39.3 ps
+16   ECO reads the constraints after the parasitics and    24,205  1,060  60    898    79    23     3.7 ps   39.3 ps
+     repairs transitions first
+===  ====================================================  ======  =====  ====  =====  ====  =====  =======  =======
+
+What the runs showed:
+
+* Holding every port buffer through setup repair (run 10) kept about 340
+  buffers that the repair would have taken out; putting one back only where
+  the repair took the last off a port costs 18 to 35 cells a stage.
+* In run 11 a 1.4 ps setup miss after the tree drew the tree stage's setup
+  repair into sizing every cell and adding 5,791 buffers (28,016 cells), as
+  in run 6. With ``-few_cells`` it changes the failing paths alone (run 12
+  on).
+* The budgets cut the input class from 1,093 to 868 to 898 cells. Most of
+  the remaining input pads sit on ``ctl_*`` and ``dfi_*`` ends whose flops
+  are clocked up to 26 ps after the reference register.
+* The final stage read -0.7 and -0.4 ps on runs 12 and 13 (one end,
+  ``ctl_wr_data[95]``), with the port budgets' reference register taken
+  before the parasitics were read. Read after them, as sign-off reads them,
+  the same routes give +3.7 ps (run 16). The final stage's own report keeps
+  the earlier order, so its hold figure is the lower of the two.
+* Sign-off of run 14 failed ``electrical`` on one net: a flop driving an
+  ``INVx11`` that the route stage's setup repair had sized up after its
+  transition repair, 93.6 ps against 80 ps. The ECO stage now repairs data
+  transitions on the extraction before it mends hold; on run 16 it added one
+  buffer there and no hold cell.
+
+Sign-off of run 14 (``-D build=build/c0snap14``) ended ``SIGNOFF FAIL
+mdp_subch_c0 (not signed off): 27 passed; failed: electrical, record``, with
+setup +43.9 ps, hold +4.0 ps, 24,212 placed cells and 32.99 mW. Sign-off of
+run 16 (``-D build=build/c0snap16``, with ``--record``) ended::
+
+    figures: ... cell_area_um2=4100.6 wire_length_um=2.0719e+05 power_mw=32.985 period_ns=0.952 setup_slack_ns=0.043884 hold_slack_ns=0.001931 ...
+    SIGNOFF PASS mdp_subch_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read hold 1.8 ps worse than the ECO stage (+1.9 against +3.7 ps),
+so the ECO's hold margin is 2 ps from then on; run 16 is above it and its
+layout does not change. It took 21 minutes beside the top's layouts.
+``make equiv-c0 LEVEL=mdp_subch`` proved run 16's netlist equal to the RTL
+and ``make scanshift-c0 LEVEL=mdp_subch`` shifted all eight chains.
+
+Top runs
+~~~~~~~~
+
+====================  ========  ========  ======  =====  ============  ============
+top run (partition)   setup     hold      cells   hold   offset slow   offset fast
+                      WNS       WNS               cells
+====================  ========  ========  ======  =====  ============  ============
+4 (14)                17.5 ps   5.4 ps    17,323  84     +12.8 ps      -6.2 ps
+5 (16)                ECO stopped: 5,507 routing violations
+6 (16)                12.2 ps   5.4 ps    17,710  273    +14.7 ps      -5.9 ps
+====================  ========  ========  ======  =====  ============  ============
+
+On the extraction of top run 5's routes, 51 nets were over the transition
+limit at shift mode's 10 fF: the AXI read data and the DFI write data to
+their ports, and the repeaters before them. Repair there added 599 buffers
+on the rows at the die's south and west edges and detailed routing ended
+with 5,507 violations ("more nets than tracks" at x 53 to 56 um, y 1 to
+8 um). From top run 6 the ECO steps up the buffer that drives each such net
+instead (RVT to LVT, else a size up, more steps where the net is further
+over): six rounds changed 75 cells and added none (51, 23, 10, 3, 1 and 1
+nets). The top's hold cells are 7 scan, 3 input, 142 port to partition, 36
+SRAM and 85 other.
+
+Sign-off of top run 6 (``-D build=build/c0snap16``) failed ``electrical``
+on 11 tied outputs: the tree and route stages' repair for 10 fF had put a
+buffer behind the tie cells of constant AXI responses, and setup repair's
+port buffers went back on some of them. The layout's timer leaves such a
+constant net untimed, and sign-off read ``s_axi_rresp[1]`` at 92.0 ps. In
+the signed-off B0 top those tie cells drive their ports directly. From top
+run 7 the flow holds the nets of tie cells out of transition repair and puts
+no port buffer on them; the partition has no tie cell and rebuilt byte for
+byte.
