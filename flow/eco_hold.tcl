@@ -7,6 +7,7 @@ source flow/common.tcl
 # quarter higher. This stage times the routed database with the final
 # stage's extraction at both corners, with the constraints read after the
 # parasitics as sign-off reads them, and in rounds:
+# - takes out the buffers that tie cells drive;
 # - steps up the buffer that drives each net over the transition limit (to
 #   a lower threshold voltage, else one size up): most are the repeaters of
 #   port nets, and a buffer added on such a net lands on the crowded rows at
@@ -112,6 +113,31 @@ proc data_slew_nets {} {
   return $nets
 }
 
+# Buffers that a tie cell drives. The layout's timer leaves a constant net
+# untimed, so repair may have put a buffer behind a tie cell on a long net
+# to a port, whose output sign-off times (at C0 top run 13, two tied AXI
+# read data bits through BUFx5 cells 45 um from their ports).
+proc tie_buffers {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend found [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The buffer that drives a net, stronger by a number of steps: RVT to LVT,
 # LVT to SLVT, and then one size up in SLVT. The steps of voltage keep the
 # cell's layout, and so its wires: at C0 top run 7, 86 drivers sized up in
@@ -156,7 +182,7 @@ proc step_driver_once {net} {
   return 0
 }
 
-proc eco_round {round slew_nets} {
+proc eco_round {round slew_nets tied} {
   global block build eco_hold_margin slew_margin routing_layers kit_fill_cells
   remove_fillers
   set known [dict create]
@@ -168,6 +194,40 @@ proc eco_round {round slew_nets} {
     dict set pins_before [$net getName] [net_pins $net]
   }
   global_route -start_incremental
+
+  # TIED NETS
+  # The buffers behind tie cells go, so that each tie cell drives its loads
+  # itself, as in the signed-off B0 top.
+  foreach name $tied {
+    set buffer [$block findInst $name]
+    set in_net NULL
+    set out_net NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    set tie NULL
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie $iterm
+      }
+    }
+    if {$tie eq "NULL" || $out_net eq "NULL"} {
+      error "buffer $name behind a tie cell has no driver or no output net"
+    }
+    odb::dbInst_destroy $buffer
+    $tie disconnect
+    $tie connect $out_net
+    if {[llength [$in_net getITerms]] == 0 && [llength [$in_net getBTerms]] == 0} {
+      odb::dbNet_destroy $in_net
+    }
+  }
+  if {[llength $tied] > 0} {
+    puts "eco round $round: [llength $tied] buffers behind tie cells taken out: [lrange $tied 0 9]"
+  }
 
   # TRANSITIONS
   set stepped 0
@@ -292,13 +352,15 @@ set summary [open $build/eco.summary w]
 set hold [extracted_hold]
 set setup [worst_slack -max]
 set slew_nets [data_slew_nets]
+set tied [tie_buffers]
+puts $summary "tie_buffers_before [llength $tied]"
 puts $summary "setup_wns_before_ps [format %.1f $setup]"
 puts $summary "hold_wns_before_ps [format %.1f $hold]"
 puts $summary "data_slew_nets_before [dict size $slew_nets]"
 set added 0
 set changed 0
 set round 0
-while {$hold < $eco_hold_margin || $setup < 0 || [dict size $slew_nets] > 0} {
+while {$hold < $eco_hold_margin || $setup < 0 || [dict size $slew_nets] > 0 || [llength $tied] > 0} {
   incr round
   puts "eco round $round: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps on the extracted routes (hold margin $eco_hold_margin ps),\
  [dict size $slew_nets] data nets over their transition limit"
@@ -306,13 +368,14 @@ while {$hold < $eco_hold_margin || $setup < 0 || [dict size $slew_nets] > 0} {
     close $summary
     error "the hold and transition ECO did not converge in $eco_rounds rounds"
   }
-  lassign [eco_round $round $slew_nets] round_added round_changed
+  lassign [eco_round $round $slew_nets $tied] round_added round_changed
   incr added $round_added
   incr changed $round_changed
   save_stage eco
   set hold [extracted_hold]
   set setup [worst_slack -max]
   set slew_nets [data_slew_nets]
+  set tied [tie_buffers]
 }
 if {$round == 0} {
   file copy -force $build/route.odb $build/eco.odb
@@ -326,5 +389,6 @@ puts $summary "cells_changed $changed"
 puts $summary "setup_wns_after_ps [format %.1f $setup]"
 puts $summary "hold_wns_after_ps [format %.1f $hold]"
 puts $summary "data_slew_nets_after [dict size $slew_nets]"
+puts $summary "tie_buffers_after [llength $tied]"
 close $summary
 file delete $build/eco.spef

@@ -232,7 +232,13 @@ run  change                                                cells   hold   scan  
 14   hold ECO after routing, to 1 ps                       24,212                                   1.1 ps   39.3 ps
 16   ECO reads the constraints after the parasitics and    24,205  1,060  60    898    79    23     3.7 ps   39.3 ps
      repairs transitions first
+17   no port buffer put back on a net that reaches a      24,405  1,086  62    922    73    29     3.3 ps   65.7 ps
+     clock pin (the clock port)
 ===  ====================================================  ======  =====  ====  =====  ====  =====  =======  =======
+
+Hold and setup WNS of runs 16 and 17 are the ECO stage's reading, with the
+constraints read after the parasitics; the final stage's own report reads
+them in that order only from run 17 on.
 
 What the runs showed:
 
@@ -281,7 +287,14 @@ top run (partition)   setup     hold      cells   hold   offset slow   offset fa
 4 (14)                17.5 ps   5.4 ps    17,323  84     +12.8 ps      -6.2 ps
 5 (16)                ECO stopped: 5,507 routing violations
 6 (16)                12.2 ps   5.4 ps    17,710  273    +14.7 ps      -5.9 ps
+7 to 9 (16)           ECO: 2,656 and 1,672 routing violations; then -2.9 ps setup
+10 (16)               ECO read -14.6 ps setup on a scan output and stopped
+11, 12 (17)           19.5 ps   4.4 ps    17,213  99     +11.8 ps      -9.1 ps
+13 (17)               12.2 ps   4.0 ps    17,315  129    +20.3 ps      -3.4 ps
 ====================  ========  ========  ======  =====  ============  ============
+
+Setup and hold of runs 11 to 13 are the ECO stage's reading (constraints
+after parasitics); those of runs 4 to 6 the final stage's earlier one.
 
 On the extraction of top run 5's routes, 51 nets were over the transition
 limit at shift mode's 10 fF: the AXI read data and the DFI write data to
@@ -303,3 +316,44 @@ the signed-off B0 top those tie cells drive their ports directly. From top
 run 7 the flow holds the nets of tie cells out of transition repair and puts
 no port buffer on them; the partition has no tie cell and rebuilt byte for
 byte.
+
+From top run 7 on:
+
+* Runs 7 and 8: 86 nets over the limit on the first extraction. Sized-up
+  drivers moved onto the crowded rows at the south edge and the incremental
+  route left 2,656 violations (run 7), and 1,672 with threshold-voltage steps
+  first (run 8, "more nets than tracks" at x 50 to 53 um, y 0 to 4 um). From
+  run 9 the ECO routes the whole level again when the changed nets do not
+  fit among the fixed wires: 144 s at the top, and it then converged in four
+  rounds.
+* Run 9's final stage read setup -2.9 ps and the ECO, reading the
+  constraints after the parasitics as sign-off does, -14.6 ps on
+  ``scan_out[3]``: the port budgets count from the register nearest the mean
+  clock arrival, and the two orders pick different registers. The ECO's
+  setup repair on the failing paths alone did not mend it (-13.1 ps after six
+  rounds, run 10). The capture path of those ports ran through a port buffer
+  that the setup repair's put-back had placed on the clock port before the
+  tree; from run 11 no port buffer goes on a net that reaches a clock pin,
+  and the scan outputs met with +19.5 ps.
+* That change moved the partition too (run 17: the clock port's buffer at
+  placement had shifted its repairs, and the tree builder had taken it out
+  again), so partition run 17 was signed off again.
+* Run 12 missed the fast tree window (-9.1 ps against -7.1 ps): with the
+  clock port's buffer gone, the placement estimate read the offset 17.2 ps
+  (slow) and 9.2 ps (fast) below the routed check, where top run 1 had
+  measured 28.3 and 15.2 ps. Balanced on the new gaps, run 13 lands at
+  +20.3 ps slow and -3.4 ps fast.
+
+Top run 13's hold cells are 10 scan, 4 input, 0 port to partition, 61 SRAM
+and 54 other (0.41% of its cell area). Two buffers still stand on tie
+cells' nets in top run 13 (``load_slew16545`` and ``load_slew16546``). With partition
+run 17 the whole block holds 4 x 1,086 + 129 = 4,473 hold cells.
+
+Sign-off of partition run 17 (``-D build=build/c0snap17``, ``--record``)::
+
+    figures: ... cell_area_um2=4136.2 wire_length_um=2.0752e+05 power_mw=33.12 period_ns=0.952 setup_slack_ns=0.076488 hold_slack_ns=0.001202 ...
+    SIGNOFF PASS mdp_subch_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read hold 2.1 ps below the ECO stage (+1.2 against +3.3 ps), so the
+ECO's hold margin is 3 ps from then on, which leaves runs 17 and 13 as they
+are.
