@@ -109,6 +109,12 @@ after layout-top-c0 "the C0 top's layout failed" view-arcs-c0 make --no-print-di
     VIEW_LIBS="$(echo build/mdp_subch_c0/views/mdp_subch_{slow,typical,fast}.lib)"
 after layout-top-c0 "the C0 top's layout failed" hold-buffer-area-c0 make --no-print-directory hold-buffer-area \
     HOLD_AREA_DEF=build/LEVEL_c0/final.def HOLD_AREA_SUFFIX=_c0
+after layout-top-c0 "the C0 top's layout failed" vt-share-c0 make --no-print-directory vt-share \
+    VT_NETLISTS="build/mdp_subch_c0/final.v build/bracken_mdp_c0/final.v"
+after layout-subch-c0 "the C0 partition's layout failed" floorplan-subch-c0 \
+    make --no-print-directory check-floorplan LEVEL=mdp_subch REVISION=c0
+after layout-top-c0 "the C0 top's layout failed" floorplan-top-c0 \
+    make --no-print-directory check-floorplan LEVEL=bracken_mdp REVISION=c0
 after layout-top-c0 "the C0 top's layout failed" lef-match make --no-print-directory lef-match
 after layout-top-c0 "the C0 top's layout failed" tree-window-c0 make --no-print-directory tree-window \
     TREE_BUILD=build/bracken_mdp_c0 TREE_BLOCK=build/mdp_subch_c0 TREE_SETTINGS=flow/c0.tcl TREE_OUT=build/tree_window_c0
