@@ -373,5 +373,19 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
      - The tree and route stages repair transitions for 10 fF on every
        output, and the ECO after routing repairs what the extraction still
        reads over the limit.
-     - Sign-off of C0 partition run 16 (``electrical`` passes) and of C0
-       top run 7.
+     - Sign-off of C0 partition runs 16 and 17 and of C0 top run 14
+       (``electrical`` passes).
+   * - C0-R5
+     - Found by flat timing of the signed-off C0 layouts, not by the reader.
+       The top's own sign-off counts its port budgets from the mean of the
+       top's registers, since the partitions are macros there, while the
+       budgets count from the mean of all registers of the block. At SS
+       that mean lies 24.9 ps before the top's registers, and three paths
+       from top input ports to top registers miss flat hold by up to
+       25.2 ps. A0 and B0 covered them with their 10 ps hold margin.
+     - serious
+     - Not made yet: the top's hold repair counts its input ports from the
+       whole block's mean, for example by a layout-only minimum input delay
+       of -25 ps on the ports that reach the top's own registers.
+     - ``make flat-timing`` on C0 partition run 17 and top run 14 (fails at
+       SS).

@@ -456,3 +456,44 @@ its own configuration, which includes equivalence with the RTL and a check
 that the frozen items are unchanged. The cells touched and the hold-buffer
 area are in the run record B0 hold and transition ECO. The flat margins of
 both revisions are given under Liberty views.
+
+C0 revision
+-----------
+
+C0 is a full-layer stepping of A0 for the chip's next revision, laid out
+again from A0's synthesized netlists of the frozen RTL. For chip
+integration it differs from A0 as follows.
+
+* **Outline and pins.** Unchanged. ``make lef-match`` compares the LEF
+  abstract of each C0 level with A0's and finds the same size, the same
+  pins and the same pin shapes on the same layers (1,282 pins of the
+  partition, 5,023 of the top), so the pin tables above hold for C0 and the
+  block drops into the chip's floorplan as A0 does. The obstructions are
+  not compared.
+* **Function and ports.** Unchanged: the same RTL, the same ports, the same
+  14 tied-low outputs, and the same registers and timing of the interface.
+  The C0 netlists are proved equal to the RTL (``make equiv-c0`` for the
+  partition, sign-off's ``equiv`` at both levels).
+* **Constraints.** C0's hand-off SDC of each mode has the aging guard of B0
+  appended (``constraints/b0.sdc``: 10 ps of hold uncertainty, 80 ps data
+  transition, 60 ps clock transition), and the partition's also its input
+  budgets (``constraints/mdp_subch_c0.sdc``). The top's port budgets are
+  those of A0, so the chip's budgets do not change.
+* **Clock insertion.** The trees are built again. The partition's tree is
+  shorter than A0's, and the top's tree is balanced to a window against the
+  partitions (Bracken-MDP specification, section C0 input budgets), so the
+  insertion from the ``clk`` pin differs from A0's. The chip must take the
+  clock latency from the C0 views, not from A0's. The flat timing of C0
+  gives the arrival of each group of registers in the run records.
+* **Scan.** The chains keep their ports, lengths (3,512 to 3,517 flops at
+  the top) and lockup latches, but are stitched again after the clock tree,
+  leaf by leaf, so their order differs from A0's. Test patterns must be
+  generated from the C0 hand-off netlist.
+* **Hold cells and power.** C0 holds about a quarter of A0's hold cells and
+  draws no more workload power than B0 (the README and the run record C0
+  layout runs give the figures).
+
+``make handoff`` collects C0 in ``build/handoff/c0/LEVEL/`` as it does A0
+and B0, with the SPEF of the C0 sign-off runs (``mdp_subch_c0`` and
+``bracken_mdp_c0``), and ``make handoff-read`` reads it with the other two
+revisions.

@@ -366,7 +366,8 @@ the macros, and the outline and pins of both levels, so that it drops into
 the chip's floorplan as A0 does (``make lef-match`` compares the LEF
 abstracts). It is laid out from A0's synthesized netlists with the aging
 guard in its base constraints (hold uncertainty 10 ps, data transition
-80 ps, clock transition 60 ps) and no ECO after it. Its limits add at most
+80 ps, clock transition 60 ps) and no ECO after its release; its own flow
+ends with an ECO stage on the routed database. Its limits add at most
 24,500 placed cells in the partition and a workload power no higher than
 B0's (33.8 mW and 153.5 mW).
 
@@ -387,13 +388,17 @@ C0 recovers the hold cells that A0 spent in three places:
   mends the ends under 3 ps on the final stage's extraction with delay
   cells, every other cell locked, before the final stage. The 3 ps covers
   sign-off's reading, 1.8 and 2.1 ps worse than the ECO's own on partition
-  runs 16 and 17 (``runs/c0_layout.rst``). The kit's delay cells (``HB*xp67``) are freed
-  for hold repair alone.
+  runs 16 and 17 (``runs/c0_layout.rst``). The kit's delay cells
+  (``HB*xp67``) are freed for hold repair alone.
 * The same ECO repairs the transitions that the extraction of the routed
   wires reads over the limit where the global routes did not: it steps up
-  the buffer that drives each such net (RVT to LVT, else a size up) and
-  repairs the few nets that no buffer drives, in rounds until none is left.
-  At the top these are the long nets to the ports at shift mode's 10 fF.
+  the buffer that drives each such net (to a lower threshold voltage, which
+  keeps the cell's wires, else a size up) and repairs the few nets that no
+  buffer drives, in rounds until none is left; where the changed nets do
+  not route among the fixed wires it routes the whole level again. At the
+  top these are the long nets to the ports at shift mode's 10 fF. It also
+  repairs setup on paths that the routed wires leave failing, and takes out
+  buffers that tie cells drive, which the layout's timer leaves untimed.
 * The partition's minimum input delays are the C0 input budgets of the
   Timing budgets section, so the top pads only what the partition's views
   ask at its pins.
@@ -403,5 +408,7 @@ to the guard's 80 ps once the wires are known, with 10 fF on every output,
 the load of ``shift`` mode, where ``func`` gives the DFI outputs 4 fF. The
 tree stage repairs setup only where the tree leaves a miss, and then only on
 the failing paths. Where setup repair takes out the last buffer between a
-port and its logic, the flow puts a port buffer back.
+port and its logic, the flow puts a port buffer back, except on nets that
+tie cells drive or that reach a clock pin; the nets of tie cells are held
+out of transition repair.
 

@@ -291,6 +291,7 @@ top run (partition)   setup     hold      cells   hold   offset slow   offset fa
 10 (16)               ECO read -14.6 ps setup on a scan output and stopped
 11, 12 (17)           19.5 ps   4.4 ps    17,213  99     +11.8 ps      -9.1 ps
 13 (17)               12.2 ps   4.0 ps    17,315  129    +20.3 ps      -3.4 ps
+14 (17)               11.9 ps   4.0 ps    17,313  129    +20.3 ps      -3.4 ps
 ====================  ========  ========  ======  =====  ============  ============
 
 Setup and hold of runs 11 to 13 are the ECO stage's reading (constraints
@@ -357,3 +358,64 @@ Sign-off of partition run 17 (``-D build=build/c0snap17``, ``--record``)::
 Sign-off read hold 2.1 ps below the ECO stage (+1.2 against +3.3 ps), so the
 ECO's hold margin is 3 ps from then on, which leaves runs 17 and 13 as they
 are.
+
+Top run 14 is run 13 with the ECO's removal of buffers behind tie cells
+(two, ``load_slew16545`` and ``load_slew16546`` on ``s_axi_rdata[20]`` and
+``[28]``); the ECO converged in three rounds and changed 21 cells. Its
+sign-off (``-D build=build/c0snap17``, ``--record``, 6 cores, 31 minutes)::
+
+    figures: ... synth_cells=7229 die_area_um2=61243 core_area_um2=60655 cell_area_um2=2248.9 wire_length_um=1.8017e+05 power_mw=150.77 period_ns=0.952 setup_slack_ns=0.03196 hold_slack_ns=0.002523 ...
+    SIGNOFF PASS bracken_mdp_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst data transitions were 76.5 ps (``s_axi_rdata[3]``, func) and
+78.3 ps (``dfi_wrdata_0[137]``, shift) at SS, and the IR drop 1.02%.
+
+Power by class
+~~~~~~~~~~~~~~
+
+``python3 scripts/power_classes.py`` on the sign-off runs of B0 (release
+1.0) and of C0 partition run 17 and top run 14, in mW. A top's macros
+include its four partitions::
+
+    power classes (mW):      B0 part       C0 part        B0 top        C0 top
+    power classes      flops:        9.391         9.438         1.522         1.531
+    power classes clock tree:        2.829         2.439         1.157         1.107
+    power classes       hold:        1.024         0.236         0.392         0.011
+    power classes      logic:        6.650         7.072         6.167         6.727
+    power classes     macros:       13.937        13.937       144.241       141.400
+    power classes      total:       33.830        33.120       153.479       150.775
+
+Over the whole block (the top's own classes and four partitions), C0 changes
+flops by +0.20, the clock tree by -1.61, hold cells by -3.53 and logic by
++2.25 mW, and the SRAMs not at all: 150.77 mW against B0's 153.48 mW.
+
+The script stops when its table disagrees with sign-off's own split by more
+than 1%. It did so once, on the B0 top, before the top's delay lines
+(``axi_clk_delay*``) were counted in the clock tree: 1.136 against
+1.157 mW.
+
+Flat timing of C0
+~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` with the aging guard (``FLAT_EXTRA_SDC=constraints/b0.sdc``)
+on the sign-off runs of partition run 17 and top run 14::
+
+    flat slow func: setup WNS 14.4 TNS 0.0, hold WNS -25.2 TNS -32.9 (ps)
+    flat slow func FAIL: hold WNS -25.2 ps
+    flat slow shift FAIL: hold WNS -25.2 ps
+    flat fast func: setup WNS 233.4 TNS 0.0, hold WNS 0.2 TNS 0.0 (ps)
+    flat fast func: across partition pins setup 233.4 (reset_scan) hold 11.1 (ctl_in), replay path setup 514.6 hold 58.2
+    flat fast shift PASS
+    flat timing FAIL
+
+Hold at FF, the judge of the input budgets, passes in both modes (+0.2 ps,
+and +11.1 ps across partition pins). At SS three endpoints miss: the scan
+inputs of ``u_counters.g_count[25].value[11]`` (-25.2 ps, from
+``scan_in[4]``) and ``u_counters.g_count[4].value[3]`` (-0.7 ps), and
+``u_retry0.u_walk.ready_q`` (-7.0 ps, from ``ctl_rp_ready_0``). The flat run
+counts the top's port budgets from the mean arrival of all 28,046 registers
+(456.2 ps at SS, 281.2 ps at FF), the top's own sign-off from the mean of its
+2,046 registers (481.1 and 281.1 ps), so at SS the top's input ports arrive
+24.9 ps earlier in the flat run. In the B0 flat run the same path from
+``ctl_rp_ready_0`` had a hold cell and +11.6 ps. This is entered as C0-R5
+in ``doc/design_review.rst``; the fix is not made.
