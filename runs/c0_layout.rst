@@ -11,6 +11,33 @@ again). Every figure names the run that gave it.
 Partition layouts take about a minute and a half on 8 threads and the top
 about three minutes on 4.
 
+Hold cells by class, release 1.0 and C0
+---------------------------------------
+
+The signed-off C0 layouts (partition run 17, top run 14; the sections below
+give the runs) against release 1.0, from ``make hold-buffer-area`` on the
+final DEFs:
+
+=============================  ======  =====  =====  =================  ====  =====
+level                          total   scan   input  port to partition  SRAM  other
+=============================  ======  =====  =====  =================  ====  =====
+A0 ``mdp_subch``               3,927   2,236  1,409  0                  198   84
+B0 ``mdp_subch``               3,936   2,245  1,409  0                  198   84
+C0 ``mdp_subch``               1,086   62     922    0                  73    29
+A0 ``bracken_mdp``             1,049   106    0      803                99    41
+B0 ``bracken_mdp``             1,066   123    0      803                99    41
+C0 ``bracken_mdp``             129     10     4      0                  61    54
+A0 whole block (4 + 1)         16,757  9,050  5,636  803                891   377
+B0 whole block                 16,810  9,103  5,636  803                891   377
+C0 whole block                 4,473   258    3,692  0                  353   170
+=============================  ======  =====  =====  =================  ====  =====
+
+Scan wire: stitched again after the tree, the links between flops on
+different leaves fell from 3,083 to 146 in the partition and from 1,045 to
+112 at the top, and the flop-to-flop wire rose from 10,408 to 13,276 um and
+from 4,234 to 5,087 um (tree stage of partition run 17 and top run 14, as
+the flow's scan report counts them).
+
 Hold cells of the released layouts
 ----------------------------------
 
