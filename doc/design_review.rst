@@ -384,8 +384,11 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
        from top input ports to top registers miss flat hold by up to
        25.2 ps. A0 and B0 covered them with their 10 ps hold margin.
      - serious
-     - Not made yet: the top's hold repair counts its input ports from the
-       whole block's mean, for example by a layout-only minimum input delay
-       of -25 ps on the ports that reach the top's own registers.
+     - Not made yet: the top's layout counts its core-clock port budgets
+       from the whole block's mean. Tried for the inputs alone (a
+       layout-only minimum input delay of -25 ps on the ports that reach the
+       top's registers): flat hold at SS rose to +22.1 ps, and an output
+       then missed flat setup at SS by 4.2 ps, since the same offset moves
+       the output budgets (``runs/c0_layout.rst``).
      - ``make flat-timing`` on C0 partition run 17 and top run 14 (fails at
        SS).

@@ -446,3 +446,61 @@ counts the top's port budgets from the mean arrival of all 28,046 registers
 24.9 ps earlier in the flat run. In the B0 flat run the same path from
 ``ctl_rp_ready_0`` had a hold cell and +11.6 ps. This is entered as C0-R5
 in ``doc/design_review.rst``; the fix is not made.
+
+One fix was tried in a build of its own, on partition run 17, and not taken
+into the flow: a layout-only constraint file for the C0 top that lowers by
+25 ps the minimum input delay of every input port whose fan-out reaches a
+register of the top, the AXI4-Lite inputs aside (their budgets count from
+the ``axi_clk`` registers, which are all the top's). A first version that
+also took the AXI inputs against ``core_clk`` padded them into a 633 ps setup
+miss. The second version gave a top of 17,032 cells with 127 hold cells,
+inside the tree window (+20.9 ps SS, -3.3 ps FF), and flat timing on the
+flow's extraction of that top::
+
+    flat slow func: setup WNS -4.2 TNS -5.0, hold WNS 22.1 TNS 0.0 (ps)
+    flat fast func: setup WNS 235.7 TNS 0.0, hold WNS 5.0 TNS 0.0 (ps)
+
+Hold at SS is mended, but ``ctl_wr_ready_0`` misses setup at SS by 4.2 ps:
+the same 24.9 ps offset of the reference applies to the top's output
+budgets, which its own timing reads later than the flat run does. A full
+fix moves the top's output budgets by the same offset, and was not made in
+this session.
+
+make signoff of 93058fd
+-----------------------
+
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5 make signoff`` in a clone of ``93058fd``
+whose ``build`` link pointed at the build folder of this work, where every
+layout stage was up to date (a first attempt with ``SIGNOFF_RECORD=1`` as
+well stopped at once: sign-off refuses to record figures in a release run).
+The end of its log::
+
+    passed signoff-subch (1228 s)
+    passed signoff-subch-b0 (1265 s)
+    passed signoff-subch-c0 (1270 s)
+    passed release-match (1519 s)
+    passed equiv-c0-subch (7 s)
+    passed lef-match (1 s)
+    passed tree-window-c0 (5 s)
+    passed signoff-top-c0 (2068 s)
+    passed signoff-top (2041 s)
+    passed signoff-top-b0 (1960 s)
+    passed flat-timing (42 s)
+    passed flat-timing-b0 (39 s)
+    FAILED flat-timing-c0 (38 s)
+    signoff: 35 passed, 1 failed (124 minutes)
+
+The six sign-off runs, each with ``--release``::
+
+    SIGNOFF PASS mdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bracken_mdp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bracken_mdp_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+``release-match`` built ``7daebea`` in a worktree from nothing and found
+the four final DEFs of A0 and B0 equal to this build's. Flat timing of A0
+gave setup +18.4 ps at SS and hold +8.0 ps at FF, as at release 1.0; flat
+timing of C0 repeated the slow-corner miss of the section Flat timing of
+C0 (-25.2 ps), and the run ends failed on that step alone.

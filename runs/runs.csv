@@ -78,3 +78,10 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-21,C0 run 8 settings,mdp_subch C0,final,35.9,0.0,-0.7,-,0,4141.4,24546
 2026-12-21,C0 run 9 settings,mdp_subch C0,final,42.0,0.0,0.8,-,0,4144.4,24548
 2026-12-21,C0 top run 3 on partition run 9,bracken_mdp C0,final,-13.0,-17.2,2.9,-,0,2473.2,19916
+2026-12-21,C0 run 10 settings,mdp_subch C0,final,56.4,0.0,5.0,-,0,4158.3,24708
+2026-12-21,C0 run 12 settings,mdp_subch C0,final,54.7,0.0,-0.7,-,0,4130.2,24299
+2026-12-21,1b23720 (C0 run 17),mdp_subch C0,final,65.7,0.0,3.3,-,0,4136.2,24405
+2026-12-21,1b23720 (C0 run 17),mdp_subch C0,sign-off (pass),76.5,0.0,1.2,-,0,4136.2,24405
+2026-12-21,C0 top run 6 on partition run 16,bracken_mdp C0,final,12.2,0.0,5.4,-,0,2259.8,17710
+2026-12-21,1b23720 (C0 top run 14),bracken_mdp C0,final,11.9,0.0,4.4,-,0,2248.9,17313
+2026-12-21,1b23720 (C0 top run 14),bracken_mdp C0,sign-off (pass),32.0,0.0,2.5,-,0,2248.9,17313
