@@ -355,7 +355,8 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
      - The budget's offset item is now the window's measure, the
        partition's clock pin plus its view's clock path against the top's
        registers; the credit item counts from the view's clock path too.
-     - ``make tree-window`` on C0 top run 7.
+     - ``make tree-window`` on C0 top run 14 (+20.3 ps SS, -3.4 ps FF)
+       in the ``make signoff`` run of ``93058fd``.
    * - C0-R3
      - A version of ``flow/c0.tcl`` stated a route margin of -6 ps with a
        value of -0.1 ps. Measured correlation is about 1 ps (run 9: -0.03 ps

@@ -10,9 +10,9 @@ interface, which gives the ports, registers and cycle timing.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels at A0 and B0 from the sources and
-collects their views in ``build/handoff/a0/LEVEL/`` and
-``build/handoff/b0/LEVEL/``. No view is committed. ``build/handoff/MANIFEST``
+``make handoff`` builds both levels at A0, B0 and C0 from the sources and
+collects their views in ``build/handoff/a0/LEVEL/``,
+``build/handoff/b0/LEVEL/`` and ``build/handoff/c0/LEVEL/``. No view is committed. ``build/handoff/MANIFEST``
 gives each file with its SHA-256 and the file it was copied from.
 
 =================  ==============================================================
@@ -24,7 +24,7 @@ LEF                abstract with pins, obstructions and the M6/M7 supply straps
 Liberty            one timing view for each corner: ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
 netlist            final Verilog netlist with the scan chains stitched
 SPEF               sign-off extraction of the routed level, ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-SDC                ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, at B0 with ``constraints/b0.sdc`` appended
+SDC                ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, at B0 and C0 with ``constraints/b0.sdc`` appended, and the C0 partition's with ``constraints/mdp_subch_c0.sdc`` too
 =================  ==============================================================
 
 The collection stops with an error when any view or constraint file is
@@ -497,3 +497,26 @@ integration it differs from A0 as follows.
 and B0, with the SPEF of the C0 sign-off runs (``mdp_subch_c0`` and
 ``bracken_mdp_c0``), and ``make handoff-read`` reads it with the other two
 revisions.
+
+``make handoff`` on the layouts of the ``make signoff`` run of ``93058fd``
+collected all three revisions (1.5 GB), the C0 parasitics from that run's
+``mdp_subch_c0`` and ``bracken_mdp_c0`` sign-offs. ``make handoff-read``
+then passed every level of A0 and B0 and the C0 partition, and every chip
+session of the C0 top, but failed the C0 top's view check on one of its
+14,954 tables::
+
+    handoff-read FAIL: c0/bracken_mdp: corner order: arc clk -> scan_in[4] setup_rising late fall_constraint: slow 50.08, typical 48.19, fast 49.76 ps
+
+With the early clock-tree arc added, the setup of ``scan_in[4]`` reads
+1.6 ps more at the fast corner than at the typical one. It is the input
+whose path to the top's counters also misses flat hold at the slow corner
+(C0-R5 in ``doc/design_review.rst``): a short path to a register late in
+the top's tree. The chip should not rely on the corner order of that arc
+until C0-R5 is mended. The chip sessions' slacks at the ports, in ps:
+
+===============  ==============  ==============
+level            setup, slow     hold, fast
+===============  ==============  ==============
+C0 partition     100.07          11.75
+C0 top           63.63           24.01
+===============  ==============  ==============

@@ -150,6 +150,10 @@ data transition throughout.
   timing (flow extraction); the output budgets carry the same offset. The fix, to
   count the top's core-clock port budgets from the whole block's mean in
   its layout, is not made.
+- C0 hand-off: `make handoff` collects C0 beside A0 and B0, and `make
+  handoff-read` passes everything but one corner-order table of the C0 top
+  (the setup arc of `scan_in[4]` reads 49.76 ps at FF against 48.19 ps at
+  TT), on the input of C0-R5 (`doc/integration.rst`).
 - `make signoff` of `93058fd` failed one of its 36 steps, flat timing of
   C0 (above), so release 1.1 is not declared. It ran on layouts that were
   already built in its build folder; the time of a run that builds every
