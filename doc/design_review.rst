@@ -385,11 +385,14 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
        from top input ports to top registers miss flat hold by up to
        25.2 ps. A0 and B0 covered them with their 10 ps hold margin.
      - serious
-     - Not made yet: the top's layout counts its core-clock port budgets
-       from the whole block's mean. Tried for the inputs alone (a
-       layout-only minimum input delay of -25 ps on the ports that reach the
-       top's registers): flat hold at SS rose to +22.1 ps, and an output
-       then missed flat setup at SS by 4.2 ps, since the same offset moves
-       the output budgets (``runs/c0_layout.rst``).
+     - Not in the flow yet. The top's layout must count its core-clock
+       port budgets from the whole block's mean: layout-only, -25 ps on the
+       minimum delays of the inputs that reach the top's registers and
+       +25 ps on the core-clock outputs' maximum delays. In top run 15 that
+       passed flat timing at both corners on the flow's extraction (hold
+       +21.4 ps SS, +5.2 ps FF), but its sign-off failed one port's
+       transition by 0.49 ps, which the ECO had read under the limit; the
+       ECO needs a transition margin before it is taken
+       (``runs/c0_layout.rst``).
      - ``make flat-timing`` on C0 partition run 17 and top run 14 (fails at
-       SS).
+       SS), and on top run 15 (passes on the flow's extraction).

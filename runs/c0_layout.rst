@@ -504,3 +504,43 @@ the four final DEFs of A0 and B0 equal to this build's. Flat timing of A0
 gave setup +18.4 ps at SS and hold +8.0 ps at FF, as at release 1.0; flat
 timing of C0 repeated the slow-corner miss of the section Flat timing of
 C0 (-25.2 ps), and the run ends failed on that step alone.
+
+Second fix for C0-R5: top run 15
+--------------------------------
+
+A second version of the fix also moved the top's core-clock output budgets
+by the same 25 ps, in a layout-only constraint file for the C0 top read
+after the aging guard (sign-off, the views and the hand-off keep A0's
+budgets). Its statements, after the port groups of the flow constraints and
+``set core [at_mean_arrival core_clk]``::
+
+    # every input port, clocks and s_axi_* aside, whose fan-out
+    # (get_fanout -endpoints_only) reaches a register that is no macro
+    set_input_delay {*}$core -min -25 $own_inputs
+    set_output_delay {*}$core -max [expr {430 + 25}] $controller_out
+    set_output_delay {*}$core -max [expr {340 + 25}] $dfi_out
+    set_output_delay {*}$core -max [expr {430 + 25}] $scan_out
+
+On partition run 17 it gave top run 15: 17,151 cells, 125 hold cells
+(0.42%), setup +28.9 ps and hold +5.2 ps on the flow's extraction, tree
+window +28.9 ps SS and +1.1 ps FF (inside, 1.1 ps below the slow edge), and
+flat timing on the flow's extraction of the top::
+
+    flat slow func: setup WNS 46.9 TNS 0.0, hold WNS 21.4 TNS 0.0 (ps)
+    flat slow shift: setup WNS 4571.1 TNS 0.0, hold WNS 21.4 TNS 0.0 (ps)
+    flat fast func: setup WNS 238.7 TNS 0.0, hold WNS 5.2 TNS 0.0 (ps)
+    flat fast shift: setup WNS 4768.2 TNS 0.0, hold WNS 5.2 TNS 0.0 (ps)
+    flat timing PASS
+
+Its sign-off (``--record``, 8 cores, in a build folder of its own) passed
+slack and failed ``electrical`` on one port::
+
+    FAIL  electrical   11 of 13 items passed, 74 s
+        fail slew/func/SS: 1 pins over; worst s_axi_rdata[18] 0.08049 ns (at most 0.08)
+        fail slew/shift/SS: 1 pins over; worst s_axi_rdata[18] 0.08049 ns (at most 0.08)
+
+The ECO stage had read that port under 80 ps on the flow's extraction, so
+it needs a small transition margin of its own before the fix can be signed
+off. The fix is therefore not in the committed flow: the signed-off C0 top
+stays top run 14, with C0-R5 open. Top run 15 rebuilt byte for byte from a
+second build folder with the same inputs.

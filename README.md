@@ -144,12 +144,15 @@ data transition throughout.
   them from the mean of all registers of the block, which at SS lies
   24.9 ps before the top's registers (456.2 against 481.1 ps) and at FF
   0.1 ps. A0 and B0 had hold cells on these paths from their 10 ps margin;
-  C0's top repairs to the guard alone. A layout-only -25 ps on the minimum
-  input delays of those ports, tried in a build of its own, mended hold
-  (+22.1 ps at SS) but left an output 4.2 ps short of setup at SS in flat
-  timing (flow extraction); the output budgets carry the same offset. The fix, to
-  count the top's core-clock port budgets from the whole block's mean in
-  its layout, is not made.
+  C0's top repairs to the guard alone. The fix was found and not yet
+  taken: counting the top's core-clock port budgets from the whole block's
+  mean in its layout (-25 ps on the inputs' minimum delays, +25 ps on the
+  outputs' maximum delays). Top run 15 with it passed flat timing at both
+  corners on the flow's extraction (hold +21.4 ps at SS, +5.2 ps at FF),
+  but its sign-off failed one port's transition by 0.49 ps
+  (`s_axi_rdata[18]`, 80.49 ps), which the ECO stage had read under the
+  limit. The ECO needs a transition margin first (`runs/c0_layout.rst`,
+  section Second fix for C0-R5).
 - C0 hand-off: `make handoff` collects C0 beside A0 and B0, and `make
   handoff-read` passes everything but one corner-order table of the C0 top
   (the setup arc of `scan_in[4]` reads 49.76 ps at FF against 48.19 ps at
