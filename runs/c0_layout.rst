@@ -539,6 +539,11 @@ slack and failed ``electrical`` on one port::
         fail slew/func/SS: 1 pins over; worst s_axi_rdata[18] 0.08049 ns (at most 0.08)
         fail slew/shift/SS: 1 pins over; worst s_axi_rdata[18] 0.08049 ns (at most 0.08)
 
+and ended::
+
+    figures: ... cell_area_um2=2215.3 wire_length_um=1.771e+05 power_mw=150.63 period_ns=0.952 setup_slack_ns=0.030823 hold_slack_ns=0.004931 ...
+    SIGNOFF FAIL bracken_mdp_c0 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 The ECO stage had read that port under 80 ps on the flow's extraction, so
 it needs a small transition margin of its own before the fix can be signed
 off. The fix is therefore not in the committed flow: the signed-off C0 top
