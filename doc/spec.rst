@@ -271,6 +271,21 @@ slow corner, -10 to +30 ps (A0 read +21.4 ps). A top outside the window
 needs the budgets taken again. Flat hold of the C0 hierarchy at the fast
 corner with 10 ps of uncertainty, in both modes, is the judge of the split.
 
+The top's own timing counts its core-clock port budgets from the mean clock
+arrival at its own registers, since the partitions are macros there. Timed
+flat, the same budgets count from the mean of every register of the block,
+which at the slow corner lies 24.9 ps earlier (456.2 against 481.1 ps on C0
+partition run 17 and top run 14) and at the fast corner 0.1 ps. A top that
+repairs hold only to the guard then misses flat hold at the slow corner on
+its own input paths (-25.2 ps on top run 14). So the C0 top's layout reads
+a file of its own after the aging guard (``constraints/bracken_mdp_c0.sdc``):
+each core-clock input whose fan-out reaches a register of the top itself has
+a minimum delay of -25 ps, and the core-clock outputs have A0's maximum
+delays plus 25 ps. The AXI4-Lite ports count from ``axi_clk``, whose
+registers are all the top's, and keep their budgets. Sign-off, the views and
+the hand-off keep A0's budgets; the top's fast view is the same with and
+without the file.
+
 Floorplan
 ---------
 
@@ -396,7 +411,10 @@ C0 recovers the hold cells that A0 spent in three places:
   keeps the cell's wires, else a size up) and repairs the few nets that no
   buffer drives, in rounds until none is left; where the changed nets do
   not route among the fixed wires it routes the whole level again. At the
-  top these are the long nets to the ports at shift mode's 10 fF. It also
+  top these are the long nets to the ports at shift mode's 10 fF. It counts
+  a net as over its limit from 78 ps, 2 ps under the guard's 80 ps: sign-off
+  read ``s_axi_rdata[18]`` of top run 15 at 80.49 ps where the stage read
+  78.5 ps and left it. It also
   repairs setup on paths that the routed wires leave failing, and takes out
   buffers that tie cells drive, which the layout's timer leaves untimed.
 * The partition's minimum input delays are the C0 input budgets of the

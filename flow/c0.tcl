@@ -84,4 +84,8 @@ set hold_tie_nets 1
 # partition runs 16 and 17 (+1.9 against +3.7 ps, +1.2 against +3.3 ps).
 # The final stage reads its database.
 set eco_hold_margin 3.0
+# The stage counts a data net as over its transition limit from 78 ps, 2 ps
+# under the guard's 80 ps: sign-off read s_axi_rdata[18] of top run 15 at
+# 80.49 ps, where this stage had read it under 80 ps and left it.
+set eco_max_transition 78
 set final_from eco

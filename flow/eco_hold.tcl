@@ -79,13 +79,18 @@ proc extracted_hold {} {
 }
 
 # Nets of data pins over their transition limit on the extracted routes, at
-# the larger output load that the tree and route stages repair for
+# the larger output load that the tree and route stages repair for, against
+# the stage's own limit (eco_max_transition) where the settings give one
 proc data_slew_nets {} {
   if {[info exists ::repair_output_load]} {
     set_load $::repair_output_load [all_outputs]
   }
+  if {[info exists ::eco_max_transition]} {
+    set_max_transition $::eco_max_transition [current_design]
+    set_max_transition $::eco_max_transition [all_outputs]
+  }
   with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
-  if {[info exists ::repair_output_load]} {
+  if {[info exists ::repair_output_load] || [info exists ::eco_max_transition]} {
     read_constraints
     set_propagated_clock [all_clocks]
   }
@@ -109,6 +114,9 @@ proc data_slew_nets {} {
     if {![dict exists $nets $name] || [dict get $nets $name] < $excess} {
       dict set nets $name $excess
     }
+  }
+  dict for {name excess} $nets {
+    puts "data transition over the limit by $excess ps: $name"
   }
   return $nets
 }

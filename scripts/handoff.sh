@@ -140,13 +140,15 @@ for revision in $revisions; do
         done
 
         # B0 reads the B0 figures after the constraints of each mode, and C0
-        # those and, in the partition, its input budgets
+        # those and, in the partition, its input budgets. The C0 top's own
+        # file is for its layout alone: a level's C0 file goes with it where
+        # the level's sign-off configuration reads it.
         for mode in $modes; do
             sources=constraints/${level}_$mode.sdc
             if [ "$revision" != a0 ]; then
                 sources="$sources constraints/b0.sdc"
             fi
-            if [ "$revision" = c0 ] && [ -f "constraints/${level}_c0.sdc" ]; then
+            if [ "$revision" = c0 ] && grep -q "constraints/${level}_c0.sdc" "signoff/${level}_c0.toml"; then
                 sources="$sources constraints/${level}_c0.sdc"
             fi
             sdc=$to/${level}_$mode.sdc
