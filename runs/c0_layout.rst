@@ -549,3 +549,50 @@ it needs a small transition margin of its own before the fix can be signed
 off. The fix is therefore not in the committed flow: the signed-off C0 top
 stays top run 14, with C0-R5 open. Top run 15 rebuilt byte for byte from a
 second build folder with the same inputs.
+
+C0-R5 mended: top run 16
+------------------------
+
+Commit ``e82607a`` takes the second fix into the flow
+(``constraints/bracken_mdp_c0.sdc``, read by the C0 top's layout alone) and
+gives the ECO stage a transition threshold of its own, 78 ps
+(``eco_max_transition`` in ``flow/c0.tcl``). Both levels were built again
+on a new machine from an empty build folder with the committed files. The
+C0 partition came out as partition run 17 (24,405 cells, the ECO stage left
+it unchanged at setup +65.7 ps and hold +3.3 ps, and its sign-off figures
+equal those recorded). Top run 16 reached the ECO stage with the slacks of
+top run 15 (setup +28.9 ps, hold +5.2 ps on the flow's extraction), and the
+stage read ``s_axi_rdata[18]`` at 78.5 ps before its first round, the port
+that sign-off read at 80.49 ps on run 15: a gap of 2.0 ps. The ECO::
+
+    eco round 1: setup WNS 28.9 ps, hold WNS 5.2 ps on the extracted routes (hold margin 3.0 ps), 38 data nets over their transition limit
+    eco round 1: 3 buffers behind tie cells taken out: load_slew15991 load_slew15992 load_slew15993
+    eco round 2: setup WNS 29.0 ps, hold WNS 5.2 ps on the extracted routes (hold margin 3.0 ps), 3 data nets over their transition limit
+    eco round 3: setup WNS 29.4 ps, hold WNS 5.2 ps on the extracted routes (hold margin 3.0 ps), 1 data nets over their transition limit
+    eco: 3 rounds, 0 new cells, 23 resized or moved; setup WNS 29.4 ps, hold WNS 5.2 ps, 0 data nets over their transition limit
+
+Top run 16 has 17,151 cells, 125 of them hold cells (0.42% of cell area;
+scan 12, input 11, port to partition 0, SRAM 61, other 41), so the whole
+block has 4 x 24,405 + 17,151 = 114,771 placed cells and 4,469 hold cells.
+``make tree-window`` reads +29.4 ps at SS and +1.3 ps at FF (inside, 0.6 ps
+below the slow edge). Its whole sign-off (``--record``, 8 cores, 35
+minutes)::
+
+    PASS  electrical   13 of 13 items passed
+    figures: ... synth_cells=7229 die_area_um2=61243 core_area_um2=60655 cell_area_um2=2215.4 wire_length_um=1.7715e+05 power_mw=150.63 period_ns=0.952 setup_slack_ns=0.030322 hold_slack_ns=0.004931 ...
+    SIGNOFF PASS bracken_mdp_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst data transition is now 76.58 ps (``s_axi_rdata[15]``, SS, both
+modes); clock transition 35.4 ps at TT. ``make flat-timing`` with the aging
+guard on the sign-off runs of partition run 17 and top run 16::
+
+    flat slow func: setup WNS 39.7 TNS 0.0, hold WNS 22.4 TNS 0.0 (ps)
+    flat slow shift: setup WNS 4568.9 TNS 0.0, hold WNS 22.4 TNS 0.0 (ps)
+    flat fast func: setup WNS 226.3 TNS 0.0, hold WNS 4.9 TNS 0.0 (ps)
+    flat fast shift: setup WNS 4766.0 TNS 0.0, hold WNS 4.9 TNS 0.0 (ps)
+    flat timing PASS
+
+Across partition pins flat hold is +24.8 ps at SS and +11.9 ps at FF. The
+top's registers arrive 488.7 ps at SS against the partitions' 452.1 to
+453.3 ps, and 285.2 ps at FF against 280.1 to 281.0 ps. C0-R5 is closed by
+this run.
