@@ -596,3 +596,35 @@ Across partition pins flat hold is +24.8 ps at SS and +11.9 ps at FF. The
 top's registers arrive 488.7 ps at SS against the partitions' 452.1 to
 453.3 ps, and 285.2 ps at FF against 280.1 to 281.0 ps. C0-R5 is closed by
 this run.
+
+The ECO stage's transition threshold against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 78 ps rests on one port of top run 15. To see how far sign-off's
+extraction reads data transitions above the flow's, ``make
+slew-correlation`` times the final database of each C0 level once on the
+final stage's extraction and once on sign-off's slow-corner parasitics, with
+the func constraints and the aging guard, lists every data pin over 50 ps,
+and sets the two lists side by side. On the
+layouts of commit ``e82607a`` (partition run 17, top run 16), sign-off's
+reading less the flow's, in ps:
+
+==========  ===========  =============  =============  ==============
+level       pins         worst, all     worst, flow    worst, flow
+            over 50 ps   pins           over 60 ps     over 65 ps
+==========  ===========  =============  =============  ==============
+partition   8,504        +4.01          +1.00          -0.05
+top         796          +2.83          +2.83          +2.83
+==========  ===========  =============  =============  ==============
+
+The top's worst is ``s_axi_rdata[18]`` again (65.50 against 68.33 ps, now
+that its driver was stepped up), and the four AXI read data ports that lead
+the list all read 2.4 to 2.8 ps higher in sign-off. The highest flow
+readings are 77.93 ps at the top (``s_axi_rdata[27]``, 75.87 ps in
+sign-off) and 76.59 ps in the partition. The same timer on sign-off's
+parasitics reads ``s_axi_rdata[15]`` at 76.63 ps, against sign-off's own
+76.58 ps, so the gap is the extraction's. The 2 ps margin is therefore below
+the measured 2.8 ps at the top's AXI ports; a threshold of 77 ps would cover
+it, and would step the one top net between 77 and 78 ps and no partition
+net. The release keeps 78 ps, whose sign-off leaves 3.4 ps to the limit at
+the top and 4.1 ps in the partition; the weakness is listed in the README.
