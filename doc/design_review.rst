@@ -385,14 +385,16 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
        from top input ports to top registers miss flat hold by up to
        25.2 ps. A0 and B0 covered them with their 10 ps hold margin.
      - serious
-     - Not in the flow yet. The top's layout must count its core-clock
-       port budgets from the whole block's mean: layout-only, -25 ps on the
-       minimum delays of the inputs that reach the top's registers and
-       +25 ps on the core-clock outputs' maximum delays. In top run 15 that
-       passed flat timing at both corners on the flow's extraction (hold
-       +21.4 ps SS, +5.2 ps FF), but its sign-off failed one port's
-       transition by 0.49 ps, which the ECO had read under the limit; the
-       ECO needs a transition margin before it is taken
-       (``runs/c0_layout.rst``).
+     - Mended in the flow. The C0 top's layout counts its core-clock port
+       budgets from the whole block's mean (``constraints/bracken_mdp_c0.sdc``,
+       layout only): -25 ps on the minimum delays of the inputs that reach
+       the top's registers and +25 ps on the core-clock outputs' maximum
+       delays (specification, section C0 input budgets). The ECO stage now
+       counts a data net as over its limit from 78 ps, since sign-off read
+       the one port that failed on top run 15 2.0 ps above the stage. Top
+       run 16 gives SIGNOFF PASS and flat timing passes at both corners in
+       both modes (hold +22.4 ps SS, +4.9 ps FF; setup +39.7 ps SS).
      - ``make flat-timing`` on C0 partition run 17 and top run 14 (fails at
-       SS), and on top run 15 (passes on the flow's extraction).
+       SS), on top run 15 (passes on the flow's extraction), and on the
+       sign-off runs of partition run 17 and top run 16 (passes;
+       ``runs/c0_layout.rst``, section C0-R5 mended).

@@ -478,7 +478,12 @@ integration it differs from A0 as follows.
   appended (``constraints/b0.sdc``: 10 ps of hold uncertainty, 80 ps data
   transition, 60 ps clock transition), and the partition's also its input
   budgets (``constraints/mdp_subch_c0.sdc``). The top's port budgets are
-  those of A0, so the chip's budgets do not change.
+  those of A0, so the chip's budgets do not change. The C0 top's layout
+  alone counts its core-clock budgets from the mean arrival over all core
+  registers, the reference that the chip keeps (section Clocks above),
+  rather than from the top's own registers. Its file
+  (``constraints/bracken_mdp_c0.sdc``) is not handed off, and the top's
+  views are the same with and without it.
 * **Clock insertion.** The trees are built again. The partition's tree is
   shorter than A0's, and the top's tree is balanced to a window against the
   partitions (Bracken-MDP specification, section C0 input budgets), so the

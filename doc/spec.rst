@@ -412,9 +412,11 @@ C0 recovers the hold cells that A0 spent in three places:
   buffer drives, in rounds until none is left; where the changed nets do
   not route among the fixed wires it routes the whole level again. At the
   top these are the long nets to the ports at shift mode's 10 fF. It counts
-  a net as over its limit from 78 ps, 2 ps under the guard's 80 ps: sign-off
-  read ``s_axi_rdata[18]`` of top run 15 at 80.49 ps where the stage read
-  78.5 ps and left it. It also
+  a net as over its limit from 77 ps, 3 ps under the guard's 80 ps, since
+  sign-off's extraction read data transitions up to 2.8 ps higher than the
+  flow's at the top's AXI ports (``make slew-correlation`` on top run 16,
+  about 800 pins over 50 ps; in the partition up to 1.0 ps on pins over
+  60 ps). It also
   repairs setup on paths that the routed wires leave failing, and takes out
   buffers that tie cells drive, which the layout's timer leaves untimed.
 * The partition's minimum input delays are the C0 input budgets of the

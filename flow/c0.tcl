@@ -84,8 +84,10 @@ set hold_tie_nets 1
 # partition runs 16 and 17 (+1.9 against +3.7 ps, +1.2 against +3.3 ps).
 # The final stage reads its database.
 set eco_hold_margin 3.0
-# The stage counts a data net as over its transition limit from 78 ps, 2 ps
-# under the guard's 80 ps: sign-off read s_axi_rdata[18] of top run 15 at
-# 80.49 ps, where this stage had read it under 80 ps and left it.
-set eco_max_transition 78
+# The stage counts a data net as over its transition limit from 77 ps, 3 ps
+# under the guard's 80 ps. Sign-off's extraction read data transitions up to
+# 2.8 ps higher than the flow's at the top's AXI ports (make
+# slew-correlation on top run 16), and s_axi_rdata[18] of top run 15 at
+# 80.49 ps, where this stage had left it at about 78.5 ps.
+set eco_max_transition 77
 set final_from eco

@@ -624,7 +624,51 @@ readings are 77.93 ps at the top (``s_axi_rdata[27]``, 75.87 ps in
 sign-off) and 76.59 ps in the partition. The same timer on sign-off's
 parasitics reads ``s_axi_rdata[15]`` at 76.63 ps, against sign-off's own
 76.58 ps, so the gap is the extraction's. The 2 ps margin is therefore below
-the measured 2.8 ps at the top's AXI ports; a threshold of 77 ps would cover
-it, and would step the one top net between 77 and 78 ps and no partition
-net. The release keeps 78 ps, whose sign-off leaves 3.4 ps to the limit at
-the top and 4.1 ps in the partition; the weakness is listed in the README.
+the measured 2.8 ps at the top's AXI ports. The flow takes 77 ps from then
+on, which covers it; no partition net reads over 77 ps, so the partition
+stays partition run 17 (its final DEF equal to the signed-off one).
+
+Top run 17: the ECO at 77 ps
+----------------------------
+
+With ``eco_max_transition`` at 77 ps the C0 partition was built again and
+came out as partition run 17 (no ECO round, final DEF equal to the one its
+sign-off judged). Its GDS carries the time of the merge, so it differs from
+the judged one, and the top's sign-off then failed ``levels`` ("no run of
+its own has judged this GDS") and counted no partition power; the partition
+was signed off again (SIGNOFF PASS, 28 passed, figures unchanged) before the
+top. Top run 17 reached the ECO stage as run 16 did, and the stage took four
+rounds::
+
+    eco: 4 rounds, 0 new cells, 30 resized or moved; setup WNS 29.1 ps, hold WNS 5.2 ps, 0 data nets over their transition limit
+
+It has 17,151 cells with 125 hold cells (0.42%; scan 12, input 11, port to
+partition 0, SRAM 61, other 41), an SLVT share of 8.02% (1.73% over the
+whole block), and the tree window reads +29.2 ps at SS and +1.2 ps at FF.
+Its whole sign-off (``--record``, 14 cores, 27 minutes)::
+
+    figures: ... cell_area_um2=2215.6 wire_length_um=1.7727e+05 power_mw=150.63 period_ns=0.952 setup_slack_ns=0.030583 hold_slack_ns=0.004931 ...
+    SIGNOFF PASS bracken_mdp_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst data transitions are 74.6 ps in func (``s_axi_rdata[4]``) and
+75.6 ps in shift (``dfi_wrdata_0[79]``) at SS, against 76.6 ps on run 16;
+IR drop 1.02%, clock transition 35.4 ps at TT. Flat timing with the aging
+guard on the sign-off runs of partition run 17 and top run 17::
+
+    flat slow func: setup WNS 38.9 TNS 0.0, hold WNS 21.9 TNS 0.0 (ps)
+    flat slow shift: setup WNS 4569.2 TNS 0.0, hold WNS 21.9 TNS 0.0 (ps)
+    flat fast func: setup WNS 230.9 TNS 0.0, hold WNS 4.9 TNS 0.0 (ps)
+    flat fast shift: setup WNS 4766.1 TNS 0.0, hold WNS 4.9 TNS 0.0 (ps)
+    flat timing PASS
+
+The top's registers arrive at 488.4 ps at SS and 285.1 ps at FF, the
+partitions' at 452.1 to 453.3 ps and 280.1 to 281.0 ps. Over the 28,046
+registers of the block the mean is 455.2 ps at SS and 281.0 ps at FF, so
+the top's registers now lie 33.2 ps after the whole block's mean at SS and
+4.1 ps at FF, where top run 14 gave 24.9 and 0.1 ps. The tree moved about
+9 ps later at SS once the layout read the new budgets (window +20.3 ps on
+run 14, +28.9 ps on run 15). The -25 ps minimum input delay therefore
+covers 25 of the 33.2 ps at SS; flat hold at SS still passes by 21.9 ps.
+At the window's slow edge (+30 ps) the same reading gives about 34 ps. At
+FF the 25 ps is about 21 ps more than the flat run asks, which costs the top
+7 input-class hold cells over run 14 (11 against 4).

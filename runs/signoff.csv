@@ -36,18 +36,18 @@ bracken_mdp_c0,bench_read_gbps_per_channel,67.2
 bracken_mdp_c0,bench_read_latency_cycles,7
 bracken_mdp_c0,bench_write_gbps_per_channel,59.73
 bracken_mdp_c0,bench_write_latency_cycles,6
-bracken_mdp_c0,cell_area_um2,2215.45
+bracken_mdp_c0,cell_area_um2,2215.56
 bracken_mdp_c0,core_area_um2,60654.8
 bracken_mdp_c0,die_area_um2,61242.5
 bracken_mdp_c0,excepted_endpoints,0
 bracken_mdp_c0,exceptions,2
 bracken_mdp_c0,hold_slack_ns,0.004931
 bracken_mdp_c0,period_ns,0.952
-bracken_mdp_c0,power_mw,150.628
-bracken_mdp_c0,setup_slack_ns,0.030322
+bracken_mdp_c0,power_mw,150.629
+bracken_mdp_c0,setup_slack_ns,0.030583
 bracken_mdp_c0,synth_cells,7229
 bracken_mdp_c0,timed_endpoints,18836
-bracken_mdp_c0,wire_length_um,177154
+bracken_mdp_c0,wire_length_um,177273
 mdp_subch,bench_read_gbps_per_channel,67.2
 mdp_subch,bench_read_latency_cycles,7
 mdp_subch,bench_write_gbps_per_channel,59.73
