@@ -390,11 +390,98 @@ partition run 10 on (``runs/c0_layout.rst``, section Budgets taken again).
        layout only): -25 ps on the minimum delays of the inputs that reach
        the top's registers and +25 ps on the core-clock outputs' maximum
        delays (specification, section C0 input budgets). The ECO stage now
-       counts a data net as over its limit from 78 ps, since sign-off read
-       the one port that failed on top run 15 2.0 ps above the stage. Top
-       run 16 gives SIGNOFF PASS and flat timing passes at both corners in
-       both modes (hold +22.4 ps SS, +4.9 ps FF; setup +39.7 ps SS).
+       counts a data net as over its limit from 77 ps, since sign-off's
+       extraction reads the top's AXI ports up to 2.8 ps higher than the
+       flow's (``make slew-correlation``). Top run 17 gives SIGNOFF PASS and
+       flat timing passes at both corners in both modes (hold +21.9 ps SS,
+       +4.9 ps FF; setup +38.9 ps SS). Still open: on run 17 the top's
+       registers lie 33.2 ps after the whole block's mean at SS, so the
+       25 ps measured on run 14 covers most of the offset and flat hold
+       carries the rest (+21.9 ps). At FF the same 25 ps pads about 21 ps
+       more than the flat run asks.
      - ``make flat-timing`` on C0 partition run 17 and top run 14 (fails at
        SS), on top run 15 (passes on the flow's extraction), and on the
-       sign-off runs of partition run 17 and top run 16 (passes;
-       ``runs/c0_layout.rst``, section C0-R5 mended).
+       sign-off runs of partition run 17 with top runs 16 and 17 (passes;
+       ``runs/c0_layout.rst``, sections C0-R5 mended and Top run 17).
+
+C0 top port budgets
+-------------------
+
+The C0-R5 fix (specification, section C0 input budgets, the paragraph on
+the top's layout budgets), its constraint file and the ECO stage's
+transition threshold were read against the requirements and the plan by a
+reader who had no part in them, from the documents, constraints, scripts
+and run records of top run 16, without timing sessions of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C0-R6
+     - The 25 ps was measured on top run 14. On run 16 the top's registers
+       lie about 33 ps after the whole block's mean at SS, so the budget
+       covers less than the offset it stands for.
+     - serious
+     - Not changed. On top run 17 the offset is 33.2 ps at SS and flat
+       hold at SS passes by 21.9 ps, flat timing being the judge; at the
+       window's slow edge it would be about 34 ps. Listed under Open in the
+       README.
+     - ``make flat-timing`` and ``make tree-window`` on top run 17.
+   * - C0-R7
+     - One value serves both corners, but the offset is 4 ps at FF, so the
+       layout pads the top's own input paths about 21 ps more than flat
+       timing asks there, against the rule that hold is repaired to the
+       guard with measured margins alone.
+     - serious
+     - Not changed; the cost is 7 input-class hold cells at the top (11
+       against 4 on run 14, 0.42% of cell area in all). A budget by corner
+       would need the layout's hold repair to read a mode for each corner.
+       Listed under Open in the README.
+     - ``make hold-buffer-area`` on top run 17.
+   * - C0-R8
+     - ``ctl_rp_ack_0`` and ``ctl_rp_ack_1`` reach a top register and
+       partition pins, so their -25 ps also applies in front of the
+       partitions, where the partition's own budget already stands.
+     - minor
+     - No hold cell stands in front of a partition pin on top run 17 (port
+       to partition class 0). Listed under Open in the README.
+     - ``make hold-buffer-area`` on top run 17.
+   * - C0-R9
+     - Only the late sign of the offset is handled. A top whose registers
+       arrive before the whole block's mean would tighten the outputs'
+       minimum delays at FF, which the file leaves alone.
+     - minor
+     - The window holds the top to at most 7.1 ps ahead of the partitions
+       at FF, and flat hold at FF passes by 4.9 ps on top run 17.
+     - ``make tree-window`` and ``make flat-timing`` on top run 17.
+   * - C0-R10
+     - The ECO stage's 78 ps threshold rested on one port (78.5 ps in the
+       stage, 80.49 ps in sign-off) and kept no reserve.
+     - serious
+     - The correlation was measured over every data pin over 50 ps: sign-off
+       reads up to 2.8 ps above the flow at the top's AXI ports and up to
+       1.0 ps in the partition on pins over 60 ps. The threshold is 77 ps
+       from top run 17, whose worst data transition in sign-off is 75.6 ps.
+     - ``make slew-correlation`` on top run 16; sign-off of top run 17.
+   * - C0-R11
+     - The views are written from the layout's constraint list, which holds
+       the top's layout-only file, so the claim that the views keep A0's
+       budgets was not shown.
+     - minor
+     - The three Liberty views and the LEF of top run 17 written without
+       the file are equal byte for byte to those written with it.
+     - The comparison in ``runs/c0_layout.rst``, section Top run 17.
+   * - C0-R12
+     - The README and the integration notes still described C0-R5 as open
+       and the corner order of ``scan_in[4]`` as unreliable.
+     - minor
+     - Both were brought up to date, and ``make handoff-read`` of the C0
+       hand-off of top run 17 passes, the corner order of every table
+       included.
+     - ``make handoff-read`` on the C0 hand-off of partition run 17 and top
+       run 17.

@@ -503,25 +503,17 @@ and B0, with the SPEF of the C0 sign-off runs (``mdp_subch_c0`` and
 ``bracken_mdp_c0``), and ``make handoff-read`` reads it with the other two
 revisions.
 
-``make handoff`` on the layouts of the ``make signoff`` run of ``93058fd``
-collected all three revisions (1.5 GB), the C0 parasitics from that run's
-``mdp_subch_c0`` and ``bracken_mdp_c0`` sign-offs. ``make handoff-read``
-then passed every level of A0 and B0 and the C0 partition, and every chip
-session of the C0 top, but failed the C0 top's view check on one of its
-14,954 tables::
-
-    handoff-read FAIL: c0/bracken_mdp: corner order: arc clk -> scan_in[4] setup_rising late fall_constraint: slow 50.08, typical 48.19, fast 49.76 ps
-
-With the early clock-tree arc added, the setup of ``scan_in[4]`` reads
-1.6 ps more at the fast corner than at the typical one. It is the input
-whose path to the top's counters also misses flat hold at the slow corner
-(C0-R5 in ``doc/design_review.rst``): a short path to a register late in
-the top's tree. The chip should not rely on the corner order of that arc
-until C0-R5 is mended. The chip sessions' slacks at the ports, in ps:
+``make handoff-read`` of the hand-off of the ``make signoff`` run of
+``93058fd`` (top run 14) passed every level but failed the C0 top's view
+check on one corner-order table, the setup arc of ``scan_in[4]`` (50.08 ps at SS,
+48.19 ps at TT, 49.76 ps at FF), the input whose short path to a top
+register also missed flat hold at SS (C0-R5). With C0-R5 mended, the C0
+hand-off of partition run 17 and top run 17 passes ``make handoff-read``
+with every table in order. The chip sessions' slacks at the ports, in ps:
 
 ===============  ==============  ==============
 level            setup, slow     hold, fast
 ===============  ==============  ==============
 C0 partition     100.07          11.75
-C0 top           63.63           24.01
+C0 top           101.68          50.15
 ===============  ==============  ==============

@@ -672,3 +672,14 @@ covers 25 of the 33.2 ps at SS; flat hold at SS still passes by 21.9 ps.
 At the window's slow edge (+30 ps) the same reading gives about 34 ps. At
 FF the 25 ps is about 21 ps more than the flat run asks, which costs the top
 7 input-class hold cells over run 14 (11 against 4).
+
+The top's views of run 17 were written a second time from its final
+database without ``constraints/bracken_mdp_c0.sdc``, a corner a session as
+the flow writes them; the slow, typical and fast Liberty views and the LEF
+are equal byte for byte to the flow's. The C0 hand-off of partition run 17
+and top run 17, collected by a copy of ``scripts/handoff.sh`` limited to C0
+(that build folder held no A0 or B0 sign-off runs), passes ``make
+handoff-read HANDOFF_REVISIONS=c0`` with every corner-order table (3,846 of the partition, 14,954
+of the top); the chip sessions read setup 101.68 ps at SS and hold 50.15 ps
+at FF at the top's ports. The commit message of ``e82607a`` counts 42
+driver steps of top run 16; they fell on 23 cells.

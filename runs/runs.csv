@@ -85,3 +85,9 @@ date,state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 2026-12-21,C0 top run 6 on partition run 16,bracken_mdp C0,final,12.2,0.0,5.4,-,0,2259.8,17710
 2026-12-21,1b23720 (C0 top run 14),bracken_mdp C0,final,11.9,0.0,4.4,-,0,2248.9,17313
 2026-12-21,1b23720 (C0 top run 14),bracken_mdp C0,sign-off (pass),32.0,0.0,2.5,-,0,2248.9,17313
+2026-12-21,C0 top run 15 on partition run 17,bracken_mdp C0,final,28.9,0.0,5.2,-,0,2215.3,17151
+2026-12-21,C0 top run 15 on partition run 17,bracken_mdp C0,sign-off (fail: electrical),30.8,0.0,4.9,-,0,2215.3,17151
+2026-12-21,e82607a (C0 top run 16),bracken_mdp C0,final,29.4,0.0,5.2,-,0,2215.4,17151
+2026-12-21,e82607a (C0 top run 16),bracken_mdp C0,sign-off (pass),30.3,0.0,4.9,-,0,2215.4,17151
+2026-12-21,6262d3f (C0 top run 17),bracken_mdp C0,final,29.1,0.0,5.2,-,0,2215.6,17151
+2026-12-21,6262d3f (C0 top run 17),bracken_mdp C0,sign-off (pass),30.6,0.0,4.9,-,0,2215.6,17151
