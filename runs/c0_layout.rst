@@ -683,3 +683,18 @@ handoff-read HANDOFF_REVISIONS=c0`` with every corner-order table (3,846 of the 
 of the top); the chip sessions read setup 101.68 ps at SS and hold 50.15 ps
 at FF at the top's ports. The commit message of ``e82607a`` counts 42
 driver steps of top run 16; they fell on 23 cells.
+
+``python3 scripts/power_classes.py`` on the sign-off runs of partition run
+17 and top run 17, in mW::
+
+    power classes (mW):       C0 top       C0 part
+    power classes      flops:        1.522         9.438
+    power classes clock tree:        1.087         2.439
+    power classes       hold:        0.011         0.236
+    power classes      logic:        6.610         7.072
+    power classes     macros:      141.400        13.937
+    power classes      total:      150.629        33.120
+
+Against B0 (section Power by class) the whole block changes flops by
++0.19, the clock tree by -1.63, hold cells by -3.53 and logic by +2.13 mW,
+and the SRAMs not at all: 150.63 mW against 153.48 mW.

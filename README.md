@@ -6,7 +6,7 @@ RS(10,8) symbol ECC over GF(2^8), and write retry from a hold buffer when a
 DIMM raises ALERT_n. It is built in ASAP7 at 1.05 GHz (DDR5-8400 at DFI 1:4)
 as four copies of one hardened subchannel partition (`mdp_subch`) under a
 top (`bracken_mdp`) with the replay sequencers, their write-order logs and
-the AXI4-Lite registers, about 121,600 placed cells at A0 and 114,900 at
+the AXI4-Lite registers, about 121,600 placed cells at A0 and 114,800 at
 C0, and 10 SRAMs in all.
 
 ![Routed top level: four partitions with their hold-buffer macros on the west side, and the strip along the south edge](doc/layout.png)
@@ -16,8 +16,8 @@ of `d146cd7` rebuilt byte for byte (`make doc-image`).
 
 ![Routed C0 top level: the same outline, partitions and strip, with the partitions' cells drawn through](doc/layout_c0.png)
 
-The second picture is the routed C0 top of commit `1b23720` (top run 14,
-the layout that its sign-off and the `make signoff` run of `93058fd` read;
+The second picture is the routed C0 top of commit `6262d3f` (top run 17,
+the layout that its sign-off and the `make signoff` run of `6262d3f` read;
 `make doc-image-c0`).
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `design_review.rst`, `replay_model.rst`, `integration.rst`,
@@ -43,12 +43,12 @@ recovers hold cells: scan chains stitched again by clock leaf after the
 tree, hold repaired with the kit's delay cells at measured margins, the
 partition's minimum input delays built from measured items, and an ECO
 stage on the routed database (`doc/spec.rst`, sections C0 input budgets and
-C0 revision; `runs/c0_layout.rst`). Its layouts of commit `1b23720` give
-SIGNOFF PASS in whole runs of `mdp_subch_c0` (partition run 17) and
-`bracken_mdp_c0` (top run 14), also with the release bars in the `make
-signoff` run of `93058fd`, which failed one step: flat timing of C0 misses
-hold at the slow corner, so release 1.1 is not declared. See the C0 section
-and Open below.
+C0 revision; `runs/c0_layout.rst`). Its layouts of commit `6262d3f`
+(partition run 17, top run 17) give SIGNOFF PASS in whole runs of
+`mdp_subch_c0` and `bracken_mdp_c0`, and flat timing of the C0 hierarchy
+passes at both corners in both modes. Release 1.1 is to be commit
+`6262d3f`, whose `make signoff` run from an empty build folder with the
+release bars was still running when this was written (section Release 1.1).
 
 ## Targets and results
 
@@ -59,32 +59,31 @@ databases, except the mutant rows, which come from `signoff run --only
 mutants` with the bench of `7daebea` on the same RTL. The SRAMs have only a
 typical view and an abstract, so every figure on an SRAM path is an
 estimate. The two C0 columns come from the sign-off runs of the `make signoff`
-run of `93058fd` (release bars, layouts of `1b23720`) and the own checks
-named in the C0 section; C0 holds 10 ps of hold uncertainty and 80 ps of
-data transition throughout.
+run of `6262d3f` (release bars) and the own checks named in the C0 section;
+C0 holds 10 ps of hold uncertainty and 80 ps of data transition throughout.
 
-| target | specification | partition `mdp_subch` | top `bracken_mdp` | C0 partition (`93058fd`) | C0 top (`93058fd`) |
+| target | specification | partition `mdp_subch` | top `bracken_mdp` | C0 partition (`6262d3f`) | C0 top (`6262d3f`) |
 |---|---|---|---|---|---|
 | read throughput per channel | at least 67.2 GB/s | 67.20 GB/s (bench `workload`) | 67.20 GB/s | 67.20 GB/s | 67.20 GB/s |
 | write throughput per channel | at least 59.7 GB/s | 59.73 GB/s | 59.73 GB/s | 59.73 GB/s | 59.73 GB/s |
 | write latency, line's first beat to DFI write data | at most 6 cycles | 6 cycles (bench `workload`) | 6 cycles | 6 cycles | 6 cycles |
 | read latency, DFI read data to controller read data | at most 7 cycles without rank skew | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| setup at SS, 0.952 ns (A0) | not negative | +58.5 ps | +29.8 ps | +76.5 ps | +32.0 ps |
-| hold at FF, 5 ps uncertainty (A0) | not negative | +8.3 ps | +8.0 ps | +1.2 ps with 10 ps | +2.5 ps with 10 ps |
-| data transition (A0) | at most 120 ps | met (90.9 ps at SS) | met (105.4 ps at SS in shift) | at most 80 ps: met (75.9 ps at SS) | at most 80 ps: met (78.3 ps at SS in shift) |
-| clock transition | at most 60 ps | 36.1 ps at TT | 32.6 ps at TT | 37.9 ps at TT | 37.1 ps at TT |
+| setup at SS, 0.952 ns (A0) | not negative | +58.5 ps | +29.8 ps | +76.5 ps | +30.6 ps |
+| hold at FF, 5 ps uncertainty (A0) | not negative | +8.3 ps | +8.0 ps | +1.2 ps with 10 ps | +4.9 ps with 10 ps |
+| data transition (A0) | at most 120 ps | met (90.9 ps at SS) | met (105.4 ps at SS in shift) | at most 80 ps: met (75.9 ps at SS) | at most 80 ps: met (75.6 ps at SS in shift) |
+| clock transition | at most 60 ps | 36.1 ps at TT | 32.6 ps at TT | 37.9 ps at TT | 35.4 ps at TT |
 | static IR drop | 0.8% partition, 1.2% top | 0.66% | 1.04% (feed points every 10.8 um) | 0.66% | 1.02% |
 | DRC and router markers | none beyond a stock block | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| size | partition about 24,000, top about 12,000 own cells | 16,715 synthesized (ALIGN_DEPTH 6), 26,300 placed (routed database) | 7,229 synthesized, 16,443 placed | 16,715 synthesized, 24,405 placed | 7,229 synthesized, 17,313 placed |
+| size | partition about 24,000, top about 12,000 own cells | 16,715 synthesized (ALIGN_DEPTH 6), 26,300 placed (routed database) | 7,229 synthesized, 16,443 placed | 16,715 synthesized, 24,405 placed | 7,229 synthesized, 17,151 placed |
 | outline (goal) | at most 11,400 um2 and 62,000 um2 | 11,291 um2, 86.4 x 130.68 um | 61,243 um2, 387.072 x 158.220 um (2.45 : 1) | as A0 (`make lef-match`) | as A0 (`make lef-match`) |
 | partition utilization | 46% (cells over core less macros and halos) | 45.8% | | 45.8% (placement) |  |
 | channels between partitions | at most 12 um | | 10.368 um |  | 10.368 um |
 | routing layers | partition M1-M6, top M1-M7 | M2 to M6 used | M2 to M7 used | M2 to M6 used | M2 to M7 used |
-| SLVT share | at most 35% of cells | 0.14% (placement) | 2.80% (placement), 0.52% over the design | 0.63% (final netlist) | 10.13% (final netlist), 2.06% over the design |
+| SLVT share | at most 35% of cells | 0.14% (placement) | 2.80% (placement), 0.52% over the design | 0.63% (final netlist) | 8.02% (final netlist), 1.73% over the design |
 | coverage | 90% of lines and branches | 100% and 100% | 99.85% and 98.49% | 100% and 100% | 99.85% and 98.49% |
 | mutants, default draw | 85% of 30, 70% of 20 in control | 96.7% and 90% | 100% and 95% | 96.7% and 90% | 100% and 95% |
-| power, workload run | | 33.8 mW | 153.4 mW (partitions included) | 33.1 mW | 150.8 mW (partitions included) |
-| flat timing of the whole hierarchy, A0 | not negative | both levels flat: setup +18.4 ps at SS, hold +8.0 ps at FF, every corner and mode (`make flat-timing`) | | C0 flat: setup +14.4 ps at SS; hold +0.2 ps at FF, **-25.2 ps at SS** (three top input paths) |  |
+| power, workload run | | 33.8 mW | 153.4 mW (partitions included) | 33.1 mW | 150.6 mW (partitions included) |
+| flat timing of the whole hierarchy, A0 | not negative | both levels flat: setup +18.4 ps at SS, hold +8.0 ps at FF, every corner and mode (`make flat-timing`) | | C0 flat: setup +38.9 ps at SS, hold +4.9 ps at FF and +21.9 ps at SS, every corner and mode |  |
 | B0: setup at SS | not negative | +58.6 ps | +30.8 ps |  |  |
 | B0: hold at FF, 10 ps uncertainty | not negative | +3.2 ps | +4.3 ps |  |  |
 | B0: data transition | at most 80 ps | met | met |  |  |
@@ -126,84 +125,79 @@ data transition throughout.
   partition runs 16 and 17).
 - C0: the top's tree is balanced on the placement estimate plus a measured
   gap to the routed check, and that gap moved by up to 11 ps between top
-  runs 1 and 12. Top run 14 lands inside the window (-3.4 ps against
-  -7.1 ps at FF), but a change to the top can move it out, which `make
-  tree-window` then fails.
+  runs 1 and 12. Top run 17 lands inside the window, but 0.8 ps below its
+  slow edge (+29.2 ps against +30 ps), and a change to the top can move it
+  out, which `make tree-window` then fails.
 - C0: the input budgets are read on the release layouts. On C0 the window
   check stands in for the top's part of them, and flat hold is the judge.
 - C0: the partition still carries 922 input-class hold cells, on `ctl_*` and
   `dfi_*` ends whose registers are clocked up to 26 ps after the reference
   register of the budgets.
-- C0: the whole block has 114,933 placed cells, 6.4% over the
+- C0: the whole block has 114,771 placed cells, 6.3% over the
   specification's estimate of about 108,000 (section C0).
-- **C0: flat hold at the slow corner fails** by 25.2 ps on three paths from
-  top input ports to top registers (`scan_in[4]` and another scan input to
-  `u_counters` scan inputs, `ctl_rp_ready_0` to `u_retry0.u_walk.ready_q`).
-  The top's own sign-off counts its port budgets from the mean of its own
-  registers, because the partitions are macros there; the flat run counts
-  them from the mean of all registers of the block, which at SS lies
-  24.9 ps before the top's registers (456.2 against 481.1 ps) and at FF
-  0.1 ps. A0 and B0 had hold cells on these paths from their 10 ps margin;
-  C0's top repairs to the guard alone. The fix was found and not yet
-  taken: counting the top's core-clock port budgets from the whole block's
-  mean in its layout (-25 ps on the inputs' minimum delays, +25 ps on the
-  outputs' maximum delays). Top run 15 with it passed flat timing at both
-  corners on the flow's extraction (hold +21.4 ps at SS, +5.2 ps at FF),
-  but its sign-off failed one port's transition by 0.49 ps
-  (`s_axi_rdata[18]`, 80.49 ps), which the ECO stage had read under the
-  limit. The ECO needs a transition margin first (`runs/c0_layout.rst`,
-  section Second fix for C0-R5).
-- C0 hand-off: `make handoff` collects C0 beside A0 and B0, and `make
-  handoff-read` passes everything but one corner-order table of the C0 top
-  (the setup arc of `scan_in[4]` reads 49.76 ps at FF against 48.19 ps at
-  TT), on the input of C0-R5 (`doc/integration.rst`).
-- `make signoff` of `93058fd` failed one of its 36 steps, flat timing of
-  C0 (above), so release 1.1 is not declared. It ran on layouts that were
-  already built in its build folder; the time of a run that builds every
-  level from an empty folder with the six configurations was not measured
-  in this work (the 124 minutes exclude synthesis and layout, and include
-  the 25-minute build of release 1.0 for the DEF comparison).
+- C0: the top's layout counts its core-clock port budgets from the whole
+  block's mean with 25 ps, the offset measured on top run 14 (C0-R5). Once
+  the layout read them, the top's tree came out about 9 ps later, and on top
+  run 17 its registers lie 33.2 ps after the whole block's mean at SS, so
+  flat hold at SS carries the rest (+21.9 ps). At the window's slow edge the
+  offset would be about 34 ps. The one value serves both corners, so at FF
+  it pads about 21 ps more than the flat run asks (11 input-class hold
+  cells at the top against 4 on run 14). The inputs `ctl_rp_ack_0` and
+  `ctl_rp_ack_1` reach both a top register and partition pins, so their
+  -25 ps also applies in front of the partitions; the top has no hold cell
+  there.
+- C0: the ECO stage's transition threshold of 77 ps rests on one
+  correlation run (`make slew-correlation` on top run 16: sign-off up to
+  2.8 ps above the flow at the top's AXI ports, up to 1.0 ps in the
+  partition on pins over 60 ps).
+- The merged GDS carries the time of its merge, so a level built again from
+  the same inputs has an equal DEF and a different GDS, and a top's
+  sign-off then needs its partition signed off again (`levels`).
 
 ## C0
 
-Figures of the C0 layouts of commit `1b23720` (partition run 17, top run
-14 of `runs/c0_layout.rst`) from their whole sign-off runs, except where a
-row names an own check. The `make signoff` run of commit `93058fd` rebuilds
-and signs off the same layouts with the release bars (section Release 1.1).
+Figures of the C0 layouts of commit `6262d3f` (partition run 17, top run
+17 of `runs/c0_layout.rst`) from their whole sign-off runs, except where a
+row names an own check. The `make signoff` run of that commit rebuilds and
+signs off the same layouts with the release bars (section Release 1.1).
 
 | figure | A0 / B0 (release 1.0) | C0 target | C0 |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS `mdp_subch_c0` (28 passed) and `bracken_mdp_c0` (29 passed) |
-| setup at SS | +58.5 / +58.6 ps partition, +29.8 / +30.8 ps top | not negative | +76.5 ps partition, +32.0 ps top |
-| hold at FF | +8.3 ps (5 ps) / +3.2 ps (10 ps) partition, +8.0 / +4.3 ps top | not negative, 10 ps uncertainty | +1.2 ps partition, +2.5 ps top |
-| data transition | 120 ps / 80 ps | at most 80 ps | met at both levels in every mode and corner (worst 75.9 ps in the partition, 78.3 ps at the top in shift) |
-| hold buffers, whole block | 16,757 (A0), 16,810 (B0) | at most 8,400 | 4,473 (4 x 1,086 + 129) |
+| setup at SS | +58.5 / +58.6 ps partition, +29.8 / +30.8 ps top | not negative | +76.5 ps partition, +30.6 ps top |
+| hold at FF | +8.3 ps (5 ps) / +3.2 ps (10 ps) partition, +8.0 / +4.3 ps top | not negative, 10 ps uncertainty | +1.2 ps partition, +4.9 ps top |
+| data transition | 120 ps / 80 ps | at most 80 ps | met at both levels in every mode and corner (worst 75.9 ps in the partition, 75.6 ps at the top in shift) |
+| hold buffers, whole block | 16,757 (A0), 16,810 (B0) | at most 8,400 | 4,469 (4 x 1,086 + 125) |
 | hold buffers, partition by class | scan 2,236, input 1,409, SRAM 198, other 84 | | scan 62, input 922, SRAM 73, other 29 |
-| hold buffers, top by class | port to partition 803, scan 106, SRAM 99, other 41 | | scan 10, input 4, port to partition 0, SRAM 61, other 54 |
-| hold buffers, share of cell area | 7.20% / 7.21% partition, 3.78% / 3.83% top | under 8% at each level | 2.10% partition, 0.41% top (`make hold-buffer-area`) |
+| hold buffers, top by class | port to partition 803, scan 106, SRAM 99, other 41 | | scan 12, input 11, port to partition 0, SRAM 61, other 41 |
+| hold buffers, share of cell area | 7.20% / 7.21% partition, 3.78% / 3.83% top | under 8% at each level | 2.10% partition, 0.42% top (`make hold-buffer-area`) |
 | placed cells, partition | 26,300 (routed database of `d146cd7`) | at most 24,500 (locked goal) | 24,405 |
-| placed cells, whole block | about 121,600 (4 x 26,300 + 16,443) | report against about 108,000 | 114,933 (4 x 24,405 + 17,313), 6.4% over: 74,089 synthesized, 4,473 hold, 36,371 port buffers, repeaters, repairs and clock tree |
+| placed cells, whole block | about 121,600 (4 x 26,300 + 16,443) | report against about 108,000 | 114,771 (4 x 24,405 + 17,151), 6.3% over: 74,089 synthesized, 4,469 hold, 36,213 port buffers, repeaters, repairs and clock tree |
 | workload power, partition | 33.8 mW (B0) | at most 33.8 mW (locked goal) | 33.12 mW |
-| workload power, whole block | 153.5 mW (B0) | at most 153.5 mW (locked goal) | 150.77 mW: flops +0.20, clock tree -1.61, hold cells -3.53, logic +2.25, SRAMs 0.00 mW against B0 (`scripts/power_classes.py`) |
-| flat hold at FF, 10 ps | B0 +4.4 ps | not negative | +0.2 ps in func and shift (`make flat-timing` on the sign-off runs) |
-| flat timing, both corners and modes | A0 and B0 pass | pass | **fails at SS**: setup +14.4 ps, hold -25.2 ps on three paths from top input ports (`scan_in[4]`, `ctl_rp_ready_0`) to top registers; FF passes |
+| workload power, whole block | 153.5 mW (B0) | at most 153.5 mW (locked goal) | 150.63 mW: flops +0.19, clock tree -1.63, hold cells -3.53, logic +2.13, SRAMs 0.00 mW against B0 (`scripts/power_classes.py`) |
+| flat hold at FF, 10 ps | B0 +4.4 ps | not negative | +4.9 ps in func and shift (`make flat-timing` on the sign-off runs) |
+| flat timing, both corners and modes | A0 and B0 pass | pass | passes: setup +38.9 ps and hold +21.9 ps at SS, setup +230.9 ps and hold +4.9 ps at FF |
 | static IR drop | 0.66% partition, 1.04% top | 0.8% and 1.2% | 0.66% partition, 1.02% top |
-| SLVT share | 0.14% partition, 2.80% top (placement) | at most 35% | 0.63% partition, 10.13% top, 2.06% over the design (`make vt-share` on the final netlists) |
+| SLVT share | 0.14% partition, 2.80% top (placement) | at most 35% | 0.63% partition, 8.02% top, 1.73% over the design (`make vt-share` on the final netlists) |
 | partition utilization | 45.8% | 46% | 45.82% (`make check-floorplan REVISION=c0`) |
 | LEF outline and pins | | equal to A0 | equal at both levels (`make lef-match`: 1,282 and 5,023 pins) |
-| top tree offset (window check) | +21.4 ps SS, -7.1 ps FF (A0) | -10 to +30 ps SS, -7.1 to +10 ps FF | +20.3 ps SS, -3.4 ps FF (`make tree-window`) |
+| top tree offset (window check) | +21.4 ps SS, -7.1 ps FF (A0) | -10 to +30 ps SS, -7.1 to +10 ps FF | +29.2 ps SS, +1.2 ps FF (`make tree-window`) |
 | equivalence with the RTL | proved | proved | sign-off's `equiv` at both levels, `make equiv-c0` for the partition |
 | scan shift through every chain | passes | passes | passes at both levels (`make scanshift-c0`: 8 chains, 813 and 3,517 flops at most) |
 
 The partition's minimum input delays are now `ctl_*` -20, `dfi_*` -9,
 `rp_*` 28, `cfg_*` 21, `rst_n` and `scan_in*` 18 ps, the lower of the
 stated items and each pin's direct reading on the release layouts
-(specification, section C0 input budgets). The C0 flow adds an ECO stage
-after routing that times the routed database as sign-off does and mends
-transitions, failing setup paths, tied outputs and hold under 3 ps
-(`flow/eco_hold.tcl`). The runs that decided the flow, with what failed, are
-in `runs/c0_layout.rst`; the readings of the budgets by a reader who had no
-part in them are C0-R1 to C0-R4 of `doc/design_review.rst`.
+(specification, section C0 input budgets). The C0 top's layout counts its
+core-clock port budgets from the whole block's mean register arrival
+(`constraints/bracken_mdp_c0.sdc`, layout only), which its own timing
+cannot see because the partitions are macros there (C0-R5). The C0 flow
+adds an ECO stage after routing that times the routed database as sign-off
+does and mends transitions over 77 ps, failing setup paths, tied outputs
+and hold under 3 ps (`flow/eco_hold.tcl`). The runs that decided the flow,
+with what failed, are in `runs/c0_layout.rst`; the readings of the budgets
+by a reader who had no part in them are C0-R1 to C0-R4 of
+`doc/design_review.rst`, and C0-R5 was found by flat timing.
 
 ## Release 1.0
 
@@ -228,34 +222,32 @@ design, constraint or layout input.
 The release runs are recorded in `runs/closure.rst` (section Release 1.0 on
 7daebea). Every item under Open above stands in the release.
 
-## Release 1.1 (candidate, not declared)
+## Release 1.1 (candidate)
 
-A `make signoff` run of commit `93058fd` with `SIGNOFF_RELEASE=1` (the
-release bars on every sign-off run) passed 35 of its 36 steps in 124
-minutes. It ran in a clone of that commit that shared the build folder of
-this work, where A0, B0 and C0 had been built from the same inputs, so its
-layout steps found every stage up to date; the release-match step built
-release 1.0 (`7daebea`) afresh in a worktree (25 minutes) and found the
-final DEFs of A0 and B0 at both levels equal to this build's byte for byte.
-The sign-off runs, the partitions side by side and then the tops one at a
-time:
+Release 1.1 is to be commit `6262d3f`. It keeps A0 and B0 as released in
+1.0 and adds revision C0 of both levels (`signoff/mdp_subch_c0.toml` and
+`signoff/bracken_mdp_c0.toml` with their locked limits, `flow/c0.tcl`,
+`flow/eco_hold.tcl`, `constraints/mdp_subch_c0.sdc` and
+`constraints/bracken_mdp_c0.sdc`). `SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5 make
+signoff` runs in a fresh clone of that commit with an empty build folder, on
+one machine with 15 cores and 47 GB. When this section was written it had
+passed every step that had ended (32 of 36), and the sign-off runs of the A0
+and B0 tops and flat timing were still to come:
 
-| configuration | `signoff run --release`, `make signoff` of `93058fd` |
+| step | `make signoff` of `6262d3f` |
 |---|---|
-| `mdp_subch` | SIGNOFF PASS, 29 passed (20.5 minutes) |
-| `bracken_mdp` | SIGNOFF PASS, 30 passed (34.0 minutes) |
-| `mdp_subch_b0` | SIGNOFF PASS, 30 passed (21.1 minutes) |
-| `bracken_mdp_b0` | SIGNOFF PASS, 31 passed (32.7 minutes) |
-| `mdp_subch_c0` | SIGNOFF PASS, 29 passed (21.2 minutes) |
-| `bracken_mdp_c0` | SIGNOFF PASS, 30 passed (34.5 minutes) |
+| synthesis and layout, A0 and C0, both levels | passed, 13.3 minutes from an empty folder |
+| B0 ECO | passed, 33.4 minutes beside the partitions' sign-offs |
+| `mdp_subch`, `--release` | SIGNOFF PASS, 29 passed (32.5 minutes) |
+| `mdp_subch_b0`, `--release` | SIGNOFF PASS, 30 passed (28.1 minutes) |
+| `mdp_subch_c0`, `--release` | SIGNOFF PASS, 29 passed (33.2 minutes) |
+| `bracken_mdp_c0`, `--release` | SIGNOFF PASS, 30 passed |
+| release-match | passed: release 1.0 built afresh in a worktree (33 minutes), final DEFs of A0 and B0 equal at both levels |
+| own checks of A0, B0 and C0 | passed |
 
-Every own check passed (the C0 ones included: equivalence, scan shift, view
-arcs, hold-buffer area, SLVT share, floorplans, LEF match, tree window), and
-flat timing of A0 and B0 passed. The step that failed is flat timing of C0:
-hold at the slow corner, -25.2 ps on three paths from the top's input ports
-to its own registers (C0-R5 in `doc/design_review.rst`). Release 1.1 is
-therefore not declared. The step log is excerpted in `runs/c0_layout.rst`,
-section make signoff of 93058fd.
+The final DEFs of the C0 levels in that run equal those of the build whose
+sign-off figures are recorded. Release 1.1 is not declared until the rest
+of the run passes.
 
 ## Using the repository
 
@@ -269,7 +261,7 @@ tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
 netlist, and `signoff run --early` on both levels. It took 9.3 minutes in a
 fresh clone of `7daebea`, with an empty HOME, and passed all 16 steps in a
-fresh clone of `1b23720` in 13 minutes beside other runs. Other targets:
+fresh clone of `980b36e` in 13.5 minutes beside a `make signoff` run. Other targets:
 
 | target | does |
 |---|---|
@@ -285,6 +277,7 @@ fresh clone of `1b23720` in 13 minutes beside other runs. Other targets:
 | `make equiv-c0 LEVEL=mdp_subch`, `make scanshift-c0 LEVEL=...` | equivalence of the routed C0 partition with the RTL, and the scan shift through every C0 chain |
 | `make input-budget` | the items and the direct reading of the partition's minimum input delays on a top and partition (C0 input budgets) |
 | `make tree-window`, `make lef-match`, `make release-match` | the C0 top's tree offset against its window, the C0 LEF abstracts against A0's, and the A0 and B0 DEFs against a build of release 1.0 |
+| `make slew-correlation` | data transitions of the C0 layouts on the flow's extraction against sign-off's slow-corner parasitics, pin by pin |
 | `make check-floorplan LEVEL=...` | the floorplan and scan targets on the placed level |
 | `make equiv LEVEL=mdp_subch` | equivalence of the placed netlist with the RTL |
 | `make xcheck`, `make scanshift LEVEL=...` | the four-state simulation after reset, and the scan shift through every chain |
