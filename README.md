@@ -231,7 +231,7 @@ Release 1.1 is to be commit `6262d3f`. It keeps A0 and B0 as released in
 `constraints/bracken_mdp_c0.sdc`). `SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5 make
 signoff` runs in a fresh clone of that commit with an empty build folder, on
 one machine with 15 cores and 47 GB. When this section was written it had
-passed every step that had ended (32 of 36), and the sign-off runs of the A0
+passed every step that had ended (31 of 36), and the sign-off runs of the A0
 and B0 tops and flat timing were still to come:
 
 | step | `make signoff` of `6262d3f` |
