@@ -698,3 +698,43 @@ driver steps of top run 16; they fell on 23 cells.
 Against B0 (section Power by class) the whole block changes flops by
 +0.19, the clock tree by -1.63, hold cells by -3.53 and logic by +2.13 mW,
 and the SRAMs not at all: 150.63 mW against 153.48 mW.
+
+make signoff of 6262d3f
+-----------------------
+
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5 make signoff`` in a fresh clone of
+``6262d3f`` with an empty build folder, on a machine with 15 cores and
+47 GB. It built A0 and C0 at both levels from the sources, the B0 ECO, and
+release 1.0 in a worktree, and signed off all six configurations with the
+release bars. The end of its log::
+
+    passed signoff-subch (1949 s)
+    passed signoff-subch-c0 (1993 s)
+    passed eco-b0 (2006 s)
+    passed signoff-subch-b0 (1687 s)
+    passed release-match (2004 s)
+    passed tree-window-c0 (5 s)
+    passed signoff-top-c0 (2752 s)
+    passed signoff-top (2724 s)
+    passed signoff-top-b0 (2853 s)
+    passed flat-timing (55 s)
+    passed flat-timing-b0 (55 s)
+    passed flat-timing-c0 (53 s)
+    signoff: 36 passed, 0 failed (216 minutes)
+
+The four layouts took 799 s together (A0 110 and 315 s, C0 118 and 256 s).
+The final DEFs of the C0 levels equal those of the build of partition run
+17 and top run 17 whose figures are recorded, and release-match found the
+four A0 and B0 DEFs equal to release 1.0's. The six sign-off runs::
+
+    SIGNOFF PASS mdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bracken_mdp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bracken_mdp_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is declared at ``6262d3f`` on this run. The run of ``make
+handoff`` and ``make handoff-read`` on its build folder was not made; the
+C0 hand-off was read on the same layouts in the build of top run 17
+(section Top run 17), and the A0 and B0 layouts are those of release 1.0.

@@ -46,9 +46,10 @@ stage on the routed database (`doc/spec.rst`, sections C0 input budgets and
 C0 revision; `runs/c0_layout.rst`). Its layouts of commit `6262d3f`
 (partition run 17, top run 17) give SIGNOFF PASS in whole runs of
 `mdp_subch_c0` and `bracken_mdp_c0`, and flat timing of the C0 hierarchy
-passes at both corners in both modes. Release 1.1 is to be commit
-`6262d3f`, whose `make signoff` run from an empty build folder with the
-release bars was still running when this was written (section Release 1.1).
+passes at both corners in both modes. **Release 1.1 is declared at commit
+`6262d3f`**: one `make signoff` run of it from an empty build folder, with
+the release bars, passed all 36 steps in 216 minutes (section
+Release 1.1).
 
 ## Targets and results
 
@@ -222,17 +223,16 @@ design, constraint or layout input.
 The release runs are recorded in `runs/closure.rst` (section Release 1.0 on
 7daebea). Every item under Open above stands in the release.
 
-## Release 1.1 (candidate)
+## Release 1.1
 
-Release 1.1 is to be commit `6262d3f`. It keeps A0 and B0 as released in
-1.0 and adds revision C0 of both levels (`signoff/mdp_subch_c0.toml` and
+Release 1.1 is commit `6262d3f`. It keeps A0 and B0 as released in 1.0 and
+adds revision C0 of both levels (`signoff/mdp_subch_c0.toml` and
 `signoff/bracken_mdp_c0.toml` with their locked limits, `flow/c0.tcl`,
 `flow/eco_hold.tcl`, `constraints/mdp_subch_c0.sdc` and
 `constraints/bracken_mdp_c0.sdc`). `SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5 make
-signoff` runs in a fresh clone of that commit with an empty build folder, on
-one machine with 15 cores and 47 GB. When this section was written it had
-passed every step that had ended (31 of 36), and the sign-off runs of the A0
-and B0 tops and flat timing were still to come:
+signoff` ran in a fresh clone of that commit with an empty build folder, on
+one machine with 15 cores and 47 GB, and passed all 36 steps in
+216 minutes:
 
 | step | `make signoff` of `6262d3f` |
 |---|---|
@@ -241,13 +241,19 @@ and B0 tops and flat timing were still to come:
 | `mdp_subch`, `--release` | SIGNOFF PASS, 29 passed (32.5 minutes) |
 | `mdp_subch_b0`, `--release` | SIGNOFF PASS, 30 passed (28.1 minutes) |
 | `mdp_subch_c0`, `--release` | SIGNOFF PASS, 29 passed (33.2 minutes) |
-| `bracken_mdp_c0`, `--release` | SIGNOFF PASS, 30 passed |
-| release-match | passed: release 1.0 built afresh in a worktree (33 minutes), final DEFs of A0 and B0 equal at both levels |
+| `bracken_mdp_c0`, `--release` | SIGNOFF PASS, 30 passed (45.9 minutes, beside release-match) |
+| `bracken_mdp`, `--release` | SIGNOFF PASS, 30 passed (45.4 minutes) |
+| `bracken_mdp_b0`, `--release` | SIGNOFF PASS, 31 passed (47.6 minutes) |
+| release-match | passed: release 1.0 built afresh in a worktree (33.4 minutes), final DEFs of A0 and B0 equal at both levels |
 | own checks of A0, B0 and C0 | passed |
+| flat timing of A0, B0 and C0 | passed |
 
-The final DEFs of the C0 levels in that run equal those of the build whose
-sign-off figures are recorded. Release 1.1 is not declared until the rest
-of the run passes.
+The partitions were signed off side by side and the tops one at a time, as
+`make signoff` runs them. The final DEFs of the C0 levels in that run equal
+those of the build whose sign-off figures are recorded. The commits after
+`6262d3f` change only the documents and records. Every item under Open
+above stands in the release. The run is recorded in `runs/c0_layout.rst`
+(section make signoff of 6262d3f).
 
 ## Using the repository
 
