@@ -77,16 +77,19 @@ zeros on writes, and reads return the raw data with no flags and no counts.
 Write CRC
 ---------
 
-Every device, check devices included, gets a CRC-8 with the polynomial
-x^8 + x^2 + x + 1 (0x07), initial value 0, no reflection and no final
-inversion. The message is the device's 64 bits taken in the order
-m_i = lane (i mod 4) of DRAM beat (i div 4), m_0 first, each bit shifted into
-the register at its top:
+Every device, check devices included, gets the write CRC of DDR5 for x4
+devices (JESD79-5, DDR5 SDRAM standard, section Write CRC: its polynomial,
+equations and CRC data bit mapping for x4 devices). The device's 64 data bits
+are numbered D[4 * beat + lane], beat 0 to 15 and lane 0 to 3, so lane 0 of
+DRAM beat 0 is D[0] and lane 3 of beat 15 is D[63]. The CRC is
+D(x) * x^8 mod (x^8 + x^2 + x + 1), with D[k] the coefficient of x^k, initial
+value 0 and no inversion: a serial register takes D[63] first.
 
 .. code-block:: text
 
-   feedback = crc[7] ^ m_i
-   crc      = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00)
+   for k = 63 down to 0:
+      feedback = crc[7] ^ D[k]
+      crc      = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00)
 
 On DRAM beat 16 lane j of the device carries ``crc[j]``, and on beat 17 it
 carries ``crc[4+j]``. The burst is then 18 beats (nine phases). With CRC

@@ -189,12 +189,14 @@ def crc8_step(crc, bit):
 
 
 def device_message(beats, device):
+    """The device's data bits D[4 * beat + lane], D[0] first in the list."""
     return [(beats[index // 4] >> (4 * device + index % 4)) & 1 for index in range(4 * DATA_BEATS)]
 
 
 def device_crc(beats, device):
+    """DDR5 write CRC of one device: D[63] enters the register first."""
     crc = 0
-    for bit in device_message(beats, device):
+    for bit in reversed(device_message(beats, device)):
         crc = crc8_step(crc, bit)
     return crc
 

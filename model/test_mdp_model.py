@@ -47,10 +47,10 @@ def table_crc(data):
 
 
 def device_message_bytes(beats, device):
-    # m_0 goes into the top bit of the first byte
+    # D[63] (lane 3 of beat 15) goes into the top bit of the first byte
     bits = []
-    for beat in range(16):
-        for lane in range(4):
+    for beat in range(15, -1, -1):
+        for lane in range(3, -1, -1):
             bits.append((beats[beat] >> (4 * device + lane)) & 1)
     message = bytearray()
     for start in range(0, 64, 8):
@@ -238,14 +238,24 @@ class CrcTest(unittest.TestCase):
                 self.assertEqual(model.device_crc(beats, device), table_crc(device_message_bytes(beats, device)))
 
     def test_hand_values(self):
-        # m_63 alone gives x^8 mod P, m_62 gives x^9 and m_56 gives x^15
-        cases = [(15, 3, 0x07), (15, 2, 0x0E), (14, 0, 0x89)]
+        # D[0] alone gives x^8 mod P, D[1] gives x^9, D[7] gives x^15 and
+        # D[63] gives x^71
+        cases = [(0, 0, 0x07), (0, 1, 0x0E), (1, 3, 0x89), (15, 3, 0xBF)]
         for beat, lane, expected in cases:
             for device in (0, 5, 9):
                 beats = [0] * 16
                 beats[beat] = 1 << (4 * device + lane)
                 self.assertEqual(model.device_crc(beats, device), expected)
                 self.assertEqual(model.device_crc(beats, (device + 1) % 10), 0)
+
+    def test_crc0_equation(self):
+        # CRC[0] of the DDR5 write CRC for x4 devices is the parity of these D[k]
+        terms = [63, 60, 56, 54, 53, 52, 50, 49, 48, 45, 43, 40, 39, 35, 34, 31, 30,
+                 28, 23, 21, 19, 18, 16, 14, 12, 8, 7, 6, 0]
+        for k in range(64):
+            beats = [0] * 16
+            beats[k // 4] = 1 << (4 * 2 + k % 4)
+            self.assertEqual(model.device_crc(beats, 2) & 1, int(k in terms), k)
 
     def test_linearity(self):
         rng = random.Random(4)

@@ -56,10 +56,10 @@ module mdp_wr_gearbox
   end
 
   // CRC
-  // crc_first holds the CRC of a first half during the cycle of its second
-  // half and is zero otherwise, so the second half carries it on to the final
-  // value with no select in front of the XOR trees. The two halves of a line
-  // are always in consecutive cycles.
+  // crc_first holds the partial sum of a first half (see mdp_crc8) during the
+  // cycle of its second half and is zero otherwise, so the second half carries
+  // it on to the final value with no select in front of the XOR trees. The two
+  // halves of a line are always in consecutive cycles.
   logic [79:0] crc_first;
   logic [79:0] crc_next;
   logic [79:0] crc_phase;
