@@ -118,8 +118,6 @@ C0 holds 10 ps of hold uncertainty and 80 ps of data transition throughout.
   chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
   which chip integration must give (`doc/integration.rst`).
-- The locked planned cell counts are twice the specification's estimates at
-  both levels. They are kept as locked and listed in `signoff/pending`.
 - The B0 top's equivalence rests on sign-off's `equiv` check alone.
 - C0: the partition's sign-off hold margin is +1.2 ps. The ECO's 3 ps hold
   margin rests on two readings (sign-off 1.8 and 2.1 ps below the ECO on
