@@ -1,13 +1,13 @@
 SIMULATOR ?= poppy
 
 # SCAN SHIFT THROUGH EVERY CHAIN
-# A random pattern is shifted through the eight chains of the stitched netlist
+# A random pattern is shifted through the eight chains of the routed netlist
 # of a level, with the chain lengths of the flow's scan reports. At the top the
-# partitions run from their own netlist. Later stages may name their netlists.
+# partitions run from their own netlist.
 SCAN_DIR = build/scanshift/$(LEVEL)
 SCAN_SEED ?= 1
-SCAN_NETLISTS_mdp_subch ?= build/mdp_subch/place.v
-SCAN_NETLISTS_bracken_mdp ?= build/bracken_mdp/place.v build/mdp_subch/place.v
+SCAN_NETLISTS_mdp_subch ?= build/mdp_subch/final.v
+SCAN_NETLISTS_bracken_mdp ?= build/bracken_mdp/final.v build/mdp_subch/final.v
 SCAN_NETLISTS = $(SCAN_NETLISTS_$(LEVEL))
 SCAN_RAMS = tb/models/fakeram7_64x256.sv $(if $(filter bracken_mdp,$(LEVEL)),tb/models/fakeram7_128x64.sv)
 SCAN_DEFINES = $(if $(filter bracken_mdp,$(LEVEL)),-D SCAN_TOP)
@@ -15,11 +15,11 @@ SCAN_CASE = tests/cases/scan_chain_cut.txt
 SCAN_SUFFIX ?=
 SCAN_RUN = $(SIMULATOR) sim --top scan_shift_tb --seed $(SCAN_SEED) --timescale 1ns/1ps --threads 4 -nospecify
 
-.PHONY: scanshift scanshift-c0 scanshift-fails
+.PHONY: scanshift scanshift-b0 scanshift-c0 scanshift-fails
 
 define scanshift_run
 	@for netlist in $(SCAN_NETLISTS); do \
-	  test -f $$netlist || { echo "scanshift: $$netlist is missing, place $(LEVEL) first"; exit 1; }; \
+	  test -f $$netlist || { echo "scanshift: $$netlist is missing, lay out $(LEVEL) first"; exit 1; }; \
 	done
 	@mkdir -p $(SCAN_DIR)
 	@SCAN_SUFFIX=$(SCAN_SUFFIX) tclsh scripts/scan_shift_setup.tcl $(LEVEL) $(SCAN_DIR)
@@ -47,17 +47,27 @@ scanshift-c0: SCAN_NETLISTS = $(if $(filter bracken_mdp,$(LEVEL)),build/bracken_
 scanshift-c0: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh
 	$(scanshift_run)
 
-# The case cuts one chain in a copy of the partition's netlist, and the run
-# must fail on that chain alone.
+# B0
+# The ECO keeps A0's chains, so the run takes the B0 netlists and A0's chain
+# reports.
+scanshift-b0: SCAN_DIR = build/scanshift/$(LEVEL)_b0
+scanshift-b0: SCAN_NETLISTS = $(if $(filter bracken_mdp,$(LEVEL)),build/bracken_mdp/b0/final.v) build/mdp_subch/b0/final.v
+scanshift-b0: $(SCAN_RAMS) tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh
+	$(scanshift_run)
+
+# The case cuts one chain in a copy of the placed partition's netlist, which
+# CI builds, and the run must fail on that chain alone.
+SCAN_CASE_NETLIST = build/mdp_subch/place.v
+
 scanshift-fails: tb/scan_shift_tb.sv scripts/scan_shift_setup.tcl scripts/kit_cell_models.sh $(SCAN_CASE)
-	@test -f $(SCAN_NETLISTS_mdp_subch) || { echo "scanshift-fails: $(SCAN_NETLISTS_mdp_subch) is missing"; exit 1; }
+	@test -f $(SCAN_CASE_NETLIST) || { echo "scanshift-fails: $(SCAN_CASE_NETLIST) is missing"; exit 1; }
 	@rm -rf build/scanshift/case
 	@mkdir -p build/scanshift/case
 	@fault=$$(sed -n 's/^# fault: //p' $(SCAN_CASE)); \
 	set -- $$(grep '^chain' $(SCAN_CASE)); \
-	tclsh scripts/scan_shift_setup.tcl mdp_subch build/scanshift/case $(SCAN_NETLISTS_mdp_subch) $$2 $$4 || exit 1; \
+	tclsh scripts/scan_shift_setup.tcl mdp_subch build/scanshift/case $(SCAN_CASE_NETLIST) $$2 $$4 || exit 1; \
 	bash scripts/kit_cell_models.sh build/scanshift/kit_cells.v; \
-	printf '%s\n' build/scanshift/case/$(notdir $(SCAN_NETLISTS_mdp_subch)) build/scanshift/kit_cells.v \
+	printf '%s\n' build/scanshift/case/$(notdir $(SCAN_CASE_NETLIST)) build/scanshift/kit_cells.v \
 	  tb/models/fakeram7_64x256.sv tb/scan_shift_tb.sv > build/scanshift/case/files.f; \
 	$(SCAN_RUN) -f build/scanshift/case/files.f -f build/scanshift/case/lengths.f > build/scanshift/case/sim.log 2>&1; status=$$?; \
 	failed=$$(grep -c 'bits wrong' build/scanshift/case/sim.log); \
