@@ -100,6 +100,8 @@ after eco-b0 "the B0 ECO failed" equiv-b0-subch make --no-print-directory equiv-
 after eco-b0 "the B0 ECO failed" view-arcs-b0 make --no-print-directory view-arcs \
     VIEW_LIBS="$(echo build/mdp_subch/b0/views/mdp_subch_{slow,typical,fast}.lib)"
 after eco-b0 "the B0 ECO failed" b0-figures make --no-print-directory b0-figures
+after eco-b0 "the B0 ECO failed" scanshift-subch-b0 make --no-print-directory scanshift-b0 LEVEL=mdp_subch
+after eco-b0 "the B0 ECO failed" scanshift-top-b0 make --no-print-directory scanshift-b0 LEVEL=bracken_mdp
 
 # C0 checks
 after layout-subch-c0 "the C0 partition's layout failed" equiv-c0-subch make --no-print-directory equiv-c0 LEVEL=mdp_subch
