@@ -85,10 +85,7 @@ proc data_slew_nets {} {
   if {[info exists ::repair_output_load]} {
     set_load $::repair_output_load [all_outputs]
   }
-  if {[info exists ::eco_max_transition]} {
-    set_max_transition $::eco_max_transition [current_design]
-    set_max_transition $::eco_max_transition [all_outputs]
-  }
+  stage_transition_limit
   with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
   if {[info exists ::repair_output_load] || [info exists ::eco_max_transition]} {
     read_constraints
@@ -119,6 +116,13 @@ proc data_slew_nets {} {
     puts "data transition over the limit by $excess ps: $name"
   }
   return $nets
+}
+
+proc stage_transition_limit {} {
+  if {[info exists ::eco_max_transition]} {
+    set_max_transition $::eco_max_transition [current_design]
+    set_max_transition $::eco_max_transition [all_outputs]
+  }
 }
 
 # Buffers that a tie cell drives. The layout's timer leaves a constant net
@@ -260,7 +264,14 @@ proc eco_round {round slew_nets tied} {
         lappend held $net
       }
     }
+    # Repair works to the stage's limit too, or a net between it and the
+    # constraints' limit is found again every round and never mended.
+    stage_transition_limit
     repair_slews $slew_margin
+    if {[info exists ::eco_max_transition]} {
+      read_constraints
+      set_propagated_clock [all_clocks]
+    }
     foreach net $held {
       $net setDoNotTouch 0
     }
