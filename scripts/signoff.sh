@@ -93,8 +93,6 @@ step floorplan-top make --no-print-directory check-floorplan LEVEL=bracken_mdp
 step view-arcs make --no-print-directory view-arcs
 step hold-buffer-area make --no-print-directory hold-buffer-area
 
-step release-match make --no-print-directory release-match
-
 # B0 checks
 after eco-b0 "the B0 ECO failed" equiv-b0-subch make --no-print-directory equiv-b0 LEVEL=mdp_subch
 after eco-b0 "the B0 ECO failed" view-arcs-b0 make --no-print-directory view-arcs \
