@@ -90,7 +90,11 @@ set log_clock_step 30.0                ;# um of wire a buffer of the early branc
 set delay_buffer BUFx4_ASAP7_75t_L     ;# to delay a register tree's root
 set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
-set hold_margin 10                     ;# ps kept in hand at both corners
+# Hold kept in hand at both corners at the tree stage. Global routes read
+# the top's partition-to-top and shift paths up to about 10 ps worse than
+# the placement estimate, and at 10 ps the route stage's setup repair left
+# 1,227 ends missing hold, which took 2,695 buffers there.
+set hold_margin 15
 set route_setup_margin 10              ;# ps kept in hand on global routes
 # Just under zero, so that the repair mends only what fails on global routes.
 # At zero it pads every end that meets hold narrowly against crosstalk, which
