@@ -221,11 +221,32 @@ bursts apart. The following are protocol errors, which set
   line is discarded),
 * a burst would use a phase that the previous burst still uses.
 
-The read-side protocol errors under Reads set the same bit. Every protocol
-error of a subchannel drops its ``ctl_wr_ready`` at the next line boundary
-until the next core reset, and what reaches the DFI after a write-side
-protocol error is undefined until then. A controller that sends more than 64 unretired lines overwrites held
-lines; the block does not detect it.
+The read-side protocol errors under Reads set the same bit. The table gives
+the cycle of each error, which ``STATUS.PROTOCOL_N`` shows two cycles later
+(see Registers), and the first cycle in which the error can hold
+``ctl_wr_ready_N`` low. T is the cycle of beat 0's handshake as above, H and
+Q are as under Write retry, and C is the cycle of a read burst's first valid
+phase as under Reads.
+
+====================================================  =======  =====
+cause                                                 error    ready
+====================================================  =======  =====
+beat 1 missing in cycle T+1                           T+2      T+2
+burst of a new line (beat 0 in T) overlaps            T+3      T+4
+burst of a replayed line (handshake in H) overlaps    H+Q-3    H+Q-2
+read burst from C finds no rank in flight             C+3      C+4
+read burst from C is the later of two that meet       C+3      C+4
+====================================================  =======  =====
+
+Ready is low from the first line boundary at or after the cycle in the last
+column until the next core reset. A line boundary is a cycle in which no
+taken beat 0 waits for its beat 1, so ready is low one cycle after the
+listed cycle at the latest. After a missing beat 1 nothing waits in T+2, so
+ready is low from T+2 on.
+
+What reaches the DFI after a write-side protocol error is undefined until
+the next core reset. A controller that sends more than 64 unretired lines
+overwrites held lines, and the block does not detect it.
 
 Every taken line is written to its hold-buffer slot (slots in ring order from
 0) and, when its beat 1 is taken in cycle A, enters the channel's write-order
@@ -248,7 +269,9 @@ The controller drives ``ctl_rd_en_N`` and ``ctl_rd_cs_N``, which appear one
 cycle later on ``dfi_rddata_en_N`` and ``dfi_rddata_cs_N``. A read burst is
 eight consecutive enabled phases, and its rank is the chip select of its
 first enabled phase. The block keeps the ranks of up to 32 bursts in flight
-and gives them to the returning bursts in order.
+and gives them to the returning bursts in order. A burst is in flight from
+its first enabled phase on ``dfi_rddata_en_N``, and its data may return from
+that phase on.
 
 A returning burst is eight consecutive valid phases of ``dfi_rddata_N`` and
 may start on any phase. Let C be the cycle that holds its first valid phase,
@@ -274,7 +297,9 @@ The skew of each rank is ``SKEW_N`` and is at most ``ALIGN_DEPTH`` minus one
 no two bursts of one subchannel are offered in the same cycle after their
 skews. Two bursts meet when a beat of each would be offered in the same cycle.
 The one that arrived later is then dropped whole, it still uses up its rank,
-and ``STATUS.PROTOCOL_N`` is set.
+and ``STATUS.PROTOCOL_N`` is set. A dropped line counts in no ECC counter
+(``CORR_N_d`` or ``UNCORR_N``), whether it was dropped on an overrun or in a
+meeting.
 
 Write retry
 -----------
@@ -283,10 +308,12 @@ ALERT_n. ``alert_n[C]`` is registered every cycle. An alert is detected when
 the pin has been low for ``ALERT_FILTER`` consecutive cycles: if it is low in
 cycles n to n + ``ALERT_FILTER`` - 1, the alert is detected in cycle
 D = n + ``ALERT_FILTER`` + 1. One low pulse gives one alert however long it
-lasts. Every detected alert counts in ``ALERTS_C``. An alert for a line must
-be detected no later than A + ``ALERT_WINDOW`` + 1, where A is the cycle in
-which the line was taken (below), so ``ALERT_WINDOW`` must cover the DRAM's
-alert latency and the filter.
+lasts. When a commit loads a new ``ALERT_FILTER`` while the pin is low, the
+low cycles before the load count against the new value. Every detected alert
+counts in ``ALERTS_C``. An alert for a line must be detected no later than
+A + ``ALERT_WINDOW`` + 1, where A is the cycle in which the line was taken
+(below), so ``ALERT_WINDOW`` must cover the DRAM's alert latency and the
+filter.
 
 Request. Credits that pulsed up to and including cycle D are final. From
 cycle D+1 no line of the channel retires, and ``ctl_rp_req_C`` is high from
@@ -341,12 +368,15 @@ up to and including cycle D goes out as usual, but none of them enters the
 delay line after D, so each is handed out again by the restarted walk. The offer is withdrawn from cycle D+1
 (``ctl_rp_valid_C`` falls with no handshake), and the walk restarts from the oldest unretired entry, with
 its log read in cycle D+6 and its first offer in cycle D+8. A further alert
-during that wait moves D, and the restart counts once. ``ctl_rp_req_C`` stays high and no new acknowledge
-is needed. An alert in the cycle after the newest entry's handshake, in which
-the request falls, starts a new request, so the request is low for that one
-cycle. The same holds for an alert after the request has fallen: every line
-handed out before it still goes out, the alert removes every line from the
-delay line as below, and the new walk hands out every unretired line again.
+up to and including cycle D+6 moves D, and the restart counts once. An alert
+after D+6 interrupts the restarted walk as one after R does, and the restart
+that follows counts again, in ``REPLAYS_C`` and toward the retry limit.
+``ctl_rp_req_C`` stays high and no new acknowledge is needed. An alert in
+the cycle after the newest entry's handshake, in which the request falls,
+starts a new request, so the request is low for that one cycle. The same
+holds for an alert after the request has fallen: every line handed out
+before it still goes out, the alert removes every line from the delay line
+as below, and the new walk hands out every unretired line again.
 
 Alert windows and retirement. A detected alert removes every line from the
 delay line, so no credit pulses from cycle D+1 for a line that was taken or
@@ -363,11 +393,12 @@ count exceed ``RETRY_LIMIT`` is not started. Instead, in the cycle after its
 first log read (R+1, or D+7 for a restart), ``STATUS.FATAL_C`` is set,
 ``ctl_rp_req_C`` falls and ``ctl_rp_valid_C`` stays low, and
 ``ctl_wr_ready`` stays low on both subchannels of the channel until the next
-core reset. Lines handed out before the alert still launch. A request that
-falls with no handshake in its walk is fatal when ``STATUS.FATAL_C`` is set,
-and the controller then issues no write command on the channel until the
-next core reset, because no line would be taken. With ``RETRY_LIMIT`` = 0
-every non-empty walk is fatal.
+core reset. Later alerts on the channel still count in ``ALERTS_C`` but raise
+no request until the next core reset. Lines handed out before the alert
+still launch. A request that falls with no handshake in its walk is fatal
+when ``STATUS.FATAL_C`` is set, and the controller then issues no write
+command on the channel until the next core reset, because no line would be
+taken. With ``RETRY_LIMIT`` = 0 every non-empty walk is fatal.
 
 Reads during a replay. The block has no addresses and returns what the
 DRAM sends. A write stays at the DRAM unconfirmed until its credit returns,
@@ -386,7 +417,8 @@ The registers are 32 bits wide on ``axi_clk``. A write needs ``s_axi_awvalid``
 and ``s_axi_wvalid`` together, and both are taken in one cycle. The response
 comes in the next cycle. One read and one write are served at a time, each
 read in the cycle after its address, and the response is always OKAY.
-``s_axi_wstrb`` enables bytes. Unlisted addresses read zero and ignore writes.
+``s_axi_wstrb`` enables bytes. Address bits 1:0 are ignored, so 0x011 reads
+and writes RETRY_LIMIT. Unlisted addresses read zero and ignore writes.
 A read and a write of the same register in one cycle may be served in either
 order.
 
@@ -414,9 +446,26 @@ offset  name              type  reset  fields
 0x1C8   REPLAYS_C         RO    0      at 0x1C8 + 4C: walks started
 ======  ================  ====  =====  ==========================================
 
-Counters are 16 bits, saturate at 0xFFFF, read with zeros above, and count
-core-domain events two cycles after they happen. A clear in the same cycle as
-an event wins. ``WALK_C`` is high from the request to its fall.
+Counters are 16 bits, saturate at 0xFFFF and read with zeros above. A clear
+in the same cycle as an event wins. A counter shows an event of cycle E from
+cycle E+2 on, and so do ``STATUS.PROTOCOL_N`` and ``STATUS.OVERRUN_N``. The
+event cycles are given below, with C and s as under Reads and D and R as
+under Write retry.
+
+=======================================  ==============================================
+counter or bit                           event cycle E
+=======================================  ==============================================
+``CORR_N_d``                             first offer of a corrected line's beat 0 on ``ctl_rd_valid_N`` (C + 7 + s)
+``UNCORR_N``                             first offer of an uncorrectable line's beat 0 on ``ctl_rd_valid_N`` (C + 7 + s)
+``OVERRUN_N``, ``STATUS.OVERRUN_N``      C + 7 + s of the dropped line, in which its beat 0 falls due
+``ALERTS_C``                             D
+``REPLAYS_C``                            R+1 for a walk after an acknowledge (an empty one included), D+7 for a restart
+``STATUS.PROTOCOL_N``                    the error cycle in the table under Writes
+=======================================  ==============================================
+
+``FATAL_C`` and ``WALK_C`` have no such delay. ``FATAL_C`` is set in the
+cycle given under Retry limit, and ``WALK_C`` is high in every cycle in which
+``ctl_rp_req_C`` is high.
 
 Configuration is used by the core domain only through shadow registers. A
 write of 1 to ``COMMIT`` sets the pending bit. The shadows of CONFIG,
@@ -424,7 +473,8 @@ ALERT_WINDOW, ALERT_FILTER, RETRY_LIMIT, REPLAY_LATENCY and SKEW_N are then load
 in the first cycle in which every read path (alignment FIFO, decoder and
 return stage) and every write gearbox is empty,
 no line is inside an alert window, and no replay is requested, walking or
-waiting for a launch, and the pending bit clears. A line is inside its
+waiting for a launch, and the pending bit clears. Let L be the cycle of the
+load. The shadows hold the new values from cycle L+1. A line is inside its
 window up to and including cycle A + ``ALERT_WINDOW`` + 1, so a line that
 holds a commit lets it load in its credit cycle at the earliest. After a fatal status the
 channel counts as idle once every line handed out before it has launched.
@@ -434,6 +484,17 @@ must pause traffic to apply it. Registers written after the request and
 before the load are loaded with it. Read bursts that have been issued but
 have not yet returned are aligned with the skews in force when they arrive,
 so software must let reads drain before a commit that changes a skew.
+
+A read returns the counters, STATUS and the pending bit as they stand in the
+second core cycle of the ``axi_clk`` cycle in which its address is taken. A
+counter or STATUS bit that changes in core cycle n (E+2 for an event in
+cycle E) is therefore returned by a read whose address is taken in the
+``axi_clk`` cycle that contains cycle n or in a later one, with no further
+delay. The pending bit is an AXI-domain register. A read returns it set
+when its address is taken from the ``axi_clk`` cycle after the write to
+``COMMIT`` up to the ``axi_clk`` cycle that contains cycle L+1, and clear
+when its address is taken in a later one. That is one ``axi_clk`` cycle
+later than a counter that changes in cycle L+1.
 
 Resets
 ------
