@@ -78,8 +78,10 @@ $(eval $(call layout_stage,gplace,$(BUILD)/scan.odb,flow/gplace.tcl flow/checks.
 $(eval $(call layout_stage,place,$(BUILD)/gplace.odb,flow/place.tcl flow/report.tcl))
 $(eval $(call layout_stage,cts,$(BUILD)/place.odb,flow/$(LEVEL)_cts.tcl flow/report.tcl flow/scan_leaf.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/report.tcl))
-$(eval $(call layout_stage,eco,$(BUILD)/route.odb,flow/eco_hold.tcl))
-$(eval $(call layout_stage,final,$(BUILD)/$(FINAL_FROM).odb $(BLOCK_GDS),flow/final.tcl flow/report.tcl flow/merge_gds.py))
+$(eval $(call layout_stage,eco,$(BUILD)/route.odb,flow/eco_hold.tcl $(ECO_SETTINGS)))
+$(BUILD)/eco.odb: private SETTINGS += $(ECO_SETTINGS)
+$(eval $(call layout_stage,final,$(BUILD)/$(FINAL_FROM).odb $(BLOCK_GDS),flow/final.tcl flow/report.tcl flow/merge_gds.py $(ECO_SETTINGS)))
+$(BUILD)/final.odb: private SETTINGS += $(ECO_SETTINGS)
 
 # The final stage writes these beside its database.
 $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
