@@ -42,10 +42,15 @@ SDC_LAYOUT = $(SDC_LAYOUT_$(REVISION))
 SETTINGS_a0 =
 SETTINGS_c0 = flow/c0.tcl
 SETTINGS = $(SETTINGS_$(REVISION))
-# C0 mends hold by ECO on the routed database before the final stage.
-FINAL_FROM_a0 = route
+# C0 mends hold by ECO on the routed database before the final stage, and so
+# does the A0 top for its last transitions, with settings for that stage and
+# the final stage alone. The A0 partition's routed database is final.
+FINAL_FROM_a0 = $(if $(filter bracken_mdp,$(LEVEL)),eco,route)
 FINAL_FROM_c0 = eco
 FINAL_FROM = $(FINAL_FROM_$(REVISION))
+ECO_SETTINGS_a0 = $(if $(filter bracken_mdp,$(LEVEL)),flow/bracken_mdp_eco.tcl)
+ECO_SETTINGS_c0 =
+ECO_SETTINGS = $(ECO_SETTINGS_$(REVISION))
 
 # Views and GDS of the hardened partition, made from its routed database
 BLOCK_LEFS = $(foreach block,$(BLOCKS),build/$(block)$(SUFFIX)/views/$(block).lef)
