@@ -24,12 +24,39 @@ LEF                abstract with pins, obstructions and the M6/M7 supply straps
 Liberty            one timing view for each corner: ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
 netlist            final Verilog netlist with the scan chains stitched
 SPEF               sign-off extraction of the routed level, ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-SDC                ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, at B0 and C0 with ``constraints/b0.sdc`` appended, and the C0 partition's with ``constraints/mdp_subch_c0.sdc`` too
+SDC                ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, at B0 and C0 with ``constraints/b0.sdc`` appended, and the C0 partition's with ``constraints/mdp_subch_c0.sdc`` too, with the reference register of the port budgets written in (see Constraints)
 =================  ==============================================================
 
 The collection stops with an error when any view or constraint file is
-missing or empty, when a Liberty file is not the view of its own corner, or
-when no passed sign-off extraction of the level's DEF can be had.
+missing or empty, when a Liberty file is not the view of its own corner,
+when no passed sign-off extraction of the level's DEF can be had, or when
+the reference registers of an SDC cannot be resolved.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC view holds the constraints of one mode as the layout and sign-off
+read them, with one change that lets it read without the sign-off
+installation. In ``constraints/`` the port budgets count from a register
+near the mean clock arrival, which ``at_mean_arrival`` of that installation
+(``/opt/signoff/sdc.tcl``) picks when the file is read. ``make handoff``
+reads each collected copy once with that script, on the delivered netlist,
+SPEF and Liberty views of all three corners, and writes the answer in place
+of the call and of the line that sources the script::
+
+    set core [list -clock core_clk -reference_pin [get_pins {PIN}]]
+
+The register is the one nearest the mean at every corner, and
+``make handoff`` prints its distance from the mean at each corner (under
+1 ps on the A0, B0 and C0 layouts). Sign-off reads one corner a session and
+may take another register that is as near. At the top the partitions are
+read as their views, as in sign-off, so the reference is one of the top's
+own registers. In shift mode the kit's Liberty passes no rising edge through
+a clock gate that ``scan_en`` holds open, so the reference is a register
+without a clock gate. Sign-off mends those arcs, and its shift reference lay
+up to 2 ps from the hand-off's on A0 and C0. The file leaves the clocks
+ideal, so a budget check on the layout must propagate them. The collected
+copies and the session logs stay in ``build/handoff/references/``.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -57,9 +84,9 @@ The views leave out the following:
   clock. Register-to-register paths inside a partition are in no view.
 * Every arc counts from the ``clk`` or ``axi_clk`` pin. The port budgets of
   the SDC count from the mean clock arrival at the level's own registers
-  (a reference register near the mean, chosen when the constraints are
-  read), and a Liberty view cannot carry that reference. A budget check at
-  the chip must use the SDC with the layout.
+  (a reference register near the mean, named in the SDC), and a Liberty
+  view cannot carry that reference. A budget check at the chip must use the
+  SDC with the layout.
 * The SRAM macros (``fakeram7_64x256`` and ``fakeram7_128x64``) have only a
   typical timing view and an abstract layout. Figures that rest on them are
   estimates, and every such timing carries a 10% derate.
@@ -97,10 +124,17 @@ missing or cannot be read, and on any of the following:
 * The LEF ``SIZE``, the DEF die area and the extent of the GDS top cell
   differ, or the LEF pins, the Liberty pins of each corner (with bus widths
   and directions) and the ports of the netlist are not the same set.
-* A chip session of one corner gives an error, a port that does not reach
-  the level, an SDC query that matches nothing, an unconstrained endpoint
-  other than a constant output (below), negative setup slack at the slow
-  corner or negative hold slack at the fast corner. The session reads the kit's LEFs and the level's LEF, the kit's
+* An SDC sources a file, calls ``at_mean_arrival`` or
+  ``mean_clock_arrival``, or names a reference pin that is not a pin of the
+  level's netlist.
+* A chip session gives an error, a port that does not reach the level, an
+  SDC that sources a file or stops with an error, a port other than a clock
+  without both a minimum and a maximum delay once the SDC is read, an SDC
+  query that matches nothing, or an unconstrained endpoint other than a
+  constant output (below). Func mode is read at each corner, and shift mode
+  at the slow corner for its constraints alone. In func mode the session
+  also fails on negative setup slack at the slow corner or negative hold
+  slack at the fast corner. The session reads the kit's LEFs and the level's LEF, the kit's
   Liberty of that corner with its SRAM views and the level's view, and a
   generated netlist that brings every port of the level out under its own
   name. The level is placed as a fixed macro, and the clocks are ideal at
@@ -113,8 +147,10 @@ missing or cannot be read, and on any of the following:
   clock-to-output, setup and clock-tree arcs is compared at 20 ps of slew
   and 4 fF of load.
 
-The session reads the level's ``LEVEL_func.sdc`` without its
-``set_driving_cell`` line, because the views were written without it. The
+Each session reads the level's SDC of its mode without its
+``set_driving_cell`` line, because the views were written without it, and
+without the reference pins, because the registers they name are inside the
+macro. Its port budgets therefore count from the clock ports. The
 kit's SRAM views are read only so that the derates of the level's SRAMs find
 their library cells. A setup arc counts from the clock pin, so it holds the
 data path less the clock insertion and can be larger at the fast corner than

@@ -15,15 +15,18 @@ handoff:
 
 # CHIP-LEVEL READ OF THE HAND-OFF
 # Each level and revision as the chip reads it: the views against each other,
-# the corner order of the Liberty views, and a chip session a corner that
-# places the level as a macro under its own constraints. The folder can be
-# any collection laid out as make handoff leaves it.
+# the corner order of the Liberty views, constraints that need nothing of the
+# sign-off installation, and chip sessions that place the level as a macro
+# under its own constraints. The folder can be any collection laid out as
+# make handoff leaves it.
 HANDOFF ?= build/handoff
 HANDOFF_READ_OUT ?= build/chip
 HANDOFF_READ_THREADS = 2
 HANDOFF_REVISIONS = a0 b0 c0
 HANDOFF_LEVELS = mdp_subch bracken_mdp
-HANDOFF_CORNERS = slow typical fast
+# Mode and corner of each chip session. Shift mode is read for its
+# constraints alone, so one corner serves it.
+HANDOFF_SESSIONS = func:slow func:typical func:fast shift:slow
 HANDOFF_CASE_LEVEL = a0/mdp_subch
 HANDOFF_CASES = $(sort $(wildcard tests/cases/handoff_read_*.sed))
 
@@ -34,13 +37,14 @@ define handoff_read_level
 mkdir -p $(4); \
 python3 scripts/handoff_read.py $(3) $(1) $(2) $(4) > $(4)/views.log 2>&1 || failed=1; \
 cat $(4)/views.log; \
-for corner in $(HANDOFF_CORNERS); do \
-  $(call handoff_session,$(1),$(2),$$corner,$(3)/$(1)/$(2),$(4)) || failed=1; \
-  if ! grep -q "^handoff-read $(1)/$(2) $$corner: session PASS" $(4)/session_$$corner.log; then \
-    failed=1; grep -q "^handoff-read .*FAIL" $(4)/session_$$corner.log || \
-      { tail -n 20 $(4)/session_$$corner.log; echo "handoff-read FAIL: $(1)/$(2) $$corner: the session ended early"; }; \
+for session in $(HANDOFF_SESSIONS); do \
+  mode=$${session%:*}; corner=$${session#*:}; log=$(4)/session_$${mode}_$$corner.log; \
+  $(call handoff_session,$(1),$(2),$${mode},$${corner},$(3)/$(1)/$(2),$(4)) || failed=1; \
+  if ! grep -q "^handoff-read $(1)/$(2) $$mode $$corner: session PASS" $$log; then \
+    failed=1; grep -q "^handoff-read .*FAIL" $$log || \
+      { tail -n 20 $$log; echo "handoff-read FAIL: $(1)/$(2) $$mode $$corner: the session ended early"; }; \
   fi; \
-  grep -h "^handoff-read" $(4)/session_$$corner.log; \
+  grep -h "^handoff-read" $$log; \
 done
 endef
 

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
 
 # Arcs of the corner order, and the tables compared in them
 ORDER_ARCS = {"rising_edge", "falling_edge", "setup_rising", "setup_falling",
@@ -18,6 +19,10 @@ REFERENCE = {
     "input_net_transition": 20.0,
     "total_output_net_capacitance": 4.0,
 }
+
+# The sign-off installation's SDC script, and the pins that its answers name
+SIGNOFF_SDC = re.compile(r"\b(?:at_mean_arrival|mean_clock_arrival)\b|/opt/signoff")
+REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+(?:\{([^}]*)\}|([^\]\s]+))\]")
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:",]+')
 
@@ -291,6 +296,17 @@ def constant_outputs(path, level, ports):
     return constants
 
 
+def netlist_instances(path, level):
+    """{instance: names of its pins} of the level's module"""
+    text = Path(path).read_text()
+    start = re.search(rf"^\s*module\s+{re.escape(level)}\b", text, re.M)
+    if not start:
+        raise ValueError(f"no module {level}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    return {name.lstrip("\\"): set(re.findall(r"\.(\w+)\s*\(", pins))
+            for name, pins in re.findall(r"^\s*\w+\s+(\\?\S+)\s*\((.*?)\);", body, re.M | re.S)}
+
+
 def bits(ports):
     """{bit name: direction} of ports as liberty_ports gives them"""
     found = {}
@@ -340,6 +356,35 @@ def consistency(folder, level, libraries):
     return faults, netlist
 
 
+def standalone(folder, level, instances):
+    """The SDC of each mode reads without the sign-off installation, and its
+    reference pins are pins of the netlist."""
+    faults = []
+    counts = []
+    for mode in MODES:
+        name = f"{level}_{mode}.sdc"
+        needs = []
+        references = 0
+        for number, line in enumerate((folder / name).read_text().splitlines(), 1):
+            if line.lstrip().startswith("#"):
+                continue
+            if re.match(r"\s*source\b", line):
+                needs.append(f"line {number} sources {line.split()[-1]}")
+            elif SIGNOFF_SDC.search(line):
+                needs.append(f"line {number} calls {SIGNOFF_SDC.search(line).group(0)}")
+            for braced, bare in REFERENCE_PIN.findall(line):
+                pin = (braced or bare).replace("\\[", "[").replace("\\]", "]")
+                instance, _, terminal = pin.rpartition("/")
+                references += 1
+                if terminal not in instances.get(instance, ()):
+                    faults.append(f"sdc: {name} line {number} counts from {pin}, which is no pin of the netlist")
+        if needs:
+            faults.append(f"sdc: {name} needs the sign-off installation: {', '.join(needs[:4])}")
+        counts.append(f"{name} {references}")
+    print(f"  reference pins: {', '.join(counts)}")
+    return faults
+
+
 def corner_order(libraries, level):
     arcs = {corner: liberty_arcs(libraries[corner], level) for corner in CORNERS}
     faults = []
@@ -386,7 +431,7 @@ def main(arguments):
     try:
         names = [f"{level}.{kind}" for kind in ("gds", "def", "lef", "v")]
         names += [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-        names += [f"{level}_{mode}.sdc" for mode in ("func", "shift")]
+        names += [f"{level}_{mode}.sdc" for mode in MODES]
         for name in names:
             if not (folder / name).is_file() or (folder / name).stat().st_size == 0:
                 raise ValueError(f"{folder / name} is missing or empty")
@@ -404,6 +449,7 @@ def main(arguments):
         print(f"  constant outputs: {len(constants)}"
               + (f", {', '.join(sorted(constants))}" if constants else ""))
         faults += corner_order(libraries, level)
+        faults += standalone(folder, level, netlist_instances(folder / f"{level}.v", level))
     except Exception as error:
         faults.append(f"cannot read the views: {type(error).__name__}: {error}")
     for fault in faults[:40]:

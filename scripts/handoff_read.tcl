@@ -1,10 +1,11 @@
 source flow/kit.tcl
 
 set level $::env(LEVEL)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set out $::env(OUT)
-set label "$::env(REVISION)/$level $corner"
+set label "$::env(REVISION)/$level $mode $corner"
 file mkdir $out
 set_thread_count $::env(THREADS)
 
@@ -44,20 +45,28 @@ $instance setPlacementStatus FIRM
 
 # CONSTRAINTS
 # The views were written without the driving cells, so the SDC is read without
-# them too. Queries that find nothing are counted while it is read.
-set constraints [open $views/${level}_func.sdc]
-set filtered [open $out/${level}_func_$corner.sdc w]
+# them too, with each line left empty so that the line numbers stay those of
+# the view. The level is one macro here and its reference registers are not
+# in this netlist, so the reference pins are left out and the budgets count
+# from the clock ports. The view check finds those pins in the level's netlist.
+set constraints [open $views/${level}_$mode.sdc]
+set sdc $out/${level}_${mode}_$corner.sdc
+set filtered [open $sdc w]
 set dropped 0
+set references 0
 foreach line [split [read $constraints] \n] {
   if {[string match "set_driving_cell*" [string trim $line]]} {
     incr dropped
-    continue
+    set line ""
   }
+  incr references [regsub -all {\s+-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|[^\]\s]+)\]} $line {} line]
   puts $filtered $line
 }
 close $constraints
 close $filtered
 
+# Queries that find nothing are counted while the SDC is read. The chip has no
+# sign-off installation, so the SDC may source no file.
 set unmatched {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs}
 foreach query $queries {
@@ -70,11 +79,45 @@ foreach query $queries {
     return $found
   }]
 }
-read_sdc $out/${level}_func_$corner.sdc
+rename source tcl_source
+proc source {args} {
+  if {[file normalize [lindex $args end]] ne [file normalize $::sdc]} {
+    error "the SDC sources [lindex $args end]"
+  }
+  uplevel 1 [list tcl_source {*}$args]
+}
+set stopped ""
+if {[catch {read_sdc $sdc} message]} {
+  set stopped $message
+}
+rename source {}
+rename tcl_source source
 foreach query $queries {
   rename $query {}
   rename sdc_$query $query
 }
+
+# Port budgets as the timer holds them once the SDC is read
+write_sdc $out/${level}_${mode}_${corner}_read.sdc
+set handle [open $out/${level}_${mode}_${corner}_read.sdc]
+set clocked {}
+set budgets [dict create]
+foreach line [split [read $handle] \n] {
+  if {![regexp {\[get_ports (\{[^\}]*\}|\S+)\]\s*$} $line -> port]} {
+    continue
+  }
+  set port [string trim $port "{}"]
+  if {[regexp {^create_(generated_)?clock } $line]} {
+    lappend clocked $port
+  } elseif {[regexp {^set_(input|output)_delay } $line]} {
+    foreach side {min max} {
+      if {[regexp -- " -$side " $line] || ![regexp -- { -(min|max) } $line]} {
+        dict set budgets $port $side 1
+      }
+    }
+  }
+}
+close $handle
 
 # CHECKS
 set faults {}
@@ -98,16 +141,36 @@ if {[llength $loose] > 0} {
 foreach query $unmatched {
   lappend faults "constraint matches nothing: $query"
 }
+if {$stopped ne ""} {
+  lappend faults "the SDC stops: $stopped"
+}
+
+# Every input but a clock and every output has a minimum and a maximum delay.
+set unbudgeted {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clocked} {
+    continue
+  }
+  foreach side {min max} {
+    if {![dict exists $budgets $name $side]} {
+      lappend unbudgeted "$name $side"
+    }
+  }
+}
+if {[llength $unbudgeted] > 0} {
+  lappend faults "port budgets: [llength $unbudgeted] delays missing, [join [lrange $unbudgeted 0 7] {, }]"
+}
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-report_checks -path_delay max -fields {slew cap input_pins} -digits 2 > $out/setup_$corner.rpt
-report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > $out/hold_$corner.rpt
+report_checks -path_delay max -fields {slew cap input_pins} -digits 2 > $out/setup_${mode}_$corner.rpt
+report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > $out/hold_${mode}_$corner.rpt
 
 # The timing update above comes first, so that its warnings stay in the log
 # and the report holds only the gaps.
-check_setup -unconstrained_endpoints -no_clock -verbose > $out/check_setup_$corner.rpt
-set report [open $out/check_setup_$corner.rpt]
+check_setup -unconstrained_endpoints -no_clock -verbose > $out/check_setup_${mode}_$corner.rpt
+set report [open $out/check_setup_${mode}_$corner.rpt]
 set gaps [string trim [read $report]]
 close $report
 # Outputs that the level's netlist ties to a constant have no arc in its
@@ -136,15 +199,15 @@ if {[llength $lines] > 0} {
   lappend faults "timing gaps: [llength $lines] lines, [join [lrange $lines 0 7] {, }]"
 }
 
-puts [format "handoff-read %s: %d set_driving_cell dropped, %d queries unmatched, %d constant outputs without arcs, setup %.2f ps, hold %.2f ps" \
-  $label $dropped [llength $unmatched] $accepted $setup $hold]
+puts [format "handoff-read %s: %d set_driving_cell dropped, %d reference pins left out, %d ports budgeted, %d queries unmatched, %d constant outputs without arcs, setup %.2f ps, hold %.2f ps" \
+  $label $dropped $references [dict size $budgets] [llength $unmatched] $accepted $setup $hold]
 
-# Setup is judged on the slow view and hold on the fast one.
-if {$corner eq "slow" && $setup < 0} {
-  lappend faults "setup slack [format %.2f $setup] ps, see $out/setup_$corner.rpt"
+# Setup is judged on the slow view and hold on the fast one, in func mode.
+if {$mode eq "func" && $corner eq "slow" && $setup < 0} {
+  lappend faults "setup slack [format %.2f $setup] ps, see $out/setup_${mode}_$corner.rpt"
 }
-if {$corner eq "fast" && $hold < 0} {
-  lappend faults "hold slack [format %.2f $hold] ps, see $out/hold_$corner.rpt"
+if {$mode eq "func" && $corner eq "fast" && $hold < 0} {
+  lappend faults "hold slack [format %.2f $hold] ps, see $out/hold_${mode}_$corner.rpt"
 }
 
 foreach fault $faults {
