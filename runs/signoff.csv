@@ -3,35 +3,35 @@ bracken_mdp,bench_read_gbps_per_channel,67.2
 bracken_mdp,bench_read_latency_cycles,7
 bracken_mdp,bench_write_gbps_per_channel,59.73
 bracken_mdp,bench_write_latency_cycles,6
-bracken_mdp,cell_area_um2,2142.2
-bracken_mdp,core_area_um2,60654.8
-bracken_mdp,die_area_um2,61242.5
+bracken_mdp,cell_area_um2,2177.45
+bracken_mdp,core_area_um2,60863.2
+bracken_mdp,die_area_um2,61451.6
 bracken_mdp,excepted_endpoints,0
 bracken_mdp,exceptions,2
-bracken_mdp,hold_slack_ns,0.008013
+bracken_mdp,hold_slack_ns,0.012823
 bracken_mdp,period_ns,0.952
-bracken_mdp,power_mw,153.42
-bracken_mdp,setup_slack_ns,0.029804
-bracken_mdp,synth_cells,7229
+bracken_mdp,power_mw,153.524
+bracken_mdp,setup_slack_ns,0.040833
+bracken_mdp,synth_cells,7223
 bracken_mdp,timed_endpoints,18836
-bracken_mdp,wire_length_um,173647
-bracken_mdp_b0,b0_touched_share,0.00425713
+bracken_mdp,wire_length_um,186020
+bracken_mdp_b0,b0_touched_share,0.00317703
 bracken_mdp_b0,bench_read_gbps_per_channel,67.2
 bracken_mdp_b0,bench_read_latency_cycles,7
 bracken_mdp_b0,bench_write_gbps_per_channel,59.73
 bracken_mdp_b0,bench_write_latency_cycles,6
-bracken_mdp_b0,cell_area_um2,2144.48
-bracken_mdp_b0,core_area_um2,60654.8
-bracken_mdp_b0,die_area_um2,61242.5
+bracken_mdp_b0,cell_area_um2,2180.56
+bracken_mdp_b0,core_area_um2,60863.2
+bracken_mdp_b0,die_area_um2,61451.6
 bracken_mdp_b0,excepted_endpoints,0
 bracken_mdp_b0,exceptions,2
-bracken_mdp_b0,hold_slack_ns,0.004332
+bracken_mdp_b0,hold_slack_ns,0.008181
 bracken_mdp_b0,period_ns,0.952
-bracken_mdp_b0,power_mw,153.479
-bracken_mdp_b0,setup_slack_ns,0.030786
-bracken_mdp_b0,synth_cells,7229
+bracken_mdp_b0,power_mw,154.269
+bracken_mdp_b0,setup_slack_ns,0.041883
+bracken_mdp_b0,synth_cells,7223
 bracken_mdp_b0,timed_endpoints,18836
-bracken_mdp_b0,wire_length_um,174192
+bracken_mdp_b0,wire_length_um,186044
 bracken_mdp_c0,bench_read_gbps_per_channel,67.2
 bracken_mdp_c0,bench_read_latency_cycles,7
 bracken_mdp_c0,bench_write_gbps_per_channel,59.73
@@ -64,23 +64,23 @@ mdp_subch,setup_slack_ns,0.09321
 mdp_subch,synth_cells,16773
 mdp_subch,timed_endpoints,28376
 mdp_subch,wire_length_um,202885
-mdp_subch_b0,b0_touched_share,0.0147411
+mdp_subch_b0,b0_touched_share,0.030524
 mdp_subch_b0,bench_read_gbps_per_channel,67.2
 mdp_subch_b0,bench_read_latency_cycles,7
 mdp_subch_b0,bench_write_gbps_per_channel,59.73
 mdp_subch_b0,bench_write_latency_cycles,6
-mdp_subch_b0,cell_area_um2,4258.07
+mdp_subch_b0,cell_area_um2,4287.89
 mdp_subch_b0,core_area_um2,10872
 mdp_subch_b0,die_area_um2,11337.4
 mdp_subch_b0,excepted_endpoints,0
 mdp_subch_b0,exceptions,2
-mdp_subch_b0,hold_slack_ns,0.004294
+mdp_subch_b0,hold_slack_ns,0.004459
 mdp_subch_b0,period_ns,0.952
-mdp_subch_b0,power_mw,33.8131
-mdp_subch_b0,setup_slack_ns,0.092014
+mdp_subch_b0,power_mw,33.9872
+mdp_subch_b0,setup_slack_ns,0.091802
 mdp_subch_b0,synth_cells,16773
 mdp_subch_b0,timed_endpoints,28376
-mdp_subch_b0,wire_length_um,202939
+mdp_subch_b0,wire_length_um,204491
 mdp_subch_c0,bench_read_gbps_per_channel,67.2
 mdp_subch_c0,bench_read_latency_cycles,7
 mdp_subch_c0,bench_write_gbps_per_channel,59.73
