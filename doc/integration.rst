@@ -270,34 +270,37 @@ Inside the block the core clock runs along a trunk in the strip, with one
 tap per partition clock pin, and then through each partition's own tree. The
 top's registers have a tree of their own. The table gives the arrival at
 each group of clock pins, counted from the ``clk`` pin, as the flat timing
-run of commit 2af8b15 reports it in func mode. Each cell is the mean
-arrival and the skew (latest less earliest pin of the group) in ps.
+run of the layouts of commit 08d6506 reports it in func mode. Each cell is
+the mean arrival and the skew (latest less earliest pin of the group) in ps.
 
 =========================  =====  ============  ============  ============  ============
 group                      pins   A0 SS         A0 FF         B0 SS         B0 FF
 =========================  =====  ============  ============  ============  ============
-``u_subch0`` registers     6,500  493.5 / 10.4  309.5 / 9.1   492.7 / 10.3  309.1 / 9.0
-``u_subch1`` registers     6,500  487.6 / 10.4  306.0 / 9.1   486.8 / 10.3  305.6 / 9.0
-``u_subch2`` registers     6,500  486.5 / 10.4  304.6 / 9.1   485.7 / 10.3  304.3 / 9.0
-``u_subch3`` registers     6,500  489.9 / 10.4  306.9 / 9.1   489.2 / 10.3  306.6 / 9.0
-top registers              2,046  514.1 / 17.2  301.0 / 16.0  513.5 / 17.2  300.8 / 16.0
-hold-buffer SRAMs          8      448.7 / 7.3   276.7 / 5.3   447.9 / 7.3   276.4 / 5.3
-log SRAMs                  2      460.4 / 10.2  280.9 / 7.5   459.6 / 10.2  280.5 / 7.5
+``u_subch0`` registers     6,500  485.3 / 11.8  300.2 / 11.3  485.4 / 11.8  300.2 / 11.3
+``u_subch1`` registers     6,500  481.2 / 11.8  299.5 / 11.3  481.4 / 11.8  299.6 / 11.3
+``u_subch2`` registers     6,500  476.8 / 11.8  294.9 / 11.3  476.9 / 11.8  294.9 / 11.3
+``u_subch3`` registers     6,500  475.0 / 11.8  293.7 / 11.3  475.1 / 11.8  293.7 / 11.3
+top registers              2,046  510.9 / 21.7  298.5 / 17.1  510.9 / 21.8  298.5 / 17.1
+hold-buffer SRAMs          8      439.8 / 11.1  270.3 / 7.3   439.8 / 11.1  270.3 / 7.3
+log SRAMs                  2      444.1 / 1.5   272.3 / 1.7   444.1 / 1.5   272.3 / 1.7
 =========================  =====  ============  ============  ============  ============
 
-Over all core registers of A0 the arrivals span 479.2 to 521.7 ps at SS and
-293.9 to 312.7 ps at FF. B0 lies within 1 ps of A0, because its ECO kept the
-clock trees. The SRAMs are clocked early on purpose, so that their 50 ps
-input hold is met with few hold cells (Bracken-MDP specification, section
-Clock tree). The hold-buffer macros are about 40 ps ahead of their
-partition's registers at SS and 30 ps at FF, and the logs about 54 ps and
-20 ps ahead of the top's registers.
+Over all core registers of A0 the arrivals span 470.6 to 519.8 ps at SS and
+287.6 to 307.7 ps at FF. B0 lies within 0.2 ps of A0, because its ECO kept the clock trees. The SRAMs are clocked early on purpose,
+so that their 50 ps input hold is met with few hold cells (Bracken-MDP
+specification, section Clock tree). The hold-buffer macros are about 40 ps
+ahead of their partition's registers at SS and 27 ps at FF, and the logs
+about 67 ps and 26 ps ahead of the top's registers.
 
-The port budgets count from the mean arrival over all core registers, which
-the register counts above put at about 491 ps after the ``clk`` pin at SS
-and 306 ps at FF. The chip keeps the budgets when it balances its own
-registers on the controller, DFI and ALERT_n interfaces to that arrival, in
-other words when its clock tree takes the ``clk`` pin as a sink with that
+The SDC's port budgets count from its reference register, a register of the
+level near the mean arrival of the level's own registers. At the top that is
+one of the top's registers, because sign-off and the hand-off read the
+partitions as their views. On the flat run the top's registers arrive
+31.3 ps after the mean of the partitions' registers at SS and 1.4 ps after
+it at FF (A0). The
+chip keeps the budgets when it balances its own registers on the
+controller, DFI and ALERT_n interfaces to the reference register's arrival,
+in other words when its clock tree takes the ``clk`` pin as a sink with that
 insertion delay. The ``axi_clk`` tree is balanced to the core tree at the
 west end (Bracken-MDP specification, section Clock tree), so the AXI4-Lite
 master is balanced in the same way. The flat run does not report the
@@ -516,8 +519,8 @@ integration it differs from A0 as follows.
   budgets (``constraints/mdp_subch_c0.sdc``). The top's port budgets are
   those of A0, so the chip's budgets do not change. The C0 top's layout
   alone counts its core-clock budgets from the mean arrival over all core
-  registers, the reference that the chip keeps (section Clocks above),
-  rather than from the top's own registers. Its file
+  registers rather than from the top's own registers, which the hand-off
+  SDC names (section Clocks above). Its file
   (``constraints/bracken_mdp_c0.sdc``) is not handed off, and the top's
   views are the same with and without it.
 * **Clock insertion.** The trees are built again. The partition's tree is

@@ -199,7 +199,8 @@ C0 input budgets
 
 At A0 and B0 every minimum input delay of the partition is 0, counted from
 its own mean register arrival, and the top padded what that left out (803
-hold cells in front of partition pins). C0 gives each interface a minimum
+hold cells in front of partition pins in release 1.0, 194 on the A0 layout
+of the mended write CRC). C0 gives each interface a minimum
 input delay taken from two readings of the same layouts at the fast corner,
 and keeps the lower.
 
@@ -373,11 +374,18 @@ setup stays met, and the result is proved equivalent and signed off again with
 its own configuration and a ``[frozen]`` table. The plan expects about 530
 hold cells a partition (2.2% of its instances) on the SRAM inputs, which lose
 about 7 ps each to the extra 5 ps of uncertainty.
+
+Flat timing of the whole hierarchy reads some input paths worse than either
+level does alone, so the script repairs the partition's controller and DFI
+inputs for inputs 10 ps earlier, and the top's own core-clock inputs for
+inputs 32 ps earlier, than the budgets that sign-off reads
+(``constraints/mdp_subch_b0.sdc`` and ``constraints/bracken_mdp_b0.sdc``,
+which only the script reads).
+
 C0 revision
 -----------
 
-C0 is a full-layer stepping that keeps the RTL of the freeze at ``2af8b15``,
-the macros, and the outline and pins of both levels, so that it drops into
+C0 is a full-layer stepping that keeps the RTL of A0, the macros, and the outline and pins of both levels, so that it drops into
 the chip's floorplan as A0 does (``make lef-match`` compares the LEF
 abstracts). It is laid out from A0's synthesized netlists with the aging
 guard in its base constraints (hold uncertainty 10 ps, data transition

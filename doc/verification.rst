@@ -281,7 +281,7 @@ Own checks
      - four-state simulation of the RTL and both synthesized netlists: no control output is unknown after reset
      - a control register without reset
    * - ``make scanshift``
-     - shifts a pattern through each of the eight chains of the partition and the top
+     - shifts a pattern through each of the eight chains of the partition and the top, on the routed netlists of A0 (``scanshift``), B0 (``scanshift-b0``) and C0 (``scanshift-c0``)
      - a cut chain
    * - ``make vt-share``
      - SLVT share of each level and of the whole design
