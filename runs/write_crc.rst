@@ -197,3 +197,31 @@ and C0, ``view-arcs`` of the A0, B0 and C0 partition views,
 ``hold-buffer-area`` of A0 and C0, ``b0-figures``, ``equiv-b0`` and
 ``equiv-c0`` of the partition, ``lef-match`` and ``tree-window``.
 ``release-match`` no longer applies, because A0 and B0 are new layouts.
+
+Hand-off
+--------
+
+``make handoff`` on the same build collected every level and revision, with
+SDCs whose reference registers were resolved in place (each within 0.6 ps
+of its level's mean arrival at every corner), and ``make handoff-read``
+passed, with func mode read at three corners and shift mode at SS.
+``make handoff-read-fails`` saw each of its cases fail, the SDC that still
+sources the sign-off script among them.
+
+Release runs
+------------
+
+``signoff run --release`` ran on the same databases, each into a folder of
+its own, against the figures recorded at commit ``8233de9``::
+
+    SIGNOFF PASS mdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdp_subch_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bracken_mdp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdp_subch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bracken_mdp_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+The runs of the A0 and C0 partitions and of the C0 top came before the
+A0 top's and B0's records were committed, and nothing that they read
+changed after them. A release run of the first B0 partition, before its
+flat-hold repair, also passed and was superseded.
