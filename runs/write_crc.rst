@@ -198,6 +198,15 @@ and C0, ``view-arcs`` of the A0, B0 and C0 partition views,
 ``equiv-c0`` of the partition, ``lef-match`` and ``tree-window``.
 ``release-match`` no longer applies, because A0 and B0 are new layouts.
 
+Rebuild
+-------
+
+A fresh clone of ``346c70b`` with an empty build folder ran ``make final
+views`` of both levels at A0 and C0 and ``make eco-b0 LEVEL=bracken_mdp``
+(A0 and C0 side by side, 21 minutes). The final DEFs and netlists of all six
+layouts equal those of this build byte for byte. Its GDS files differ in
+their merge time and were not signed off.
+
 Hand-off
 --------
 

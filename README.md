@@ -31,7 +31,10 @@ commit `08d6506` and gives SIGNOFF PASS in its whole sign-off run:
 `mdp_subch_c0` and `bracken_mdp_c0`. Flat timing of the whole hierarchy
 passes at A0, B0 and C0, and every own check passes (`runs/write_crc.rst`).
 These steps were run one by one through their make targets in one build
-folder; `make signoff` was not run as a whole on that commit. On the same
+folder; `make signoff` was not run as a whole on that commit. A fresh clone
+of `346c70b` with an empty build folder rebuilt all six layouts in
+21 minutes, and their final DEFs and netlists equal those that were
+signed off, byte for byte. On the same
 build, `make handoff` collected the views of every level and revision with
 SDCs that stand alone (each reference register within 0.6 ps of its
 level's mean arrival at every corner), and `make handoff-read` and
@@ -91,7 +94,9 @@ data transition throughout, A0 5 ps and 120 ps.
 
 - `make signoff` was not run as a whole on commit `08d6506`: its steps
   were run one by one on one build folder (`runs/write_crc.rst`), and
-  release 1.2 rests on release runs of those databases. Releases 1.0 and
+  release 1.2 rests on release runs of those databases. A rebuild in a
+  fresh clone gave equal DEFs and netlists, and its GDS files, which carry
+  their merge time, were not signed off. Releases 1.0 and
   1.1 below form the write CRC bit-reversed against DDR5, so a DRAM with
   write CRC on would flag almost every write of theirs.
 - `make release-match`, which compares A0 and B0 with release 1.0, no
