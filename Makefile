@@ -104,4 +104,4 @@ check-floorplan: $(BUILD)/check_floorplan.ok
 include tools/flow.mk
 -include model/murphi/model.mk model/model_py.mk tools/bench.mk tools/eco.mk tools/equiv.mk tools/constraints.mk
 -include tools/xcheck.mk tools/scanshift.mk tools/flat.mk tools/handoff_read.mk tools/tree_window.mk tools/budget.mk tools/slew.mk
--include scripts/checks.mk scripts/b0.mk scripts/handoff.mk scripts/lef_match.mk scripts/tree_window.mk scripts/release_match.mk scripts/slew_correlation.mk
+-include scripts/checks.mk scripts/b0.mk scripts/handoff.mk scripts/lef_match.mk scripts/tree_window.mk scripts/release_match.mk scripts/slew_correlation.mk scripts/clock_slew.mk

@@ -129,6 +129,11 @@ after signoff-top-c0 "the C0 top's sign-off failed" flat-timing-c0 make --no-pri
     FLAT_TOP=build/signoff/bracken_mdp_c0 FLAT_BLOCK=build/signoff/mdp_subch_c0 FLAT_OUT=build/flat_c0 \
     FLAT_EXTRA_SDC=constraints/b0.sdc
 
+# Clock transitions of every configuration read the parasitics of its whole
+# sign-off run, and the check is seen to fail on a weakened copy.
+step clock-slew make --no-print-directory clock-slew
+step clock-slew-fails make --no-print-directory clock-slew-fails
+
 count_passed=0
 count_failed=0
 for name in $(ls -tr --time=ctime "$results"); do
