@@ -341,12 +341,18 @@ Clock tree
 
 The ``clk`` root enters on the west edge and runs as a trunk along the south
 strip on M6, with one balanced tap per partition clock pin at the west end of
-its south edge. Each log's branch leaves the trunk next to the taps of its
+its south edge. Each clock pin of the top drives a single buffer beside it:
+``clk`` the trunk's root, which also feeds the top's register tree, and
+``axi_clk`` a buffer ahead of its own tree, so that the port's driver sees a
+short wire. Each log's branch leaves the trunk next to the taps of its
 two partitions, so little of the replay path's clock is unshared. Each tap
 has the same arrival within 10 ps, and the top's own registers are balanced
 to the partitions' mean register arrival. The SRAMs need 50 ps of hold on
 every input, so their clock pins hang on an earlier branch, about 40 ps ahead
-of the registers that feed them at the slow corner. The advance shrinks to
+of the registers that feed them at the slow corner. The branch's last buffer
+drives the clock pins of both hold-buffer macros of a partition, 25 fF each,
+and is sized for them. Every clock pin, at each level and in every mode and
+corner, stays within the constraints' 60 ps. The advance shrinks to
 about 22 ps at the fast corner, so about one hold cell per SRAM input is still
 expected. An SRAM that then lies more than 5% of the period from the mean on
 a port path is listed as a clock offset with this reason. The ``axi_clk`` tree

@@ -78,6 +78,7 @@ set clock_skew 25                      ;# ps within each register tree
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_port_buffer BUFx4_ASAP7_75t_L  ;# by the axi_clk pin, ahead of its register tree
 set trunk_y 12.0                       ;# um, middle of the strip
 set trunk_step 60.0                    ;# um of wire between trunk buffers
 set trunk_layers M5-M6

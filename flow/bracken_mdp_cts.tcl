@@ -109,6 +109,82 @@ for {set index 0} {$index < [llength $taps]} {incr index 2} {
 set centre [list [expr {([lindex $pair_nodes 0 0] + [lindex $pair_nodes end 0]) / 2.0}] $trunk_y]
 
 set root_net [trunk_stage $clock_net $root $root $trunk_buffer clock_trunk_root]
+
+# CLOCK PORTS
+# Each clock port drives one buffer by its pin, locked there for the rest of
+# the flow: core_clk the trunk's root, which also drives the register tree,
+# and axi_clk a buffer of its own ahead of its register tree. The
+# constraints' driving cell then sees a short wire. Left placed, the root
+# was moved 45 um east of the pin by transition repair, and the port, the
+# root and the register tree's first delay buffer beside it shared 7 fF of
+# wire: 68.5 ps on their clock pins at the slow corner in sign-off's
+# extraction of the A0 top, over the constraints' 60 ps.
+proc hold_by_pin {inst} {
+  set block [db_block]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      break
+    }
+  }
+  if {![info exists box] || $y < [$box yMin] || $y >= [$box yMax]} {
+    error "no row under [$inst getName]"
+  }
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+  # Rightwards along the row to the first place clear of fixed cells
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {[$other isFixed] && $other ne $inst} {
+      set other_box [$other getBBox]
+      if {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+        lappend fixed [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $fixed {
+      lassign $span x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        set x [expr {[$box xMin] + (($x1 - [$box xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    error "no place in the row under [$inst getName]"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus LOCKED
+}
+set root_inst [$block findInst clock_trunk_root_1]
+hold_by_pin $root_inst
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne $root_inst} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+set axi_net [[$block findBTerm axi_clk] getNet]
+set axi_pin [[$block findBTerm axi_clk] getBBox]
+set axi_loads [$axi_net getITerms]
+set axi_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clock_port_axi_clk]
+$axi_buffer setLocation [to_dbu [expr {[to_um [$axi_pin xMax]] + 2.0}]] [$axi_pin yMin]
+set axi_port_net [odb::dbNet_create $block clock_port_axi_clk_net]
+$axi_port_net setSigType CLOCK
+foreach iterm $axi_loads {
+  $iterm disconnect
+  $iterm connect $axi_port_net
+}
+[$axi_buffer findITerm A] connect $axi_net
+[$axi_buffer findITerm Y] connect $axi_port_net
+hold_by_pin $axi_buffer
+lappend trunk_cells clock_port_axi_clk
 set centre_net [trunk_stage $root_net $root $centre $trunk_buffer clock_trunk_centre]
 set pair_nets {}
 foreach node $pair_nodes index [lsearch -all $pair_nodes *] {

@@ -248,8 +248,10 @@ proc clock_buffer_nets {root} {
 # branch of their own: a chain of buffers from a tree net to the macros, with
 # a buffer at least every step of wire. The net and the length of the chain
 # are those that bring the macros closest to the given advance on the mean
-# arrival of the registers that feed them. Returns the advance reached.
-proc hang_early {iterms root advance corner buffer_cell step name} {
+# arrival of the registers that feed them. The last buffer, which drives the
+# macros' clock pins, is end_cell where one is given. Returns the advance
+# reached.
+proc hang_early {iterms root advance corner buffer_cell step name {end_cell ""}} {
   set inputs {}
   set sum_x 0
   set sum_y 0
@@ -322,7 +324,7 @@ proc hang_early {iterms root advance corner buffer_cell step name} {
         continue
       }
       lappend tried $stages
-      set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name]
+      set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name $end_cell]
       estimate_parasitics -placement
       set arrival 0.0
       foreach iterm $iterms {
@@ -342,7 +344,7 @@ proc hang_early {iterms root advance corner buffer_cell step name} {
     }
   }
   lassign $best net x y stages
-  set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name]
+  set chain [build_branch $iterms $net $x $y $centre_x $centre_y $stages $buffer_cell $name $end_cell]
   foreach inst $chain {
     set_dont_touch [get_cells [$inst getName]]
   }
@@ -352,15 +354,16 @@ proc hang_early {iterms root advance corner buffer_cell step name} {
 }
 
 # Chain of buffers from a net, evenly from x y to the macro pins, the last
-# one at the pins
-proc build_branch {iterms net x y to_x to_y stages buffer_cell name} {
+# one at the pins and of end_cell where one is given
+proc build_branch {iterms net x y to_x to_y stages buffer_cell name {end_cell ""}} {
   set block [db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
+  set end_master [[ord::get_db] findMaster [expr {$end_cell eq "" ? $buffer_cell : $end_cell}]]
   set chain {}
   set driven $net
   for {set index 0} {$index < $stages} {incr index} {
     set share [expr {$stages == 1 ? 1.0 : double($index) / ($stages - 1)}]
-    set inst [odb::dbInst_create $block $master ${name}_$index]
+    set inst [odb::dbInst_create $block [expr {$index == $stages - 1 ? $end_master : $master}] ${name}_$index]
     $inst setLocation [expr {int($x + ($to_x - $x) * $share)}] [expr {int($y + ($to_y - $y) * $share)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $driven

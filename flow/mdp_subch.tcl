@@ -56,6 +56,10 @@ set macro_clock_pin clk
 set macro_clock_advance 40             ;# ps at the slow corner
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_step 30.0              ;# um of wire a buffer of the early branch
+# The branch's last buffer drives both macros' clock pins, 25 fF each. A
+# BUFx12f gave them 62.9 ps at the slow corner on the routed A0 partition,
+# over the constraints' 60 ps on clock paths, and a BUFx16f 51.8 ps.
+set macro_clock_end_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10                     ;# ps kept in hand at both corners
 set route_setup_margin 10              ;# ps kept in hand on global routes
 set route_hold_margin 5

@@ -25,7 +25,7 @@ estimate_parasitics -placement
 
 # EARLY BRANCH
 set advance [hang_early $macro_clocks $clock_net $macro_clock_advance slow \
-  $macro_clock_buffer $macro_clock_step hold_buffer_clock]
+  $macro_clock_buffer $macro_clock_step hold_buffer_clock $macro_clock_end_buffer]
 detailed_placement
 
 # SCAN ORDER
