@@ -287,6 +287,37 @@ foreach {port clock} {clk core_clk axi_clk axi_clk} {
     }
     $last swapMaster [[ord::get_db] findMaster $best_size]
   }
+
+  # With tree_longer_chain in the settings, one more delay buffer is tried
+  # ahead of the chain, at each size, and kept where it lowers the cost: the
+  # loop above stops at the first buffer that does not help at the plain
+  # size, and on the first C0 top whose trunk root drives its register tree
+  # it stopped at eight buffers and a cost of 5.4 ps, where nine with the
+  # last a BUFx6f met the window.
+  if {[info exists ::tree_longer_chain] && $::tree_longer_chain} {
+    lassign [[$block findInst $root_name] getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root_name/A] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay_net -location [list [to_um $x] [to_um $y]]
+    set new_name [[net_driver [[[$block findInst $root_name] findITerm A] getNet]] getName]
+    set longer [$block findInst $new_name]
+    set longer_cost inf
+    foreach size $delay_sizes {
+      $longer swapMaster [[ord::get_db] findMaster $size]
+      set next [balance_cost $clock $targets]
+      if {$next < $longer_cost} {
+        set longer_cost $next
+        set longer_size $size
+      }
+    }
+    if {$longer_cost < $cost} {
+      $longer swapMaster [[ord::get_db] findMaster $longer_size]
+      set cost $longer_cost
+      set root_name $new_name
+      lappend added $root_name
+    } else {
+      remove_buffers [get_cells $new_name]
+    }
+  }
   lappend trunk_cells {*}$added
   balance_cost $clock $targets
   puts "trunk: $clock registers at [format %.1f [mean_register_arrival $clock slow]] ps slow,\

@@ -43,13 +43,30 @@ set tree_setup_options {-few_cells}
 # earlier against the partitions than on the layout that they were measured
 # on (-7.1 ps at the fast corner, as the window check measures it), and the
 # port budgets on no more than 30 ps late at the slow one. The tree stage
-# balances on the placement estimate, which the routed check read higher by
-# 28.3 ps at the slow corner and 15.2 ps at the fast one on the first routed
-# C0 top, and by 17.2 and 9.2 ps on top run 12, whose clock port no longer
-# had a port buffer; the gaps are those of top run 12, which missed the fast
-# window by 2.0 ps when balanced on the first ones.
+# balances on the placement estimate plus a gap to the routed check that is
+# measured on an earlier layout, and the gap moves from layout to layout:
+# 28.3 and 15.2 ps (slow and fast) on the first routed C0 top, 17.2 and
+# 9.2 ps on top run 12, 22.7 and 12.7 ps once each clock port drove one
+# buffer locked by its pin, 3.3 and 1.5 ps once the west-end fence stopped
+# below the scan pins (below), then 8.4 and 6.2 ps (runs/clock_slew.rst).
+# Balanced on the last pair, the top reads +23.4 ps at the slow corner and
+# -4.7 ps at the fast one; each earlier pair had left a top outside the
+# window by 0.5 to 11.3 ps.
 set tree_offset_window {slow {-10.0 30.0} fast {-7.1 10.0}}
-set tree_estimate_gap {slow 17.2 fast 9.2}
+set tree_estimate_gap {slow 8.4 fast 6.2}
+# The window is narrower than a delay buffer's step, so the balance also
+# tries one more buffer at each size (flow/bracken_mdp_cts.tcl).
+set tree_longer_chain 1
+
+# WEST END
+# The fence of the AXI registers stops below the scan pins (y 20.12 to
+# 22.91 um), so that the scan ports' buffers can sit by their pins. Over
+# them, it kept every other cell 45 um from the west pins, and on the first
+# C0 top whose clock ports each drive one buffer the tree stage's transition
+# repair piled three buffers at the fence's edge on the scan_out[3] net, 46
+# um from its pin: that path missed setup by 18.3 ps on the layout's
+# budgets. The fence held 32 um2 of cells in its 1,096 um2.
+set west_end_box {0.54 0.54 45.0 19.98}
 
 # OUTPUT LOAD FOR TRANSITION REPAIR
 # Shift mode loads every output with 10 fF, where func gives the DFI outputs
