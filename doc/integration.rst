@@ -262,7 +262,11 @@ covered by the block's timing. In shift mode the tester's 100 MHz clock
 drives both pins one to one.
 
 The constraints drive each clock pin from a ``BUFx2_ASAP7_75t_L`` and hold
-clock nets to 60 ps of transition. The block was timed with 30 ps of setup
+clock nets to 60 ps of transition at every corner. Each clock pin of the
+block meets a single buffer input about 2 um inside it (19.8 ps of
+transition at ``clk`` and 9.9 ps at ``axi_clk`` at SS on the flow's
+extraction of the A0 top), so a chip driver of that strength sees a short
+net. The block was timed with 30 ps of setup
 uncertainty and 5 ps of hold uncertainty (10 ps at B0), which the jitter of
 the chip's clock must not exceed.
 
@@ -270,34 +274,35 @@ Inside the block the core clock runs along a trunk in the strip, with one
 tap per partition clock pin, and then through each partition's own tree. The
 top's registers have a tree of their own. The table gives the arrival at
 each group of clock pins, counted from the ``clk`` pin, as the flat timing
-run of the layouts of commit 08d6506 reports it in func mode. Each cell is
+run of the layouts of commit 344dc82 reports it in func mode. Each cell is
 the mean arrival and the skew (latest less earliest pin of the group) in ps.
 
 =========================  =====  ============  ============  ============  ============
 group                      pins   A0 SS         A0 FF         B0 SS         B0 FF
 =========================  =====  ============  ============  ============  ============
-``u_subch0`` registers     6,500  485.3 / 11.8  300.2 / 11.3  485.4 / 11.8  300.2 / 11.3
-``u_subch1`` registers     6,500  481.2 / 11.8  299.5 / 11.3  481.4 / 11.8  299.6 / 11.3
-``u_subch2`` registers     6,500  476.8 / 11.8  294.9 / 11.3  476.9 / 11.8  294.9 / 11.3
-``u_subch3`` registers     6,500  475.0 / 11.8  293.7 / 11.3  475.1 / 11.8  293.7 / 11.3
-top registers              2,046  510.9 / 21.7  298.5 / 17.1  510.9 / 21.8  298.5 / 17.1
-hold-buffer SRAMs          8      439.8 / 11.1  270.3 / 7.3   439.8 / 11.1  270.3 / 7.3
-log SRAMs                  2      444.1 / 1.5   272.3 / 1.7   444.1 / 1.5   272.3 / 1.7
+``u_subch0`` registers     6,500  461.2 / 12.8  291.6 / 13.1  461.2 / 12.8  291.6 / 13.1
+``u_subch1`` registers     6,500  457.0 / 12.8  290.3 / 13.1  457.0 / 12.8  290.3 / 13.1
+``u_subch2`` registers     6,500  455.2 / 12.8  287.8 / 13.1  455.2 / 12.8  287.8 / 13.1
+``u_subch3`` registers     6,500  453.2 / 12.8  286.6 / 13.1  453.2 / 12.8  286.6 / 13.1
+top registers              2,046  477.4 / 27.5  282.6 / 20.7  477.4 / 27.5  282.6 / 20.7
+hold-buffer SRAMs          8      412.7 / 8.8   260.6 / 5.7   412.7 / 8.8   260.6 / 5.6
+log SRAMs                  2      419.9 / 0.3   263.5 / 2.2   419.9 / 0.3   263.5 / 2.2
 =========================  =====  ============  ============  ============  ============
 
-Over all core registers of A0 the arrivals span 470.6 to 519.8 ps at SS and
-287.6 to 307.7 ps at FF. B0 lies within 0.2 ps of A0, because its ECO kept the clock trees. The SRAMs are clocked early on purpose,
-so that their 50 ps input hold is met with few hold cells (Bracken-MDP
-specification, section Clock tree). The hold-buffer macros are about 40 ps
-ahead of their partition's registers at SS and 27 ps at FF, and the logs
-about 67 ps and 26 ps ahead of the top's registers.
+Over all core registers of A0 the arrivals span 449.0 to 489.8 ps at SS and
+272.9 to 298.3 ps at FF. B0 lies within 0.1 ps of A0, because its ECO kept
+the clock trees. The SRAMs are clocked early on purpose, so that their
+50 ps input hold is met with few hold cells (Bracken-MDP specification,
+section Clock tree). The hold-buffer macros are about 44 ps ahead of their
+partition's registers at SS and 28 ps at FF, and the logs about 57 ps and
+19 ps ahead of the top's registers.
 
 The SDC's port budgets count from its reference register, a register of the
 level near the mean arrival of the level's own registers. At the top that is
 one of the top's registers, because sign-off and the hand-off read the
 partitions as their views. On the flat run the top's registers arrive
-31.3 ps after the mean of the partitions' registers at SS and 1.4 ps after
-it at FF (A0). The
+20.8 ps after the mean of the partitions' registers at SS and 6.5 ps
+before it at FF (A0). The
 chip keeps the budgets when it balances its own registers on the
 controller, DFI and ALERT_n interfaces to the reference register's arrival,
 in other words when its clock tree takes the ``clk`` pin as a sink with that

@@ -310,6 +310,9 @@ Own checks
    * - ``make b0-figures``
      - cells the B0 ECO touched against 4% of the A0 instances, B0 setup, hold and transitions, hold-buffer share
      - a DEF with every cell moved, a summary with a setup miss
+   * - ``make clock-slew``
+     - every clock pin of the six sign-off configurations, in each mode at SS, TT and FF on sign-off's extraction, against the constraints' 60 ps limit on clock paths
+     - the partition's SRAM clock driver turned into a ``BUFx4``
    * - ``make handoff-read``
      - reads the hand-off views of both levels at A0 and B0 as the chip would: outlines and port sets, a chip session a corner, and the corner order of the Liberty arcs
      - a renamed LEF pin, a fast view copied from the slow one, an SDC query that matches nothing, a 700 ps clock, a top netlist without the tie cell of ``s_axi_bresp[0]``
