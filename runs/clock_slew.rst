@@ -203,5 +203,9 @@ Open
 * The own check reads sign-off's extraction through the flow's timer, with
   the mode's constraints; on the A0 partition before the mend its SS figure
   (62.87 ps) matched the flow's own extraction to 0.01 ps.
-* ``make signoff`` did not start from an empty build folder, and no fresh
-  clone of ``344dc82`` was built.
+* ``make signoff`` did not start from an empty build folder. A fresh clone
+  of ``4a0ce5e`` (the files of ``344dc82`` and these records) with an empty
+  build folder rebuilt all six layouts in 11 minutes (A0 and C0 side by
+  side, then the B0 ECO), and their final DEFs and netlists equal those
+  that were signed off, byte for byte. Its GDS files differ in their merge
+  time and were not signed off.

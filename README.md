@@ -105,8 +105,10 @@ data transition throughout, A0 5 ps and 120 ps.
 - `make signoff` ran as a whole on commit `344dc82`, but not from an empty
   build folder: the A0 layouts and the B0 ECO had been built from the same
   files in that folder and were found up to date, and the C0 levels were
-  built again in the run. No rebuild in a fresh clone was made of that
-  commit. Releases 1.0 and 1.1 below form the write CRC bit-reversed
+  built again in the run. A fresh clone of `4a0ce5e` with an empty build
+  folder rebuilt all six layouts in 11 minutes, with final DEFs and
+  netlists equal to the signed-off ones byte for byte; its GDS files, which
+  carry their merge time, were not signed off. Releases 1.0 and 1.1 below form the write CRC bit-reversed
   against DDR5, so a DRAM with write CRC on would flag almost every write
   of theirs, and releases 1.0 to 1.2 have clock pins over 60 ps at SS
   (section Status).
@@ -337,8 +339,7 @@ coverage at the partition (`signoff run --only ...`), the model's unit
 tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
 netlist, and `signoff run --early` on both levels. It passed all 16 steps
-in 9 minutes in a fresh clone of `0b5306c` and in 11 minutes in a fresh
-clone of `8990304`, each with an empty HOME and beside a sign-off run. Other targets:
+in 8 minutes in a fresh clone of `4a0ce5e` with an empty HOME. Other targets:
 
 | target | does |
 |---|---|
