@@ -293,7 +293,7 @@ A line is never delayed: it is offered at its cycle or dropped. The second
 beat of a held line follows in the cycle after its first beat is taken.
 
 The skew of each rank is ``SKEW_N`` and is at most ``ALIGN_DEPTH`` minus one
-(3 with the planned depth of 4). The controller must schedule reads so that
+(5 with the default depth of 6). The controller must schedule reads so that
 no two bursts of one subchannel are offered in the same cycle after their
 skews. Two bursts meet when a beat of each would be offered in the same cycle.
 The one that arrived later is then dropped whole, it still uses up its rank,
@@ -359,8 +359,7 @@ either subchannel of the channel from the request until the cycle after the
 request falls (H+2 after the newest handshake). A command in H+2 has its
 beat 0 in H+Q-4, the first cycle in which ready is high again.
 
-Alerts during a walk. An ``rp_read`` in the same cycle as an ``rp_launch`` of the
-same partition does not change the launched line. An alert detected from the request up to and including
+Alerts during a walk. An alert detected from the request up to and including
 cycle R only counts. One detected after R, up to and including the cycle of
 the newest entry's handshake, interrupts the walk. A handshake in cycle D
 still stands, and its line still goes out in cycle D+Q. Every line handed out
@@ -447,7 +446,12 @@ offset  name              type  reset  fields
 ======  ================  ====  =====  ==========================================
 
 Counters are 16 bits, saturate at 0xFFFF and read with zeros above. A clear
-in the same cycle as an event wins. A counter shows an event of cycle E from
+in the same cycle as an event wins. A write of 1 to ``COUNTER_CLEAR`` clears
+the counters and overrun bits of events up to cycle a+1, where a is the
+second core cycle of the ``axi_clk`` cycle in which the write is taken.
+Events from a+2 on count. Where the write of 1 before it was taken in the
+``axi_clk`` cycle just before and did not wait itself, a write waits one
+``axi_clk`` cycle, and its a is two core cycles later. A counter shows an event of cycle E from
 cycle E+2 on, and so do ``STATUS.PROTOCOL_N`` and ``STATUS.OVERRUN_N``. The
 event cycles are given below, with C and s as under Reads and D and R as
 under Write retry.

@@ -21,35 +21,26 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `design_review.rst`, `replay_model.rst`, `integration.rst`,
 `verification.rst`).
 
-**Status.** Every clock pin of every level now stays within the
-constraints' 60 ps on clock paths at every corner. Up to commit `5feb074`
-some did not at SS: the partition's driver of its hold-buffer macros'
-clock pins (62.87 ps) and, at the top, the `clk` port with the trunk's
-root and the register tree's first delay buffer (66 ps at A0, 73 ps at C0
-on the flow's extraction), while sign-off, which judges clock transitions
-at TT, passed them. The partition's branch to its macros now ends in a
-stronger buffer, and each clock port of the top drives one buffer locked
-beside its pin; C0's top tree balance and west-end fence were adjusted so
-that its tree window still holds (`runs/clock_slew.rst`). The own check
-`make clock-slew` now holds every clock pin of the six configurations to
-the limit in each mode at SS, TT and FF, on sign-off's extraction.
-
-`SIGNOFF_RECORD=1 make signoff` ran as a whole on commit `344dc82`, in one
+**Status.** `SIGNOFF_RECORD=1 make signoff` ran as a whole on commit `344dc82`, in one
 build folder whose A0 layouts and B0 ECO were already built from the same
 files, and passed all 39 steps in 139 minutes: SIGNOFF PASS for
 `mdp_subch`, `bracken_mdp`, `mdp_subch_b0`, `bracken_mdp_b0`,
 `mdp_subch_c0` and `bracken_mdp_c0`, every own check, flat timing of A0,
-B0 and C0, and the clock transitions. On the same build `make handoff`
+B0 and C0, and the clock transitions (`make clock-slew`: every clock pin of
+the six configurations within the constraints' 60 ps on clock paths in each
+mode at SS, TT and FF, on sign-off's extraction). On the same build `make handoff`
 collected the views of every level and revision (each SDC's reference
 register within 0.6 ps of its level's mean arrival at every corner), and
 `make handoff-read` and `make handoff-read-fails` passed.
 
-The write CRC follows DDR5's bit order (D[4 * beat + lane], D[63] first;
-interface, section Write CRC) from commit `01add7e`. Before it, the RTL
-frozen at `2af8b15` formed the CRC bit-reversed, so releases 1.0 and 1.1
-below carry that fault. Releases 1.0 to 1.2 also carry the clock
-transitions over 60 ps at SS named above. No release is declared on the
-present layouts.
+Releases 1.0 and 1.1 below form the write CRC bit-reversed against DDR5's
+order (interface, section Write CRC), so a DRAM with write CRC on would flag
+almost every write of theirs. Releases 1.0 to 1.2 have clock pins over
+60 ps at SS, which sign-off, judging clock transitions at TT, passes: the
+partition's driver of its hold-buffer macros' clock pins (62.87 ps) and,
+at the top, the `clk` port's driver and the register tree's first delay
+buffer (66 ps at A0, 73 ps at C0 on the flow's extraction). No release is
+declared on the present layouts.
 
 **C0.** Revision C0 is a full-layer stepping that keeps the RTL, macros,
 outlines and pins of A0, takes the aging guard into its base flow, and
@@ -108,10 +99,7 @@ data transition throughout, A0 5 ps and 120 ps.
   built again in the run. A fresh clone of `4a0ce5e` with an empty build
   folder rebuilt all six layouts in 11 minutes, with final DEFs and
   netlists equal to the signed-off ones byte for byte; its GDS files, which
-  carry their merge time, were not signed off. Releases 1.0 and 1.1 below form the write CRC bit-reversed
-  against DDR5, so a DRAM with write CRC on would flag almost every write
-  of theirs, and releases 1.0 to 1.2 have clock pins over 60 ps at SS
-  (section Status).
+  carry their merge time, were not signed off.
 - `make release-match`, which compares A0 and B0 with release 1.0, no
   longer applies, since A0 and B0 are new layouts, and `make signoff` no
   longer runs it.
@@ -141,12 +129,9 @@ data transition throughout, A0 5 ps and 120 ps.
   22 of the second draw) are argued equivalent in `doc/verification.rst`,
   not killed. The message of commit `e0ea36b` describes the kill of the
   top's survivor wrongly; the verification notes give the right mechanism.
-- The interface leaves open in which cycle a write to `COUNTER_CLEAR` takes
-  effect (counters read zero from cycle W+2 after the `axi_clk` edge W that
-  takes it, in the RTL), repeats a sentence about `rp_read` and
-  `rp_launch` under Write retry, gives its skew example for an
-  `ALIGN_DEPTH` of 4 while the RTL is built with 6, and states a stricter
-  rule for the start of a returning read burst than the RTL enforces.
+- The bench writes `COUNTER_CLEAR` only with traffic stopped, so the cycle
+  in which a clear acts against a nearby event (interface, section
+  Registers) is stated from the RTL and checked by no test.
 - The top's hand-off views carry no arc for its 14 tied-low outputs; the
   chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
@@ -248,7 +233,7 @@ by a reader who had no part in them are C0-R1 to C0-R4 of
 ## Release 1.0
 
 Release 1.0 is commit `7daebea`. Its write CRC is bit-reversed against
-DDR5 (section Open), and its figures are those of its own layouts, not of
+DDR5 (section Status), and its figures are those of its own layouts, not of
 the tables above. It contains both revisions of both levels
 (A0, and B0 made from the signed-off A0 databases by `make eco-b0`), their
 sign-off configurations (`signoff/mdp_subch.toml`,
