@@ -182,6 +182,11 @@ The AXI4-Lite slave has ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``, all on ``axi_clk``. There are
 no protection signals.
 
+The slave raises ``s_axi_awready`` and ``s_axi_wready`` together, in the
+``axi_clk`` cycle after it sees both valids while no write response is
+outstanding, and offers the response in the cycle after it takes the
+write. Writes are therefore taken at least three ``axi_clk`` cycles apart.
+
 ``axi_clk`` has its rising edges on every other rising edge of ``clk``. The
 testbench and the chip drive it in that phase.
 
@@ -449,9 +454,7 @@ Counters are 16 bits, saturate at 0xFFFF and read with zeros above. A clear
 in the same cycle as an event wins. A write of 1 to ``COUNTER_CLEAR`` clears
 the counters and overrun bits of events up to cycle a+1, where a is the
 second core cycle of the ``axi_clk`` cycle in which the write is taken.
-Events from a+2 on count. Where the write of 1 before it was taken in the
-``axi_clk`` cycle just before and did not wait itself, a write waits one
-``axi_clk`` cycle, and its a is two core cycles later. A counter shows an event of cycle E from
+Events from a+2 on count. A counter shows an event of cycle E from
 cycle E+2 on, and so do ``STATUS.PROTOCOL_N`` and ``STATUS.OVERRUN_N``. The
 event cycles are given below, with C and s as under Reads and D and R as
 under Write retry.

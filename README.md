@@ -129,9 +129,10 @@ data transition throughout, A0 5 ps and 120 ps.
   22 of the second draw) are argued equivalent in `doc/verification.rst`,
   not killed. The message of commit `e0ea36b` describes the kill of the
   top's survivor wrongly; the verification notes give the right mechanism.
-- The bench writes `COUNTER_CLEAR` only with traffic stopped, so the cycle
-  in which a clear acts against a nearby event (interface, section
-  Registers) is stated from the RTL and checked by no test.
+- No bench case places a `COUNTER_CLEAR` write next to the count of a walk
+  in `REPLAYS_C`, whose event cycle the bench's model does not follow
+  (`doc/verification.rst`, Counter clears). Alerts and read events around a
+  clear are checked.
 - The top's hand-off views carry no arc for its 14 tied-low outputs; the
   chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
