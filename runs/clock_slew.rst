@@ -194,6 +194,43 @@ revision, each SDC's reference register within 0.6 ps of its level's mean
 arrival at every corner; ``make handoff-read`` and ``make
 handoff-read-fails`` passed.
 
+Sign-off from an empty build folder
+-----------------------------------
+
+We ran ``make signoff`` (four cores a sign-off run, no ``SIGNOFF_RECORD``)
+in a fresh clone of ``3b340e7``, whose design, constraint and flow files
+are those of ``344dc82``, with ``build/`` linked to an empty folder. All 39
+steps passed in 127 minutes, and every configuration's figures equalled the
+recorded ones, so each run's record item passed. Sign-off found no locked
+limits beside the clone, so its lock item did not apply there; in the run
+above it passed on the same limit files. The final DEFs and netlists of
+the four A0 and C0 layouts equal those of the run above, byte for byte.
+
+=========================  ========  ===============================
+step                       time      result
+=========================  ========  ===============================
+A0 and C0 layouts          9 min     passed, from an empty folder
+B0 ECO                     10 min    passed
+three partitions           18 min    SIGNOFF PASS, 28, 29, 28 passed
+``bracken_mdp_c0``         31 min    SIGNOFF PASS, 29 passed
+``bracken_mdp``            31 min    SIGNOFF PASS, 29 passed
+``bracken_mdp_b0``         27 min    SIGNOFF PASS, 30 passed
+own checks, flat timing    3 min     passed, clock-slew 36 of 36
+=========================  ========  ===============================
+
+.. code-block:: text
+
+   SIGNOFF PASS mdp_subch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bracken_mdp_c0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: 39 passed, 0 failed (127 minutes)
+
+Commit ``5703671`` changes only the testbench and the documents. On it,
+sign-off's design, bench, coverage and mutant items ran at both levels
+(``--only``), with the same figures as before: bench 16 of 16 items at the
+top and 15 of 15 at the partition, lines and branches 99.85% and 98.49% at
+the top and 100% at the partition, mutants 100% and 95% in control at the
+top and 96.7% and 90% at the partition, with the same survivors.
+
 Open
 ----
 
@@ -203,9 +240,3 @@ Open
 * The own check reads sign-off's extraction through the flow's timer, with
   the mode's constraints; on the A0 partition before the mend its SS figure
   (62.87 ps) matched the flow's own extraction to 0.01 ps.
-* ``make signoff`` did not start from an empty build folder. A fresh clone
-  of ``4a0ce5e`` (the files of ``344dc82`` and these records) with an empty
-  build folder rebuilt all six layouts in 11 minutes (A0 and C0 side by
-  side, then the B0 ECO), and their final DEFs and netlists equal those
-  that were signed off, byte for byte. Its GDS files differ in their merge
-  time and were not signed off.

@@ -21,17 +21,22 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `design_review.rst`, `replay_model.rst`, `integration.rst`,
 `verification.rst`).
 
-**Status.** `SIGNOFF_RECORD=1 make signoff` ran as a whole on commit `344dc82`, in one
-build folder whose A0 layouts and B0 ECO were already built from the same
-files, and passed all 39 steps in 139 minutes: SIGNOFF PASS for
-`mdp_subch`, `bracken_mdp`, `mdp_subch_b0`, `bracken_mdp_b0`,
+**Status.** `make signoff` ran as a whole on commit `3b340e7`, in a fresh
+clone with an empty build folder, and passed all 39 steps in 127 minutes:
+every level of A0, B0 and C0 laid out from its sources with SIGNOFF PASS
+for `mdp_subch`, `bracken_mdp`, `mdp_subch_b0`, `bracken_mdp_b0`,
 `mdp_subch_c0` and `bracken_mdp_c0`, every own check, flat timing of A0,
 B0 and C0, and the clock transitions (`make clock-slew`: every clock pin of
 the six configurations within the constraints' 60 ps on clock paths in each
-mode at SS, TT and FF, on sign-off's extraction). On the same build `make handoff`
-collected the views of every level and revision (each SDC's reference
-register within 0.6 ps of its level's mean arrival at every corner), and
-`make handoff-read` and `make handoff-read-fails` passed.
+mode at SS, TT and FF, on sign-off's extraction). Its layouts and figures
+equal those recorded from the run of `344dc82`, whose design, constraint
+and flow files it shares (`runs/clock_slew.rst`). The testbench changed
+after it, in `5703671`, and sign-off's bench, coverage and mutant items ran
+again on that commit at both levels with the same figures. On the build of
+`344dc82`, `make handoff` collected the views of every level and revision
+(each SDC's reference register within 0.6 ps of its level's mean arrival at
+every corner), and `make handoff-read` and `make handoff-read-fails`
+passed.
 
 Releases 1.0 and 1.1 below form the write CRC bit-reversed against DDR5's
 order (interface, section Write CRC), so a DRAM with write CRC on would flag
@@ -56,8 +61,9 @@ Figures come from the whole sign-off runs of the layouts of commit
 `344dc82` in its `make signoff` run (slow corner SS 0.63 V 100 C and fast
 corner FF, 5% derates, 10% on the SRAMs, extracted parasitics, propagated
 clocks) and from the project's own checks of the same databases
-(`runs/clock_slew.rst`). The
-SRAMs have only a typical view and an abstract, so every figure on an SRAM
+(`runs/clock_slew.rst`). The run of `3b340e7` from an empty build folder
+gave the same figures, and the bench, coverage and mutant rows are also
+those of sign-off's runs on `5703671`. The SRAMs have only a typical view and an abstract, so every figure on an SRAM
 path is an estimate. C0 and B0 hold 10 ps of hold uncertainty and 80 ps of
 data transition throughout, A0 5 ps and 120 ps.
 
@@ -93,13 +99,6 @@ data transition throughout, A0 5 ps and 120 ps.
 
 ## Open
 
-- `make signoff` ran as a whole on commit `344dc82`, but not from an empty
-  build folder: the A0 layouts and the B0 ECO had been built from the same
-  files in that folder and were found up to date, and the C0 levels were
-  built again in the run. A fresh clone of `4a0ce5e` with an empty build
-  folder rebuilt all six layouts in 11 minutes, with final DEFs and
-  netlists equal to the signed-off ones byte for byte; its GDS files, which
-  carry their merge time, were not signed off.
 - `make release-match`, which compares A0 and B0 with release 1.0, no
   longer applies, since A0 and B0 are new layouts, and `make signoff` no
   longer runs it.
