@@ -33,7 +33,7 @@ skew_clamp          DR-9: every skew, the largest legal one and one above
 read_phases         DR-10: every start phase, rank switches with short gaps, 32 bursts in flight
 walk_alert          DR-11, DR-19 and the replay models' cases 1 to 10, 13 and 14, on both channels, latencies 7, 16 and 31, a commit held by the bursts of a fatal walk
 read_backpressure   DR-14: ready low on each beat, drops, counters past 128, one corrected-line counter of each subchannel past 0xFFFF, and their clear
-registers           the register map, strobes, clamps, commit, a register written on the edge of a load, a commit held by read lines in the decoder, every protocol error on every subchannel, counter clears against alerts and read events in the cycles around them
+registers           the register map, strobes, clamps, commit, a register written on the edge of a load, a commit held by read lines in the decoder, every protocol error on every subchannel
 ==================  ==================================================================
 
 The replay models' cases 11 and 12 (latency and the ready rise after a
@@ -41,41 +41,19 @@ walk) run in ``write_cadence`` and ``registers``. Case 15, a stale read, is
 the controller's rule and has no counterpart at the block's ports, because
 the block sees no addresses and the bench never reads a written line back.
 
-Counter clears. The ``registers`` run ends with writes of 1 to
-``COUNTER_CLEAR`` in traffic, with ALERT_FILTER at 1. For each cycle from
-a-2 to a+3 of one clear, both channels detect an alert in that cycle.
-Corrected, uncorrectable and dropped read lines are placed around one
-clear each, with the line of subchannel N due in cycle a-1+N. After each
-clear the bench reads every counter and STATUS at the ports and compares
-them with its model, which clears the events up to a+1 and counts those
-from a+2 (interface, Registers). Each placed event's counter is also
-compared with the value that this rule gives directly. The plusarg
-``+clear_offset=N`` moves the bench's boundary by N core cycles. With -1
-and with +1 the run ended in BENCH FAIL with 18 errors, each naming the
-counter and the clear, for example (the first at -1, the second at +1):
-
-.. code-block:: text
-
-   register 1c0 ALERTS_0 with its alert in a+1 of the clear with a = 9328 reads 00000000, expected 00000001
-   register 1c0 ALERTS_0 with its alert in a+2 of the clear with a = 9584 reads 00000001, expected 00000000
-
-Runs of two and three clears queued together, with alerts in a+1 and a+2
-of the last one, show that each write acts at its own a. Every write
-handshake of every run is also checked to come at least three ``axi_clk``
-cycles after the one before (interface, section Top-level ports). On a copy of the RTL
-whose slave arms its write ready with a response still outstanding, the
-``registers`` run ended in BENCH FAIL with five errors such as:
-
-.. code-block:: text
-
-   AXI write to 018 taken 2 axi_clk cycles after the one before
-
-The bench's model counts a walk in ``REPLAYS_C`` where it starts the walk,
-at the acknowledge or at a restart's log read, and not in the event cycle
-that the interface gives (R+1 or D+7). Counts
-are compared only after traffic has drained, so this never shows, but no
-clear is placed next to the count of a walk. The clears add 3,448 cycles to
-the run (11,719 in all) and about 0.1 s.
+Counter clears. The bench writes 1 to ``COUNTER_CLEAR`` only after
+traffic has stopped and drained (``read_backpressure`` and its counter
+saturation, ``registers``), and its model clears every counter when it sees
+the write taken. No event falls near a clear, so the cycle in which a clear
+acts (interface, Registers: events up to a+1 are cleared, those from a+2
+count) is checked by no test. The model also counts a walk in
+``REPLAYS_C`` where it starts the walk, at the acknowledge or at a
+restart's log read, and not in the event cycle that the interface gives
+(R+1 or D+7); counts are compared only after traffic has drained, so this
+never shows. The write spacing of the slave (interface, Top-level ports)
+is not checked by the bench either. The bench is one of the files
+that the specification fixes (sign-off's lock item), so the project does
+not change it.
 
 The bench's PHY forgets the read bursts that it owes when a core reset
 starts, so the short core resets of ``reset_core`` (1, 2, 3 and 20 cycles)

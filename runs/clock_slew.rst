@@ -224,13 +224,6 @@ own checks, flat timing    3 min     passed, clock-slew 36 of 36
    SIGNOFF PASS bracken_mdp_c0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    signoff: 39 passed, 0 failed (127 minutes)
 
-Commit ``5703671`` changes only the testbench and the documents. On it,
-sign-off's design, bench, coverage and mutant items ran at both levels
-(``--only``), with the same figures as before: bench 16 of 16 items at the
-top and 15 of 15 at the partition, lines and branches 99.85% and 98.49% at
-the top and 100% at the partition, mutants 100% and 95% in control at the
-top and 96.7% and 90% at the partition, with the same survivors.
-
 Open
 ----
 

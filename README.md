@@ -29,10 +29,8 @@ for `mdp_subch`, `bracken_mdp`, `mdp_subch_b0`, `bracken_mdp_b0`,
 B0 and C0, and the clock transitions (`make clock-slew`: every clock pin of
 the six configurations within the constraints' 60 ps on clock paths in each
 mode at SS, TT and FF, on sign-off's extraction). Its layouts and figures
-equal those recorded from the run of `344dc82`, whose design, constraint
-and flow files it shares (`runs/clock_slew.rst`). The testbench changed
-after it, in `5703671`, and sign-off's bench, coverage and mutant items ran
-again on that commit at both levels with the same figures. On the build of
+equal those recorded from the run of `344dc82`, whose design, constraint,
+flow and testbench files it shares (`runs/clock_slew.rst`). On the build of
 `344dc82`, `make handoff` collected the views of every level and revision
 (each SDC's reference register within 0.6 ps of its level's mean arrival at
 every corner), and `make handoff-read` and `make handoff-read-fails`
@@ -62,8 +60,7 @@ Figures come from the whole sign-off runs of the layouts of commit
 corner FF, 5% derates, 10% on the SRAMs, extracted parasitics, propagated
 clocks) and from the project's own checks of the same databases
 (`runs/clock_slew.rst`). The run of `3b340e7` from an empty build folder
-gave the same figures, and the bench, coverage and mutant rows are also
-those of sign-off's runs on `5703671`. The SRAMs have only a typical view and an abstract, so every figure on an SRAM
+gave the same figures. The SRAMs have only a typical view and an abstract, so every figure on an SRAM
 path is an estimate. C0 and B0 hold 10 ps of hold uncertainty and 80 ps of
 data transition throughout, A0 5 ps and 120 ps.
 
@@ -128,10 +125,14 @@ data transition throughout, A0 5 ps and 120 ps.
   22 of the second draw) are argued equivalent in `doc/verification.rst`,
   not killed. The message of commit `e0ea36b` describes the kill of the
   top's survivor wrongly; the verification notes give the right mechanism.
-- No bench case places a `COUNTER_CLEAR` write next to the count of a walk
-  in `REPLAYS_C`, whose event cycle the bench's model does not follow
-  (`doc/verification.rst`, Counter clears). Alerts and read events around a
-  clear are checked.
+- The bench writes `COUNTER_CLEAR` only with traffic stopped, so the cycle
+  in which a clear acts against a nearby event (interface, section
+  Registers) is stated from the RTL and checked by no test, and neither is
+  the slave's write spacing (interface, Top-level ports). The bench's model
+  counts a walk in `REPLAYS_C` where it starts it, not in the event cycle
+  that the interface gives. The bench is a file that the specification
+  fixes (sign-off's lock item), so these stay open (`doc/verification.rst`,
+  Counter clears).
 - The top's hand-off views carry no arc for its 14 tied-low outputs; the
   chip must treat them as constant (`doc/integration.rst`).
 - The top's IR figure rests on feed points every 10.8 um on its M7 straps,
