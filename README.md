@@ -325,7 +325,9 @@ coverage at the partition (`signoff run --only ...`), the model's unit
 tests, placement of both levels, the floorplan and constraint checks (and
 their failing cases), the equivalence check of the partition's placed
 netlist, and `signoff run --early` on both levels. It passed all 16 steps
-in 10 minutes in a fresh clone of `cb715aa` with an empty HOME. Other targets:
+in 10 minutes in a fresh clone of `c186c06` with an empty HOME, beside
+the specification's fixed files, so sign-off's lock item was judged and
+passed. Other targets:
 
 | target | does |
 |---|---|
